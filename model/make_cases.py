@@ -1,0 +1,623 @@
+#!/usr/bin/env python3
+"""Write the testbench's cases into tests/cases from the reference model."""
+
+import argparse
+import filecmp
+import random
+import sys
+import tempfile
+from dataclasses import dataclass, field
+from fractions import Fraction
+from math import floor
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import hamilton_wrp_model as model  # noqa: E402
+from hamilton_wrp_model import EYES, WINDOW_BASE, Fovea, FrameConfig  # noqa: E402
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+GOAL_MPIX_PER_S = 841
+SPOT_CHECKS = 64
+
+
+@dataclass
+class Case:
+    name: str
+    purpose: str
+    config: FrameConfig
+    meshes: dict
+    image_seed: int
+    error_beats: list = field(default_factory=list)
+    writes: list = None
+    workload: bool = False
+
+
+# Source image
+
+def hash32(values):
+    mask = np.uint64(0xFFFFFFFF)
+    values = np.asarray(values, dtype=np.uint64) & mask
+    values = values ^ (values >> np.uint64(16))
+    values = (values * np.uint64(0x7FEB352D)) & mask
+    values = values ^ (values >> np.uint64(15))
+    values = (values * np.uint64(0x846CA68B)) & mask
+    return (values ^ (values >> np.uint64(16))).astype(np.uint32)
+
+
+def source_image(config, seed):
+    """Gradients in R and G with a little noise, random B and bits 31:30; junk outside the frame."""
+    rows = model.round_up(config.source_height, 8)
+    columns = model.round_up(config.source_width, 8)
+    y, x = np.indices((rows, columns), dtype=np.uint32)
+    key = (np.uint32(seed) << np.uint32(24)) | (y << np.uint32(12)) | x
+    noise = hash32(key).astype(np.int64)
+    x = x.astype(np.int64)
+    y = y.astype(np.int64)
+
+    red = np.clip(x * 1024 // config.source_width + (noise & 63) - 32, 0, 1023)
+    green = np.clip(y * 1024 // config.source_height + ((noise >> 6) & 63) - 32, 0, 1023)
+    blue = (noise >> 12) & 1023
+    image = (noise >> 30) << 30 | red << 20 | green << 10 | blue
+
+    # Pixels past the frame edge get unrelated values so that a missing clamp shows
+    outside = (x >= config.source_width) | (y >= config.source_height)
+    junk = hash32(key ^ np.uint32(0x80 << 24)).astype(np.int64)
+    return np.where(outside, junk, image).astype(np.uint32)
+
+
+# Meshes
+
+def to_12_4(value):
+    word = floor(Fraction(value) * 16 + Fraction(1, 2))
+    if not 0 <= word <= 0xFFFF:
+        raise ValueError("vertex coordinate %s outside 12.4" % value)
+    return word
+
+
+def vertex_word(x, y):
+    return to_12_4(x) | to_12_4(y) << 16
+
+
+def workload_mesh(config, eye, disparity):
+    """Camera at 0.6 of the view's scale with barrel distortion, eyes apart by disparity(j)."""
+    half_width = config.view_width // 2
+    half_height = config.view_height // 2
+    half_diagonal_squared = half_width ** 2 + half_height ** 2
+    centre_x = Fraction(config.source_width) / 2
+    centre_y = Fraction(config.source_height) / 2
+    side = -1 if eye == "left" else 1
+    words = np.zeros((config.mesh_rows, config.mesh_columns), dtype=np.uint32)
+    for j in range(config.mesh_rows):
+        for i in range(config.mesh_columns):
+            ox = 32 * i - half_width
+            oy = 32 * j - half_height
+            radius_squared = Fraction(ox * ox + oy * oy, half_diagonal_squared)
+            gain = Fraction(3, 5) * (1 - radius_squared / 16)
+            x = centre_x + gain * ox + side * Fraction(disparity(j), 2)
+            y = centre_y + gain * oy
+            words[j, i] = vertex_word(x, y)
+    return words
+
+
+def affine_mesh(config, origin, per_x, per_y, jitter_seed):
+    """Affine map of output to source pixels, each vertex moved by up to one pixel."""
+    words = np.zeros((config.mesh_rows, config.mesh_columns), dtype=np.uint32)
+    for j in range(config.mesh_rows):
+        for i in range(config.mesh_columns):
+            jitter = int(hash32((jitter_seed << 24) | (j << 12) | i)) & 0x3FF
+            x = Fraction(origin[0]) + 32 * i * Fraction(per_x[0]) + 32 * j * Fraction(per_y[0])
+            y = Fraction(origin[1]) + 32 * i * Fraction(per_x[1]) + 32 * j * Fraction(per_y[1])
+            x += Fraction((jitter & 31) - 16, 16)
+            y += Fraction((jitter >> 5) - 16, 16)
+            words[j, i] = vertex_word(x, y)
+    return words
+
+
+def explicit_mesh(rows):
+    return np.array([[vertex_word(Fraction(x), Fraction(y)) for x, y in row] for row in rows],
+                    dtype=np.uint32)
+
+
+def shifted(words, dx):
+    """The same mesh moved by dx source pixels in x."""
+    x = (words & 0xFFFF).astype(np.int64) + int(dx * 16)
+    if np.any((x < 0) | (x > 0xFFFF)):
+        raise ValueError("shifted mesh leaves 12.4")
+    return ((words & 0xFFFF0000) | x).astype(np.uint32)
+
+
+# Case definitions
+
+def frame(view, source, stride, source_offset, mesh_offsets, fovea_left, fovea_right,
+          mesh_stride=512):
+    return FrameConfig(
+        view_width=view[0], view_height=view[1],
+        source_width=source[0], source_height=source[1],
+        source_base=WINDOW_BASE + source_offset, source_stride=stride,
+        mesh_left_base=WINDOW_BASE + mesh_offsets[0],
+        mesh_right_base=WINDOW_BASE + mesh_offsets[1],
+        mesh_stride=mesh_stride,
+        fovea_left=Fovea(*fovea_left), fovea_right=Fovea(*fovea_right))
+
+
+def workload_case(name, disparity, purpose):
+    """Throughput workload.
+
+    The view is 512 x 256 pixels per eye and the source frame 360 x 168 pixels
+    (stride 1440 bytes at the window base). Vertex (i, j), i = 0..16, j = 0..8,
+    sits at output pixel (32i, 32j). With ox = 32i - 256, oy = 32j - 128,
+    r2 = (ox^2 + oy^2) / 81920 and g = 0.6 (1 - r2 / 16), its source position is
+    x = 180 + g ox -+ d(j) / 2 (minus for the left eye, plus for the right eye)
+    and y = 84 + g oy, each rounded half up to 1/16 pixel. The disparity d(j)
+    is 24 + 4j source pixels (24 at the top edge, 56 at the bottom edge) for the
+    workload, and a constant 40 or 44 for the fixed-disparity runs. The left
+    fovea is x in [116, 396), y in [58, 198), a centred 280 x 140 rectangle
+    (29.9% of the view), and the right fovea is the same rectangle 8 pixels to
+    the right. Meshes are at window offsets 0xC0000 and 0xC2000 with a row
+    pitch of 512 bytes. Every vertex lies inside the source frame, between
+    x = 8 and x = 352 and between y = 8.1875 and y = 159.8125.
+    """
+    config = frame(view=(512, 256), source=(360, 168), stride=1440, source_offset=0,
+                   mesh_offsets=(0xC0000, 0xC2000),
+                   fovea_left=(116, 396, 58, 198), fovea_right=(124, 404, 58, 198))
+    meshes = {eye: workload_mesh(config, eye, disparity) for eye in EYES}
+    return Case(name, purpose, config, meshes, image_seed=1, workload=True)
+
+
+def small_config():
+    return frame(view=(64, 64), source=(198, 150), stride=800, source_offset=0x10000,
+                 mesh_offsets=(0x80000, 0x81000),
+                 fovea_left=(16, 40, 8, 36), fovea_right=(24, 48, 20, 52))
+
+
+def small_meshes(config):
+    return {
+        "left": affine_mesh(config, ("100.3", "70.55"), ("0.78", "-0.11"), ("0.13", "0.81"), 11),
+        "right": affine_mesh(config, ("112.8", "70.8"), ("0.78", "-0.11"), ("0.13", "0.81"), 12),
+    }
+
+
+def small_case():
+    config = small_config()
+    return Case("small", "directed tests (back-pressure, resets, frame starts, registers)",
+                config, small_meshes(config), image_seed=2)
+
+
+def shared_words_case():
+    config = frame(view=(64, 64), source=(198, 150), stride=800, source_offset=0x10000,
+                   mesh_offsets=(0x80000, 0x81000),
+                   fovea_left=(0, 32, 0, 64), fovea_right=(16, 64, 32, 64))
+    left = small_meshes(config)["left"]
+    return Case("shared_words", "identical meshes, so the eyes read the same words",
+                config, {"left": left, "right": left.copy()}, image_seed=3)
+
+
+def conflicts_case():
+    config = frame(view=(128, 64), source=(432, 96), stride=1728, source_offset=0,
+                   mesh_offsets=(0x80000, 0x81000),
+                   fovea_left=(32, 96, 16, 48), fovea_right=(40, 104, 16, 48))
+    left = affine_mesh(config, ("40.5", "10.25"), ("1", "0.02"), ("-0.03", "1"), 21)
+    return Case("conflicts", "right mesh 256 px right of the left, so the eyes want other words of one bank",
+                config, {"left": left, "right": shifted(left, 256)}, image_seed=4)
+
+
+def edges_case():
+    config = frame(view=(96, 64), source=(4095, 8), stride=16384, source_offset=0,
+                   mesh_offsets=(0x80000, 0x81000),
+                   fovea_left=(48, 96, 0, 64), fovea_right=(0, 48, 0, 32))
+    left = explicit_mesh([
+        [(4000.25, 2.5), (4060.5, 3), (4094, 14), (4095.9375, 15)],
+        [(4010, 8), (4070.75, 15.5), (4095, 15.9375), (4095.9375, 20)],
+        [(4020.125, 15), (4090, 100), (4095.9375, 4095.9375), (4095.9375, 4095.9375)],
+    ])
+    right = explicit_mesh([
+        [(0, 0), (0.5, 0.25), (30.0625, 1), (64, 0)],
+        [(0, 6.5), (1, 8), (33.5, 7.75), (70, 9)],
+        [(0.0625, 15), (2, 15.9375), (40, 16), (4095.9375, 4095.9375)],
+    ])
+    return Case("edges", "4095-pixel-wide source, vertices at and past the last column and row",
+                config, {"left": left, "right": right}, image_seed=5)
+
+
+def edges_tall_case():
+    config = frame(view=(64, 96), source=(6, 4095), stride=32, source_offset=0x20000,
+                   mesh_offsets=(0x80000, 0x81000),
+                   fovea_left=(0, 64, 32, 96), fovea_right=(0, 32, 0, 96))
+    left = explicit_mesh([
+        [(4.5, 4000), (5, 4010.5), (5.9375, 4020)],
+        [(3.25, 4050), (5.5, 4094), (7, 4094.5)],
+        [(2, 4080), (4, 4095), (4095.9375, 4095.9375)],
+        [(0, 4095.9375), (1, 4095.9375), (5, 4095.9375)],
+    ])
+    right = explicit_mesh([
+        [(0, 0), (1.5, 0.5), (3, 1)],
+        [(0.25, 1000), (2.5, 1500.25), (4.75, 2000.5)],
+        [(1, 3000), (3, 3500), (5, 4000)],
+        [(1.5, 4094), (4, 4095), (5.9375, 4095.9375)],
+    ])
+    return Case("edges_tall", "4095-line source 6 pixels wide, vertices past the last row",
+                config, {"left": left, "right": right}, image_seed=6)
+
+
+def fovea_config(fovea_left, fovea_right):
+    return frame(view=(96, 64), source=(160, 120), stride=640, source_offset=0x40000,
+                 mesh_offsets=(0x80000, 0x81000), mesh_stride=1024,
+                 fovea_left=fovea_left, fovea_right=fovea_right)
+
+
+def fovea_meshes(config):
+    return {
+        "left": affine_mesh(config, ("20.75", "15.125"), ("0.7", "-0.04"), ("0.05", "0.72"), 31),
+        "right": affine_mesh(config, ("45", "15.5"), ("0.7", "-0.04"), ("0.05", "0.72"), 32),
+    }
+
+
+def fovea_empty_case():
+    config = fovea_config((40, 40, 8, 40), (16, 48, 40, 20))
+    return Case("fovea_empty", "empty rectangles, of zero width in the left eye and inverted in y in the right eye",
+                config, fovea_meshes(config), image_seed=7)
+
+
+def fovea_full_case():
+    config = fovea_config((0, 96, 0, 64), (0, 4094, 0, 4094))
+    writes = []
+    for address, value in model.register_writes(config):
+        # Set bits that the register map ignores or reads as zero
+        extra = {
+            model.VIEW_SIZE: 0x000A0015,
+            model.SOURCE_BASE_LOW: 0x1F,
+            model.SOURCE_STRIDE: 0x1F,
+            model.MESH_LEFT_BASE_LOW: 0x155,
+            model.MESH_RIGHT_BASE_LOW: 0x0AA,
+            model.MESH_STRIDE: 0x1FF,
+            model.FOVEA_RIGHT_X: 0x00010001,
+        }.get(address, 0)
+        writes.append((address, value | extra))
+    return Case("fovea_full", "whole view in both foveas with the right one clipped, and ignored register bits set",
+                config, fovea_meshes(config), image_seed=8, writes=writes)
+
+
+def mesh_error_case():
+    config = small_config()
+    errors = model.mesh_row_beat_addresses(config, "left", 1)
+    return Case("mesh_error", "as small, with left mesh row 1 returning SLVERR and zeros",
+                config, small_meshes(config), image_seed=2, error_beats=errors)
+
+
+def tile_error_case():
+    config = small_config()
+    errors = model.tile_row_beats(config, tile_x=16, tile_y=11, row=3)
+    return Case("tile_error", "as small, with row 3 of source tile (16, 11) returning SLVERR and zeros",
+                config, small_meshes(config), image_seed=2, error_beats=errors)
+
+
+def stride_case():
+    config = frame(view=(64, 64), source=(300, 64), stride=1312, source_offset=0xFE0,
+                   mesh_offsets=(0x80000, 0x81000),
+                   fovea_left=(0, 32, 0, 32), fovea_right=(32, 64, 32, 64))
+    meshes = {
+        "left": affine_mesh(config, ("50", "4"), ("3.75", "0.02"), ("0.1", "0.85"), 41),
+        "right": affine_mesh(config, ("29.75", "4.5"), ("3.75", "0.02"), ("0.1", "0.85"), 42),
+    }
+    return Case("stride", "stride of 1312 bytes (41 x 32), frame starting 32 bytes below a 4 KB boundary",
+                config, meshes, image_seed=9)
+
+
+def all_cases():
+    return [
+        workload_case("workload", lambda j: 24 + 4 * j,
+                      "throughput workload, disparity 24 to 56 px down the view"),
+        workload_case("disparity_40", lambda j: 40, "throughput workload at a fixed disparity of 40 px"),
+        workload_case("disparity_44", lambda j: 44, "throughput workload at a fixed disparity of 44 px"),
+        small_case(),
+        shared_words_case(),
+        conflicts_case(),
+        edges_case(),
+        edges_tall_case(),
+        fovea_empty_case(),
+        fovea_full_case(),
+        mesh_error_case(),
+        tile_error_case(),
+        stride_case(),
+    ]
+
+
+# Building and checking
+
+def build_memory(case, config, with_errors=True):
+    memory = model.Memory()
+    model.place_source(memory, config, source_image(config, case.image_seed))
+    for eye in EYES:
+        model.place_mesh(memory, config, eye, case.meshes[eye])
+    if with_errors:
+        for address in case.error_beats:
+            memory.zero_beat(address)
+    return memory
+
+
+def check_bursts(config):
+    """No tile row or mesh row burst may cross a 4 KB boundary."""
+    assert config.source_base % 32 == 0 and config.source_stride % 32 == 0
+    assert config.mesh_stride % 512 == 0
+    for eye in EYES:
+        assert config.mesh_base(eye) % 512 == 0
+        assert config.mesh_row_beats * 16 <= 512
+
+
+def cycle_bound(config, figures, tiles):
+    """Generous ceiling on core cycles for one frame, for hang detection."""
+    return 2 * figures["slots"] + 256 * tiles + 256 * config.mesh_rows + 4096
+
+
+def spot_check(case, config, memory, streams):
+    generator = random.Random(case.name)
+    for eye in EYES:
+        frame_slots = model.walk(config)
+        valid = frame_slots.valid[eye]
+        xs, ys = frame_slots.x[valid], frame_slots.y[valid]
+        picks = [0, len(xs) - 1] + [generator.randrange(len(xs)) for _ in range(SPOT_CHECKS)]
+        for index in picks:
+            direct = model.pixel_direct(config, memory, eye, int(xs[index]), int(ys[index]))
+            if direct != int(streams[eye][index]) & model.RGB_MASK:
+                raise AssertionError("%s %s pixel %d: direct path differs" % (case.name, eye, index))
+    if model.slot_count(config) <= 20000:
+        direct_slots = model.walk_direct(config)
+        frame_slots = model.walk(config)
+        vectorized = list(zip(frame_slots.x.tolist(), frame_slots.y.tolist(),
+                              frame_slots.valid["left"].tolist(), frame_slots.valid["right"].tolist(),
+                              frame_slots.periphery["left"].tolist(),
+                              frame_slots.periphery["right"].tolist()))
+        if vectorized != direct_slots:
+            raise AssertionError("%s: walk differs from the nested-loop walk" % case.name)
+
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_case(case, directory):
+    writes = case.writes or model.register_writes(case.config)
+    config = model.decode_registers(writes)
+    if config != case.config:
+        raise AssertionError("%s: register writes do not give the intended frame" % case.name)
+    if writes[-1] != (model.CONTROL, 1):
+        raise AssertionError("%s: CONTROL must be written last" % case.name)
+    check_bursts(config)
+
+    memory = build_memory(case, config)
+    streams = model.frame_streams(config, memory)
+    figures = model.frame_figures(config)
+    for eye in EYES:
+        assert streams[eye].size == figures["pixels_" + eye]
+    spot_check(case, config, memory, streams)
+
+    changed = None
+    if case.error_beats:
+        clean = model.frame_streams(config, build_memory(case, config, with_errors=False))
+        changed = sum(int(np.count_nonzero(clean[eye] != streams[eye])) for eye in EYES)
+        if changed == 0:
+            raise AssertionError("%s: the error beats change no pixel" % case.name)
+
+    tiles = model.demand_tiles_per_cell(config, memory)
+    bound = cycle_bound(config, figures, tiles)
+
+    directory.mkdir(parents=True, exist_ok=True)
+    write_lines(directory / "regs.hex", ["%02x%08x" % (address, value) for address, value in writes])
+    write_lines(directory / "mem.hex", memory.hex_lines())
+    write_lines(directory / "counts.hex", ["%08x" % value for value in (
+        figures["pixels_left"], figures["pixels_right"], len(case.error_beats), bound)])
+    write_lines(directory / "expect_l.hex", ["%08x" % word for word in streams["left"]])
+    write_lines(directory / "expect_r.hex", ["%08x" % word for word in streams["right"]])
+    write_lines(directory / "errors.hex", ["%010x" % address for address in case.error_beats])
+
+    summary = dict(figures, tiles=tiles, bound=bound, changed=changed)
+    if case.workload:
+        summary["budget"] = min(figures["pixels_left"], figures["pixels_right"]) * 1000 // GOAL_MPIX_PER_S
+    return summary
+
+
+# README
+
+README_HEAD = """\
+Test cases
+==========
+
+Every file in this folder, this one included, is generated by
+``model/make_cases.py`` from the reference model in ``model/``. Do not edit them
+by hand. Run ``python3 model/make_cases.py`` to write them again, and
+``python3 model/make_cases.py --check`` to confirm that the committed files
+match the generator. The generator uses fixed seeds, so two runs give the same
+bytes.
+
+Each case folder holds one frame: the register writes that set it up, the
+memory it reads, and the pixel streams that both eyes must produce. The streams
+are bit-exact, as the specification defines in its sections on the output walk
+and the arithmetic.
+
+Files
+-----
+
+Every file can be read by ``$readmemh`` as it stands. Values are hexadecimal
+without a prefix, one per line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``regs.hex``
+     - Register writes in order, 10 digits each: the register's byte address
+       (2 digits) and the data word (8 digits). They are written before
+       ``frame_start``, and the last one sets CONTROL.enable.
+   * - ``mem.hex``
+     - Image for ``logic [127:0] mem [0:65535]``, indexed by byte address bits
+       19:4. ``@XXXX`` lines set the index. Every address the block may read
+       lies in the window whose byte address bits 39:20 are 20'h12340.
+       Unlisted entries are never read by a correct design.
+   * - ``counts.hex``
+     - Four 8-digit words: left pixel count, right pixel count, number of
+       lines in ``errors.hex``, and a ceiling on the core cycles of the frame.
+   * - ``expect_l.hex``, ``expect_r.hex``
+     - The output pixel words of each eye in stream order, 8 digits each
+       (bit 31 first pixel, bit 30 periphery, R, G, B in bits 29:0).
+   * - ``errors.hex``
+     - Beat addresses, 10 digits each, whose reads must return SLVERR with zero
+       data. ``mem.hex`` holds zeros at those beats too. The file is empty when
+       the count is zero.
+
+The cycle ceiling is there to catch a hung frame, not to measure speed. It is
+2 x slots + 256 x T + 256 x (mesh rows) + 4096, where T is the number of
+distinct source tiles that each mesh cell touches, summed over cells and eyes.
+It assumes a compositor that is always ready and a memory that returns every
+burst within 100 cycles at one beat per cycle. A testbench that throttles
+either side must scale it.
+
+Each listed error beat is read at least once in the frame. The block fetches
+each mesh row once per frame, so ``mesh_error`` adds exactly one to
+AXI_ERROR_COUNT per frame. A tile row is read once per fill of its tile,
+which depends on the cache, so ``tile_error`` adds at least two.
+
+Register writes
+---------------
+
+Most cases write every configuration register once with exactly the value
+that the frame needs. ``fovea_full`` also sets bits that the register map
+ignores: bits 4:0 of both VIEW_SIZE fields, bits 4:0 of SOURCE_BASE_LOW and
+SOURCE_STRIDE, bits 8:0 of both mesh base registers and MESH_STRIDE, and bits
+0 and 16 of FOVEA_RIGHT_X (written as x0 = 1 and x1 = 4095). The frame must
+come out as if those bits were zero, and a read-back returns them as the
+register map says (VIEW_SIZE as written, the others as zero).
+
+Source images
+-------------
+
+Source pixel (x, y) of a case with image seed s is built from
+h = lowbias32((s << 24) | (y << 12) | x), where lowbias32(n) applies
+n ^= n >> 16, n *= 0x7FEB352D, n ^= n >> 15, n *= 0x846CA68B, n ^= n >> 16
+modulo 2^32. R is floor(x * 1024 / SW) + (h & 63) - 32 and G is
+floor(y * 1024 / SH) + ((h >> 6) & 63) - 32, both clamped to 0..1023, B is
+(h >> 12) & 1023, and bits 31:30 are h >> 30. Pixels of a tile that lie past the frame's last
+column or row are lowbias32 of the same key with bit 31 set, so that a missing
+clamp changes the output. Unused vertex slots at the end of a mesh row hold
+32'hFFFFFFFF.
+
+Throughput workload
+-------------------
+
+The case ``workload`` is the frame on which the throughput figure is measured.
+
+- The view is 512 x 256 pixels per eye, and the source frame is 360 x 168
+  pixels with a line stride of 1440 bytes at byte address 40'h12_3400_0000.
+- Vertex (i, j), for i = 0..16 and j = 0..8, sits at output pixel (32i, 32j).
+  With ox = 32i - 256, oy = 32j - 128, r2 = (ox^2 + oy^2) / 81920 and
+  g = 0.6 (1 - r2 / 16), its source position is x = 180 + g ox - d(j) / 2 in
+  the left eye and x = 180 + g ox + d(j) / 2 in the right eye, and
+  y = 84 + g oy in both. Each coordinate is rounded half up to 1/16 pixel.
+  This is a camera at 0.6 of the view's scale with mild barrel distortion
+  (6.25% at the corners).
+- The disparity d(j) is 24 + 4j source pixels, from 24 at the view's top edge
+  to 56 at its bottom edge, as a receding floor gives.
+- The left fovea is x in [116, 396), y in [58, 198), a centred 280 x 140
+  rectangle that covers 29.9% of the view. The right fovea is the same
+  rectangle moved 8 pixels to the right, x in [124, 404).
+- The meshes start at 40'h12_340C_0000 (left) and 40'h12_340C_2000 (right)
+  with a row pitch of 512 bytes. Every vertex lies inside the source frame,
+  with x from 8 to 352 and y from 8.1875 to 159.8125. The image seed is 1.
+
+``disparity_40`` and ``disparity_44`` are the same frame with d(j) fixed at
+40 and 44 source pixels.
+
+Each eye emits {pixels} pixels in {slots} slots, so the frame takes at least
+{slots} cycles. At 841 Mpx/s the smaller eye's {pixels} pixels must leave
+within {budget} cycles, which leaves {margin} cycles ({margin_percent:.1f}% of
+the slots) for misses, bank conflicts and the frame start.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - View
+     - Source
+     - Purpose
+     - Left pixels
+     - Right pixels
+     - Slots
+     - Cycle ceiling
+"""
+
+
+def readme_text(cases, summaries):
+    workload = summaries["workload"]
+    pixels = min(workload["pixels_left"], workload["pixels_right"])
+    if workload["pixels_left"] != workload["pixels_right"]:
+        raise AssertionError("workload eyes differ in pixel count")
+    margin = workload["budget"] - workload["slots"]
+    text = README_HEAD.format(pixels=pixels, slots=workload["slots"], budget=workload["budget"],
+                              margin=margin, margin_percent=100 * margin / workload["slots"])
+    for case in cases:
+        summary = summaries[case.name]
+        config = case.config
+        text += "   * - ``%s``\n" % case.name
+        text += "     - %d x %d\n" % (config.view_width, config.view_height)
+        text += "     - %d x %d\n" % (config.source_width, config.source_height)
+        text += "     - %s%s\n" % (case.purpose[0].upper(), case.purpose[1:])
+        text += "     - %d\n" % summary["pixels_left"]
+        text += "     - %d\n" % summary["pixels_right"]
+        text += "     - %d\n" % summary["slots"]
+        text += "     - %d\n" % summary["bound"]
+    return text
+
+
+def generate(directory):
+    cases = all_cases()
+    summaries = {}
+    for case in cases:
+        summary = write_case(case, directory / case.name)
+        summaries[case.name] = summary
+        line = "%-13s pixels %6d / %6d  slots %6d  tiles %5d  ceiling %8d" % (
+            case.name, summary["pixels_left"], summary["pixels_right"], summary["slots"],
+            summary["tiles"], summary["bound"])
+        if case.workload:
+            line += "  min cycles %d  budget at %d Mpx/s %d" % (
+                summary["slots"], GOAL_MPIX_PER_S, summary["budget"])
+        if summary["changed"] is not None:
+            line += "  pixels changed by errors %d" % summary["changed"]
+        print(line)
+    (directory / "README.rst").write_text(readme_text(cases, summaries))
+
+
+def compare_trees(expected, actual):
+    comparison = filecmp.dircmp(expected, actual)
+    problems = comparison.left_only + comparison.right_only + comparison.diff_files
+    for name, sub in comparison.subdirs.items():
+        problems += [name + "/" + item for item in sub.left_only + sub.right_only + sub.diff_files]
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--output", type=Path, default=CASES_DIR)
+    parser.add_argument("--check", action="store_true",
+                        help="generate into a scratch folder and compare with --output")
+    arguments = parser.parse_args()
+
+    if not arguments.check:
+        generate(arguments.output)
+        return 0
+
+    with tempfile.TemporaryDirectory() as scratch:
+        generate(Path(scratch))
+        problems = compare_trees(Path(scratch), arguments.output)
+    for problem in problems:
+        print("differs: %s" % problem)
+    print("cases match the generator" if not problems else "cases do not match the generator")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
