@@ -1,0 +1,20 @@
+// Behavioural model of the ASAP7 integrated clock gate, for simulation only
+module ICGx4_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Enable latch, transparent while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
