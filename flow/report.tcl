@@ -1,0 +1,67 @@
+# Timing, area and views of the placed block
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage 3_3_place
+
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# Area
+proc area_of {inst} {
+  set master [$inst getMaster]
+  expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+set cells 0
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [area_of $inst]}]
+  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    set tap_area [expr {$tap_area + [area_of $inst]}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + [area_of $inst]}]
+    if {[$master isSequential]} {
+      incr flops
+    }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+set report [open $env(BUILD)/reports/3_place.rpt w]
+puts $report "Placed block, slow corner, ideal clocks, wires estimated from placement"
+puts $report ""
+puts $report [format "Core             %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]]]
+puts $report [format "Cells            %d (%d sequential), %.1f um2" $cells $flops $cell_area]
+puts $report [format "Taps and caps    %.1f um2" $tap_area]
+puts $report [format "Macros           %.1f um2" $macro_area]
+puts $report [format "Utilization      %.1f%%" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+puts $report ""
+puts $report [format "Setup WNS        %.1f ps" [expr {min(0.0, [worst_slack -max])}]]
+puts $report [format "Setup TNS        %.1f ps" [total_negative_slack -max]]
+close $report
+
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end >> $env(BUILD)/reports/3_place.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $env(BUILD)/reports/3_place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $env(BUILD)/reports/3_place_electrical.rpt
+
+set file [open $env(BUILD)/reports/3_place.rpt]
+puts [read $file]
+close $file
+
+# Constraint coverage
+# Resets are left out of the input delay check, as a bound alone times them.
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
+  > $env(BUILD)/reports/3_place_setup.rpt
+if {[file size $env(BUILD)/reports/3_place_setup.rpt] > 0} {
+  error "report: check_setup finds gaps, see reports/3_place_setup.rpt"
+}
+
+write_def $env(BUILD)/3_place.def
+write_verilog $env(BUILD)/3_place.v
