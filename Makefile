@@ -89,7 +89,7 @@ $(BUILD)/reports/3_place.png: $(BUILD)/3_place.def flow/picture.tcl | $(BUILD)/r
 
 # Checks
 signoff_bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 early: $(BUILD)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def

@@ -1,0 +1,50 @@
+# Hamilton-WRP, the one flat level
+include = "signoff/hamilton_wrp.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/hamilton_wrp/1_synth.v"
+def = "build/hamilton_wrp/3_place.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hamilton_wrp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hamilton_wrp_shift.sdc"]
+
+# Macros, simulated with our own models, since the kit's ORs a write into the old word
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# Scan, added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# Scan ports in functional mode
+# The chains do not shift in this mode, so the ports only need a nominal budget
+# against the clock of their chain.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# Supply pads
+# The SoC's bumps, 16 um pads on a 50 um pitch for each rail, feed the M9 straps
+# under them. The points are written by the power grid stage
+# (reports/2_3_power_sources.toml) and copied here.
+[power]
+sources.VDD = [["M9", 14.560, 12.500], ["M9", 7.360, 12.500], ["M9", 14.560, 62.500], ["M9", 7.360, 62.500], ["M9", 14.560, 112.500], ["M9", 7.360, 112.500], ["M9", 14.560, 162.500], ["M9", 7.360, 162.500], ["M9", 57.760, 12.500], ["M9", 64.960, 12.500], ["M9", 57.760, 62.500], ["M9", 64.960, 62.500], ["M9", 57.760, 112.500], ["M9", 64.960, 112.500], ["M9", 57.760, 162.500], ["M9", 64.960, 162.500], ["M9", 115.360, 12.500], ["M9", 108.160, 12.500], ["M9", 115.360, 62.500], ["M9", 108.160, 62.500], ["M9", 115.360, 112.500], ["M9", 108.160, 112.500], ["M9", 115.360, 162.500], ["M9", 108.160, 162.500], ["M9", 158.560, 12.500], ["M9", 165.760, 12.500], ["M9", 158.560, 62.500], ["M9", 165.760, 62.500], ["M9", 158.560, 112.500], ["M9", 165.760, 112.500], ["M9", 158.560, 162.500], ["M9", 165.760, 162.500], ["M9", 208.960, 12.500], ["M9", 208.960, 62.500], ["M9", 208.960, 112.500], ["M9", 208.960, 162.500], ["M9", 266.560, 12.500], ["M9", 266.560, 62.500], ["M9", 266.560, 112.500], ["M9", 266.560, 162.500]]
+sources.VSS = [["M9", 40.160, 37.500], ["M9", 32.960, 37.500], ["M9", 40.160, 87.500], ["M9", 32.960, 87.500], ["M9", 40.160, 137.500], ["M9", 32.960, 137.500], ["M9", 83.360, 37.500], ["M9", 90.560, 37.500], ["M9", 83.360, 87.500], ["M9", 90.560, 87.500], ["M9", 83.360, 137.500], ["M9", 90.560, 137.500], ["M9", 140.960, 37.500], ["M9", 133.760, 37.500], ["M9", 140.960, 87.500], ["M9", 133.760, 87.500], ["M9", 140.960, 137.500], ["M9", 133.760, 137.500], ["M9", 184.160, 37.500], ["M9", 191.360, 37.500], ["M9", 184.160, 87.500], ["M9", 191.360, 87.500], ["M9", 184.160, 137.500], ["M9", 191.360, 137.500], ["M9", 234.560, 37.500], ["M9", 234.560, 87.500], ["M9", 234.560, 137.500]]
