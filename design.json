@@ -91,8 +91,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/hamilton_wrp_func.sdc",
-      "constraints/hamilton_wrp_shift.sdc"
+      "constraints/hamilton_wrp_func.sdc"
     ]
   },
   "goal": {
