@@ -48,3 +48,42 @@ output_ns = [0.0, 0.1]
 [power]
 sources.VDD = [["M9", 14.560, 12.500], ["M9", 7.360, 12.500], ["M9", 14.560, 62.500], ["M9", 7.360, 62.500], ["M9", 14.560, 112.500], ["M9", 7.360, 112.500], ["M9", 14.560, 162.500], ["M9", 7.360, 162.500], ["M9", 57.760, 12.500], ["M9", 64.960, 12.500], ["M9", 57.760, 62.500], ["M9", 64.960, 62.500], ["M9", 57.760, 112.500], ["M9", 64.960, 112.500], ["M9", 57.760, 162.500], ["M9", 64.960, 162.500], ["M9", 115.360, 12.500], ["M9", 108.160, 12.500], ["M9", 115.360, 62.500], ["M9", 108.160, 62.500], ["M9", 115.360, 112.500], ["M9", 108.160, 112.500], ["M9", 115.360, 162.500], ["M9", 108.160, 162.500], ["M9", 158.560, 12.500], ["M9", 165.760, 12.500], ["M9", 158.560, 62.500], ["M9", 165.760, 62.500], ["M9", 158.560, 112.500], ["M9", 165.760, 112.500], ["M9", 158.560, 162.500], ["M9", 165.760, 162.500], ["M9", 208.960, 12.500], ["M9", 208.960, 62.500], ["M9", 208.960, 112.500], ["M9", 208.960, 162.500], ["M9", 266.560, 12.500], ["M9", 266.560, 62.500], ["M9", 266.560, 112.500], ["M9", 266.560, 162.500]]
 sources.VSS = [["M9", 40.160, 37.500], ["M9", 32.960, 37.500], ["M9", 40.160, 87.500], ["M9", 32.960, 87.500], ["M9", 40.160, 137.500], ["M9", 32.960, 137.500], ["M9", 83.360, 37.500], ["M9", 90.560, 37.500], ["M9", 83.360, 87.500], ["M9", 90.560, 87.500], ["M9", 83.360, 137.500], ["M9", 90.560, 137.500], ["M9", 140.960, 37.500], ["M9", 133.760, 37.500], ["M9", 140.960, 87.500], ["M9", 133.760, 87.500], ["M9", 140.960, 137.500], ["M9", 133.760, 137.500], ["M9", 184.160, 37.500], ["M9", 191.360, 37.500], ["M9", 184.160, 87.500], ["M9", 191.360, 87.500], ["M9", 184.160, 137.500], ["M9", 191.360, 137.500], ["M9", 234.560, 37.500], ["M9", 234.560, 87.500], ["M9", 234.560, 137.500]]
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arsize", "m_axi_arburst"]
+reason = "every burst is INCR of 16-byte beats, and AXI4 still needs both fields driven"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["reset_core_n"]
+to = ["u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+reason = "the core reset pin asserts asynchronously and is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reset_cfg_n"]
+to = ["u_cfg_reset_sync.sync_stage1", "u_cfg_reset_sync.sync_stage2"]
+reason = "the configuration reset pin asserts asynchronously and is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.sync_stage2"]
+reason = "the register port sees whether the core domain is in reset through a two-flop synchronizer, to ignore frame starts then"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_control.start_ack", "u_frame_control.status_ack", "u_register_port.start_req", "u_register_port.status_req"]
+reason = "the four-phase start and status handshakes, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_fovea_left_x0", "u_register_port.hold_fovea_left_x1", "u_register_port.hold_fovea_left_y0", "u_register_port.hold_fovea_left_y1", "u_register_port.hold_fovea_right_x0", "u_register_port.hold_fovea_right_x1", "u_register_port.hold_fovea_right_y0", "u_register_port.hold_fovea_right_y1", "u_register_port.hold_mesh_left_base", "u_register_port.hold_mesh_right_base", "u_register_port.hold_mesh_stride", "u_register_port.hold_source_base", "u_register_port.hold_source_height", "u_register_port.hold_source_stride", "u_register_port.hold_source_width", "u_register_port.hold_view_height", "u_register_port.hold_view_width"]
+reason = "the holding set is loaded at an accepted frame start and stays unchanged until the core has taken it on the synchronized start request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_control.status_axi_error_count", "u_frame_control.status_frame_active", "u_frame_control.status_frame_count"]
+reason = "the core loads its status holding register before it raises the acknowledge, and the register port takes it on the synchronized acknowledge"
