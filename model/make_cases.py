@@ -32,6 +32,7 @@ class Case:
     error_beats: list = field(default_factory=list)
     writes: list = None
     workload: bool = False
+    one_set: bool = False
 
 
 # Source image
@@ -305,6 +306,75 @@ def stride_case():
                 config, meshes, image_seed=9)
 
 
+def one_set_meshes(left_x, right_x, top_y, bottom_y):
+    """Both eyes' corners on two mesh rows, each column at the x given for it."""
+    return {
+        "left": explicit_mesh([[(x, top_y) for x in left_x], [(x, bottom_y) for x in left_x]]),
+        "right": explicit_mesh([[(x, top_y) for x in right_x], [(x, bottom_y) for x in right_x]]),
+    }
+
+
+def one_set_tall_case():
+    """Every corner of both cells at one x, rows 512 source lines apart, so each block row steps four tiles."""
+    config = frame(view=(64, 32), source=(72, 530), stride=288, source_offset=0,
+                   mesh_offsets=(0x80000, 0x81000),
+                   fovea_left=(0, 0, 0, 0), fovea_right=(0, 0, 0, 0))
+    meshes = one_set_meshes(("4.5", "4.5", "4.5"), ("68.5", "68.5", "68.5"), "10", "522")
+    return Case("one_set_tall", "periphery cells spanning 512 source lines at one x, all tiles in one cache set",
+                config, meshes, image_seed=11, one_set=True)
+
+
+def one_set_wide_case():
+    """Cells 2048 source pixels wide, out and back, so each slot steps 16 tiles."""
+    config = frame(view=(64, 32), source=(2120, 8), stride=8480, source_offset=0,
+                   mesh_offsets=(0x80000, 0x81000),
+                   fovea_left=(0, 0, 0, 0), fovea_right=(0, 0, 0, 0))
+    meshes = one_set_meshes(("4.5", "2052.5", "4.5"), ("68.5", "2116.5", "68.5"), "2.5", "5.5")
+    return Case("one_set_wide", "periphery cells 2048 source pixels wide, all tiles in one cache set",
+                config, meshes, image_seed=12, one_set=True)
+
+
+DRAIN_UNUSED_TILE_ROWS = {"left": 4, "right": 5}
+
+
+def drain_case():
+    """Each eye's last box reaches one tile row further down than any of its pixels."""
+    config = frame(view=(64, 32), source=(216, 48), stride=864, source_offset=0x30000,
+                   mesh_offsets=(0x80000, 0x81000),
+                   fovea_left=(32, 64, 0, 32), fovea_right=(40, 64, 8, 24))
+    meshes = {
+        "left": explicit_mesh([
+            [(148, 4), (164, 4), (180, 4)],
+            [(148, 20), (164, 20), (180, "31.0625")],
+        ]),
+        "right": explicit_mesh([
+            [(196, 12), (212, 12), (196, 12)],
+            [(196, 28), (212, 28), (196, "39.0625")],
+        ]),
+    }
+    return Case("drain", "last cell's boxes take in a tile row that no pixel uses, 4 in the left eye and 5 in the right",
+                config, meshes, image_seed=10)
+
+
+PROBE_SKIP_TILE = (16, 3)
+
+
+def probe_skip_case():
+    """Cell 0 fills the set of the next cell's last box tile with tiles of its own."""
+    config = frame(view=(64, 32), source=(136, 280), stride=544, source_offset=0,
+                   mesh_offsets=(0x80000, 0x81000),
+                   fovea_left=(0, 32, 0, 32), fovea_right=(0, 0, 0, 0))
+    meshes = {
+        "left": explicit_mesh([
+            [("4.5", 10), (72, 17), (134, 17)],
+            [("4.5", 266), (72, 30), (134, 30)],
+        ]),
+        "right": explicit_mesh([[("44.5", 10)] * 3, [("44.5", 266)] * 3]),
+    }
+    return Case("probe_skip", "next cell's last box tile falls into a set that the current cell fills",
+                config, meshes, image_seed=13)
+
+
 def all_cases():
     return [
         workload_case("workload", lambda j: 24 + 4 * j,
@@ -321,6 +391,10 @@ def all_cases():
         mesh_error_case(),
         tile_error_case(),
         stride_case(),
+        one_set_tall_case(),
+        one_set_wide_case(),
+        drain_case(),
+        probe_skip_case(),
     ]
 
 
@@ -349,6 +423,108 @@ def check_bursts(config):
 def cycle_bound(config, figures, tiles):
     """Generous ceiling on core cycles for one frame, for hang detection."""
     return 2 * figures["slots"] + 256 * tiles + 256 * config.mesh_rows + 4096
+
+
+def footprint_tiles(config, memory, eye):
+    """Walk of the eye's valid slots and the tile keys (ty << 9 | tx) of their four footprint pixels."""
+    frame = model.walk(config)
+    valid = frame.valid[eye]
+    x = frame.x[valid].astype(np.int64)
+    y = frame.y[valid].astype(np.int64)
+    vertex_x, vertex_y = model.read_mesh(config, memory, eye)
+    xa, xb, ya, yb, _, _ = model.footprint(model.interpolate(vertex_x, x, y), model.interpolate(vertex_y, x, y),
+                                           config.source_width, config.source_height)
+    keys = np.stack([((tile_y >> 3) << 9) | (tile_x >> 3) for tile_x in (xa, xb) for tile_y in (ya, yb)], axis=1)
+    return frame.cell[valid].astype(np.int64), keys
+
+
+def new_tiles_per_slot(config, memory):
+    """Tiles that a valid slot touches and the eye's previous valid slot did not, summed over both eyes."""
+    total = 0
+    for eye in EYES:
+        _, keys = footprint_tiles(config, memory, eye)
+        previous = set()
+        for row in keys.tolist():
+            current = set(row)
+            total += len(current - previous)
+            previous = current
+    return total
+
+
+def cache_sets(keys, lines):
+    """Set indices of tile keys for a cache of 128 or 64 lines."""
+    tile_x = keys & 0x1FF
+    tile_y = keys >> 9
+    return ((tile_y & (3 if lines == 128 else 1)) << 3) | (tile_x & 7)
+
+
+def check_one_set(case, config, memory):
+    """Every tile of the frame falls into one set, and the eyes never share a tile."""
+    tiles = {eye: footprint_tiles(config, memory, eye)[1] for eye in EYES}
+    for lines in (128, 64):
+        sets = np.unique(np.concatenate([cache_sets(tiles[eye], lines).ravel() for eye in EYES]))
+        if sets.size != 1:
+            raise AssertionError("%s: tiles fall into %d sets of a %d-line cache" % (case.name, sets.size, lines))
+    if np.intersect1d(tiles["left"], tiles["right"]).size:
+        raise AssertionError("%s: the eyes share a tile" % case.name)
+
+
+def box_tiles(config, memory, eye, cell):
+    """Tile bounds (tx0, tx1, ty0, ty1) of the eye's box for a cell, as the fill-ahead forms it."""
+    band, column = divmod(cell, config.view_width // 32)
+    vertex_x, vertex_y = model.read_mesh(config, memory, eye)
+    corners_x = vertex_x[band:band + 2, column:column + 2] >> 4
+    corners_y = vertex_y[band:band + 2, column:column + 2] >> 4
+    last_x, last_y = config.source_width - 1, config.source_height - 1
+    return (min(int(corners_x.min()), last_x) >> 3, min(int(corners_x.max()) + 1, last_x) >> 3,
+            min(int(corners_y.min()), last_y) >> 3, min(int(corners_y.max()) + 1, last_y) >> 3)
+
+
+def last_box_tile_rows(config, memory, eye):
+    """First and last tile row of the eye's box for the last cell."""
+    last_cell = config.view_width // 32 * config.view_height // 32 - 1
+    return box_tiles(config, memory, eye, last_cell)[2:]
+
+
+def check_probe_skip(case, config, memory):
+    """Tile PROBE_SKIP_TILE is cell 1's, last in the left box's probe order after at least eight new
+    tiles, and shares its set with no other tile of the frame but cell 0's."""
+    tile_x, tile_y = PROBE_SKIP_TILE
+    key = tile_y << 9 | tile_x
+    cells, keys = footprint_tiles(config, memory, "left")
+    if key not in keys[cells == 1]:
+        raise AssertionError("%s: cell 1 does not use tile %s" % (case.name, PROBE_SKIP_TILE))
+    for eye in EYES:
+        for cell in (0, 1):
+            tx0, tx1, ty0, ty1 = box_tiles(config, memory, eye, cell)
+            if (eye, cell) != ("left", 1) and (tx1 - tx0 + 1) * (ty1 - ty0 + 1) <= 32:
+                raise AssertionError("%s: the %s box of cell %d is prefetched" % (case.name, eye, cell))
+    tx0, tx1, ty0, ty1 = box_tiles(config, memory, "left", 1)
+    if (tx1, ty1) != PROBE_SKIP_TILE:
+        raise AssertionError("%s: tile %s is not the last of cell 1's left box" % (case.name, PROBE_SKIP_TILE))
+    box = np.array([ty << 9 | tx for ty in range(ty0, ty1 + 1) for tx in range(tx0, tx1 + 1)])
+    cell_0 = []
+    for eye in EYES:
+        cells, keys = footprint_tiles(config, memory, eye)
+        cell_0.append(keys[cells == 0].ravel())
+    if np.setdiff1d(box[:-1], np.concatenate(cell_0)).size < 8:
+        raise AssertionError("%s: fewer than eight new tiles come before tile %s" % (case.name, PROBE_SKIP_TILE))
+    others = np.concatenate([box[:-1], footprint_tiles(config, memory, "right")[1].ravel()])
+    for lines in (128, 64):
+        if np.any(cache_sets(others, lines) == cache_sets(np.array([key]), lines)[0]):
+            raise AssertionError("%s: another tile shares the set of tile %s" % (case.name, PROBE_SKIP_TILE))
+
+
+def check_drain(case, config, memory):
+    """Each eye's last box ends in a tile row that none of the frame's pixels use, and the right eye's row is its alone."""
+    late_row = DRAIN_UNUSED_TILE_ROWS["right"]
+    for eye in EYES:
+        row = DRAIN_UNUSED_TILE_ROWS[eye]
+        _, keys = footprint_tiles(config, memory, eye)
+        if np.any((keys >> 9) >= row) or np.any((keys >> 9) == late_row):
+            raise AssertionError("%s: a %s pixel uses tile row %d or %d" % (case.name, eye, row, late_row))
+        if last_box_tile_rows(config, memory, eye)[1] != row:
+            raise AssertionError("%s: the %s eye's last box does not end in tile row %d" % (case.name, eye, row))
 
 
 def spot_check(case, config, memory, streams):
@@ -400,7 +576,15 @@ def write_case(case, directory):
         if changed == 0:
             raise AssertionError("%s: the error beats change no pixel" % case.name)
 
-    tiles = model.demand_tiles_per_cell(config, memory)
+    if case.one_set:
+        check_one_set(case, config, memory)
+        tiles = new_tiles_per_slot(config, memory)
+    else:
+        tiles = model.demand_tiles_per_cell(config, memory)
+    if case.name == "drain":
+        check_drain(case, config, memory)
+    if case.name == "probe_skip":
+        check_probe_skip(case, config, memory)
     bound = cycle_bound(config, figures, tiles)
 
     directory.mkdir(parents=True, exist_ok=True)
@@ -472,7 +656,9 @@ The cycle ceiling is there to catch a hung frame, not to measure speed. It is
 distinct source tiles that each mesh cell touches, summed over cells and eyes.
 It assumes a compositor that is always ready and a memory that returns every
 burst within 100 cycles at one beat per cycle. A testbench that throttles
-either side must scale it.
+either side must scale it. In ``one_set_tall`` and ``one_set_wide`` the cache
+cannot hold a cell's tiles, so there T counts, for every valid slot of an eye,
+the tiles that its footprint touches and the eye's previous slot did not.
 
 Each listed error beat is read at least once in the frame. The block fetches
 each mesh row once per frame, so ``mesh_error`` adds exactly one to
@@ -502,6 +688,45 @@ floor(y * 1024 / SH) + ((h >> 6) & 63) - 32, both clamped to 0..1023, B is
 column or row are lowbias32 of the same key with bit 31 set, so that a missing
 clamp changes the output. Unused vertex slots at the end of a mesh row hold
 32'hFFFFFFFF.
+
+Cache and fill-ahead cases
+--------------------------
+
+``one_set_tall`` and ``one_set_wide`` hold meshes that no camera gives, of the
+kind that a mesh row read with an AXI error can give. Every tile of both eyes
+falls into one set of the cache, for 128 lines and for 64, and the eyes never
+share a tile. So each demand miss must replace a line that the current cell
+has used, and the frame completes only if such lines can be replaced. Both
+views are 64 x 32 pixels with empty foveas, and both cells' boxes exceed 32
+tiles, so nothing is prefetched.
+
+- In ``one_set_tall`` every corner lies at x = 4.5 in the left eye and 68.5 in
+  the right eye, with mesh row 0 at y = 10 and row 1 at y = 522. Each block
+  row of a cell steps 32 source lines, which is four tiles down.
+- In ``one_set_wide`` the left eye's corners run from x = 4.5 to 2052.5 and
+  back across the two cells, and the right eye's 64 pixels further right, with
+  y = 2.5 in row 0 and 5.5 in row 1. Each slot steps 128 source pixels, which
+  is 16 tiles across.
+
+In ``drain`` the bottom right corner of the last cell lies at y = 31.0625 in
+the left eye and 39.0625 in the right eye. Its boxes therefore take in tile
+row 4 (source lines 32 to 39) and tile row 5 (lines 40 to 47), while no pixel
+of either eye reads below line 37, so the fill-ahead fetches tiles that
+nothing uses. The right eye's box comes last in the probe order, and its
+tiles in rows 1 to 3 are pending from cell 0, so the row 5 tiles are the last
+prefetch bursts of the frame. Every corner lies right of x = 128, so that the
+boxes use the upper bits of their bounds. The generator checks that no pixel
+uses row 4 or 5 and that each box ends in its row.
+
+In ``probe_skip`` the left eye's cell 0 runs from a column of corners at
+x = 4.5, 256 source lines tall, to one at x = 72, and cell 1 from there to
+x = 134 over 13 lines. So cell 0 steps down through the tiles of column 0
+and spreads over columns 0 to 8, while the left box of cell 1 holds tiles
+(9, 2) to (16, 3), none of which cell 0 uses. Its last tile, (16, 3), shares
+its cache set, for 128 lines and for 64, with no tile of the frame but cell
+0's. The right eye's corners all lie at x = 44.5, in other sets. Every other
+box holds more than 32 tiles, so the left box of cell 1 is the only one
+prefetched. The generator checks these facts.
 
 Throughput workload
 -------------------
