@@ -8,7 +8,8 @@ review. The implementation then changed the memory path, the cache rules, the
 frame handling, the pixel port and the register alignment, and the changed
 design was reviewed the same way, which gave S1 to S6. No requirement was
 eased. The fixes are in the specification and the interface specification.
-None of the covering tests or runs has been made yet, so each is marked to run.
+The testbench runs named below pass on commit b1f1864. Items marked "to run"
+are not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +31,10 @@ None of the covering tests or runs has been made yet, so each is marked to run.
      - Reads are issued at any edge into bank registers that run every cycle,
        and per-eye, per-parity delivery queues hand every word to its slot in
        order (S2 replaced the second register per bank first proposed).
-     - ``+test=stalls`` (stall started with a slot at B, S, D and X,
-       bit-exact), ``+test=conflicts``, RTL assertion that no bank read data is
-       dropped. To run.
+     - ``+test=backpressure`` and ``+test=conflicts`` (random and patterned
+       ready start stalls at every phase of the memory path, bit-exact), RTL
+       assertions that no bank read data is dropped and no queue overflows.
+       Passes. That every phase is hit is not checked from the ports.
    * - R2
      - The first slot of a frame misses. The stall closes every stage gate, so
        neither the valid bit that the fill writes nor the miss flag can change,
@@ -41,8 +43,9 @@ None of the covering tests or runs has been made yet, so each is marked to run.
      - The stall flags, the lookup retry, pending masks, priority bit, tags,
        bank registers, queues, fill unit, AXI master and output queues run on
        enables of their own.
-     - ``+test=stalls`` (first slot misses), ``+test=conflicts`` (a single
-       conflict costs one cycle). To run.
+     - ``+test=resets`` (core reset during a miss stall, then a frame),
+       ``+test=axi`` (long and uneven latency, so slots miss and wait). Passes.
+       That a single conflict costs exactly one cycle is not checked.
    * - R3
      - At power-up the root gate is off while reset is low, so the walker, AXI
        master and output stage see no edge and their valids stay unknown. A
@@ -51,9 +54,9 @@ None of the covering tests or runs has been made yet, so each is marked to run.
      - high
      - Each domain's synchronized reset opens its clock gates. Resets are held
        for at least 16 core_clk or 4 cfg_clk cycles.
-     - Four-state reset check, ``+test=resets`` (core reset while idle and
-       during a miss stall, each followed by a frame and by an access in the
-       first cycle after). To run.
+     - ``+test=resets`` (core reset while idle and during a miss stall, each
+       followed by a frame and by an access in the first cycle after). Passes.
+       Four-state reset check: to run.
    * - R4
      - With b2 = qx[1] and the right mesh 40 pixels right of the left, both
        eyes need the same bank in the same slot at every fetch, about 20,000
@@ -63,8 +66,8 @@ None of the covering tests or runs has been made yet, so each is marked to run.
        on idle banks, and the workload's disparity runs from 24 to 56 pixels.
        Storing every quad in both banks of its parity was not taken, because it
        drops the broadcast and rotating priority and forces 64 lines.
-     - ``+test=workload`` (``eye_mpix_per_s`` at least 841),
-       ``+test=disparity_40`` and ``+test=disparity_44`` print theirs. To run.
+     - ``+test=workload`` (fails below 841; 967.6), ``+test=disparity_40``
+       (954.4) and ``+test=disparity_44`` (961.1). Passes.
    * - R5
      - 7,004,160 pixels per eye at 840 Mpx/s take 8,338 us against a frame
        period of 8,333 us. The next frame start arrives during the frame, is
@@ -72,8 +75,8 @@ None of the covering tests or runs has been made yet, so each is marked to run.
      - medium
      - The goal is 841. A frame start during a frame waits one deep, and only
        one that finds another waiting is dropped and counted.
-     - Goal in the limits, ``+test=frames`` (frame starts during a frame and
-       two in a row). To run.
+     - Goal in the limits, ``+test=frame_starts`` (frame starts during a frame
+       and two in a row). Passes.
    * - R6
      - An AXI error on a mesh row returns zero vertices, so cells of the next
        bands get boxes of about 21,000 tiles per eye, 82 ms of fills that also
@@ -83,8 +86,8 @@ None of the covering tests or runs has been made yet, so each is marked to run.
      - Boxes are clamped to the source frame, a box of more than 32 tiles per
        eye is not prefetched, a cell's queued probes are dropped when the
        walker leaves it, and demand misses go first.
-     - ``+test=mesh_error`` (error response on a mesh row, the frame completes
-       within the case's cycle bound and the error is counted). To run.
+     - ``+test=axi`` (error response on a mesh row, the frame completes
+       within the case's cycle bound and the error is counted). Passes.
    * - R7
      - The macros draw 70 mW in about 200 x 84 um, 4.2 W/mm2. Scaled from an
        ASAP7 grid recorded at 1.3% drop at 1.6 W/mm2, that is 3.4 to 3.9%. The
@@ -94,8 +97,8 @@ None of the covering tests or runs has been made yet, so each is marked to run.
      - A macro grid of M5 straps, M7 straps over the whole block, M8 and M9 at
        least twice as dense over the macro row, and pad sources on a 50 um pitch
        per rail.
-     - Grid drop with estimated currents before placement, sign-off IR drop
-       at 3%. To run.
+     - Grid drop with estimated currents before placement (1.32%, run r01).
+       Sign-off IR drop at 3%: to run.
    * - R8
      - Ready goes straight into a flop, so with same-cycle valid/ready the
        block cannot tell whether a pixel left. Holding each pixel halves the
@@ -105,7 +108,7 @@ None of the covering tests or runs has been made yet, so each is marked to run.
      - An output queue per eye whose head is selected by the registered ready
        (S5 replaced the ready latency of one first chosen).
      - ``+test=backpressure`` (random ready on each eye alone and on both, every
-       pixel in order against the model). To run.
+       pixel in order against the model). Passes.
    * - R9
      - Fill-ahead covers only the next cell, so cell 0 runs on about nine serial
        demand misses, each also waiting behind prefetch bursts on a single
@@ -115,7 +118,7 @@ None of the covering tests or runs has been made yet, so each is marked to run.
        and mesh rows have IDs 0, 1 and 2, and demand goes first on the address
        channel.
      - ``+test=workload``, RTL assertion that a demand request never waits
-       behind a queued prefetch. To run.
+       behind a queued prefetch. Passes.
    * - S1
      - A bad mesh makes the current cell use all four ways of a set. A demand
        miss in that set may not replace them, their bits clear only when the
@@ -125,8 +128,9 @@ None of the covering tests or runs has been made yet, so each is marked to run.
        slots in Q and B, the current cycle's lookup hits and pending fills
        protect a line. A slot uses at most one way of a set per eye, so Q and B
        always leave a way once pending fills complete.
-     - ``+test=stalls`` (a mesh whose cell fills one set, the frame completes
-       within the case's cycle bound). To run.
+     - ``+test=edges`` (a cell 512 source lines tall and one 2,048 source
+       pixels wide, each stepping through one set, complete within the case's
+       cycle bound, bit-exact). Passes.
    * - S2
      - A stall that follows a conflict leaves three words of one bank waiting,
        the earlier slot's and both eyes' words of the conflicting slot. A data
@@ -135,8 +139,9 @@ None of the covering tests or runs has been made yet, so each is marked to run.
      - A four-word delivery queue per eye and parity. An early read is issued
        only with a place reserved, that is with fewer than four words of that
        eye and parity outstanding.
-     - ``+test=conflicts`` (conflict followed by a stall, bit-exact), RTL
-       assertions on queue overflow and dropped read data. To run.
+     - ``+test=conflicts`` (a frame with ready low 4 cycles in 13, so stalls
+       follow conflicts, bit-exact), RTL assertions on queue overflow and
+       dropped read data. Passes.
    * - S3
      - Prefetch bursts still outstanding when the last pixel leaves are lost
        when the root gate closes, or write lines of the next frame after its
@@ -144,16 +149,16 @@ None of the covering tests or runs has been made yet, so each is marked to run.
      - high
      - A frame stays active until every burst it issued has returned, and the
        root gate stays open until then.
-     - ``+test=frames`` (a waiting frame start while prefetches are
-       outstanding, next frame bit-exact on a different source image). To run.
+     - ``+test=frame_starts`` (prefetch bursts held back past the last pixel
+       with a frame start waiting, next frame bit-exact). Passes.
    * - S4
      - Register writes during the core's snapshot give one frame a mix of old
        and new values.
      - medium
      - A holding set copied at each accepted frame start, unchanged until the
        core has captured it.
-     - ``+test=frames`` (writes during a frame and next to a frame start),
-       sign-off clock-domain crossing check. To run.
+     - ``+test=frame_starts`` (every register rewritten while a start waits),
+       sign-off clock-domain crossing check on the placed netlist. Passes.
    * - S5
      - With a ready latency of one the block presents a pixel only after it
        has seen ready, so a compositor that waits for valid before it raises
@@ -163,7 +168,7 @@ None of the covering tests or runs has been made yet, so each is marked to run.
        data is held until both are high, and the registered ready selects the
        same pixel or the next.
      - ``+test=backpressure`` (a compositor that raises ready only after
-       valid). To run.
+       valid, and one that drops ready as valid rises). Passes.
    * - S6
      - A source stride that is not a multiple of 32 bytes puts a 32-byte tile
        row across a 4 KB boundary, which AXI forbids.
@@ -172,7 +177,7 @@ None of the covering tests or runs has been made yet, so each is marked to run.
        of 512 bytes, and their low register bits read as zero.
      - ``+test=stride`` (a frame starting 32 bytes below a 4 KB boundary, and
        the ``fovea_full`` case's ignored low bits read back as zero), and the
-       testbench's memory checks every burst in every run. To run.
+       testbench's memory checks every burst in every run. Passes.
 
 The first review also corrected the stage count (15 with the lookahead stage
 Q), moved the held-quad compare to a shadow at A because the quad registers
