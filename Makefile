@@ -29,19 +29,28 @@ MACROS := fakeram_256x128 fakeram_256x64
 SLOW_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*)) \
              $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*)) \
              $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+FAST_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_FF_nldm_2*)) \
+             $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_FF_nldm_2*)) \
+             $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+TYPICAL_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_TT_nldm_2*)) \
+                $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_TT_nldm_2*)) \
+                $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SPACE := $(subst ,, )
 
 export TOP BUILD THREADS CACHE_LINES PLATFORM_DIR RTL_FILES SDC_FUNC SDC_SHIFT
-export SIGNOFF_SDC_DIR LIMITS SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export SIGNOFF_SDC_DIR LIMITS SLOW_LIBS FAST_LIBS TYPICAL_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 
 LOGS := $(BUILD)/logs
 FLOW := flow/settings.tcl flow/load.tcl
 
 .PHONY: all synth floorplan place report signoff_bench early equiv check_floorplan ci clean
-.PHONY: cts route finish views signoff
+.PHONY: cts global_route route finish gds views signoff
 
 all: report
 
@@ -103,10 +112,157 @@ check_floorplan: $(BUILD)/2_3_power_grid.odb $(BUILD)/3_3_place.odb flow/check_f
 
 ci: signoff_bench report check_floorplan equiv early
 
-# Stages after placement are not written yet
-cts route finish views signoff:
-	@echo "make $@: this stage of the flow is not written yet" >&2
-	@false
+# Clock tree and repair at both corners
+cts: $(BUILD)/4_1_cts.odb
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb flow/cts.tcl $(FLOW)
+	$(PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+
+# Routing
+global_route: $(BUILD)/5_1_global_route.odb
+
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_1_cts.odb flow/global_route.tcl $(FLOW)
+	$(PNR) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
+
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(FLOW)
+	$(PNR) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+# Final checks, DEF, netlist, parasitics and a report at each corner
+finish: $(BUILD)/6_final.def $(foreach corner,slow fast typical,$(BUILD)/reports/6_corner_$(corner).rpt)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_2_route.odb flow/finish.tcl $(FLOW)
+	$(PNR) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
+
+$(BUILD)/reports/6_corner_%.rpt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/corner_report.tcl $(FLOW)
+	CORNER=$* $(PNR) flow/corner_report.tcl 2>&1 | tee $(LOGS)/6_corner_$*.log
+
+# GDS: the routed DEF with the kit's cell layouts; the macros have none
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	  --black-boxes '^($(subst $(SPACE),|,$(MACROS)))$$' --out $@ 2>&1 | tee $(LOGS)/6_gds.log
+
+# Views for the level above, the timing views one corner a session
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow fast
+
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+
+$(VIEWS):
+	mkdir -p $@
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(BUILD)/6_final.odb flow/views.tcl $(FLOW) | $(VIEWS)
+	$(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/7_views.log
+
+$(VIEWS)/$(TOP)_func.sdc: $(SDC_FUNC) $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views_sdc.tcl $(FLOW) | $(VIEWS)
+	MODE=func SDC=$(SDC_FUNC) $(PNR) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/7_views_func.log
+
+$(VIEWS)/$(TOP)_shift.sdc: $(SDC_SHIFT) $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views_sdc.tcl $(FLOW) | $(VIEWS)
+	MODE=shift SDC=$(SDC_SHIFT) $(PNR) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/7_views_shift.log
+
+$(VIEWS)/$(TOP)_func_undriven.sdc: $(SDC_FUNC) | $(VIEWS)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_func_undriven.sdc flow/views_timing.tcl $(FLOW)
+	CORNER=$* $(PNR) flow/views_timing.tcl 2>&1 | tee $(LOGS)/7_views_$*.log
+
+# Sign-off from a clean build
+# Every result is built again, then the sign-off command and the project's own
+# checks run; each project check is a make target added to PROJECT_CHECKS.
+PROJECT_CHECKS ?=
+SIGNOFF_ARGS ?= -D build=$(BUILD)
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) BUILD=$(BUILD) finish gds views
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) BUILD=$(BUILD) $$check || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------------
+# Own sign-off checks
+# Targets of the specification that the sign-off command does not measure,
+# one target each; own_checks runs them all. They judge the routed layout
+# once it exists, else the placed one.
+
+.PHONY: own_checks own_utilization own_slvt_share own_clock_insertion own_idle_power own_scan_shift own_reset_xcheck
+
+OWN := $(BUILD)/own
+OWN_CHECKS := utilization slvt_share clock_insertion idle_power scan_shift reset_xcheck
+PROJECT_CHECKS += own_checks
+PYTHON ?= python3
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
+
+CHECK_STAGE ?= $(if $(wildcard $(BUILD)/6_final.v),6_final,3_place)
+CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE).v
+CHECK_DEF ?= $(BUILD)/$(CHECK_STAGE).def
+CHECK_SPEF ?= $(wildcard $(BUILD)/$(CHECK_STAGE).spef)
+
+own_checks:
+	$(PYTHON) signoff/checks/run_checks.py --make '$(MAKE) --no-print-directory' --logs $(OWN)/logs $(OWN_CHECKS)
+
+# Utilization at the start of placement, and at every later stage built
+UTILIZATION_START ?= $(BUILD)/2_3_power_grid.odb
+UTILIZATION_STAGES ?= $(BUILD)/3_3_place.odb $(wildcard $(BUILD)/4_1_cts.odb $(BUILD)/5_2_route.odb $(BUILD)/6_final.odb)
+
+own_utilization: $(UTILIZATION_START) $(BUILD)/3_3_place.odb
+	$(PYTHON) signoff/checks/utilization.py --start $(UTILIZATION_START) --stages $(UTILIZATION_STAGES) \
+	  --target-pct 50 --tolerance-pct 2 --tool '$(PNR)' --work $(OWN)/utilization
+
+# SLVT share of the standard cells
+own_slvt_share: $(CHECK_NETLIST)
+	$(PYTHON) signoff/checks/slvt_share.py $(CHECK_NETLIST) --limit-pct 35
+
+# Clock insertion delay at SS, on the routed layout with its parasitics
+CLOCK_DEF ?= $(BUILD)/6_final.def
+CLOCK_SPEF ?= $(BUILD)/6_final.spef
+
+own_clock_insertion:
+	$(PYTHON) signoff/checks/clock_insertion.py --def $(CLOCK_DEF) --spef '$(CLOCK_SPEF)' \
+	  --limit-ps 350 --tool '$(OPENROAD_RUN)' --work $(OWN)/clock
+
+# Idle and full-load power of the standard cells, typical corner
+# The netlist runs the workload case for a steady window and, in a second run,
+# sits enabled with no frame started. Each run dumps only its window.
+CELL_MODELS := $(OWN)/cells.v
+MACRO_MODELS := $(foreach macro,$(MACROS),sim/$(macro).sv)
+POWER := $(OWN)/power/$(CHECK_STAGE)
+POWER_BENCH := tests/power/power_tb.sv
+
+$(CELL_MODELS): signoff/checks/cell_models.py
+	$(PYTHON) $< --kit $(PLATFORM_DIR)/verilog/stdcell --suffix _ASAP7_75t_L --suffix _ASAP7_75t_SL --output $@
+
+$(POWER)_idle.vcd $(POWER)_load.vcd: $(POWER)_%.vcd: $(CHECK_NETLIST) $(POWER_BENCH) $(CELL_MODELS) $(MACRO_MODELS) signoff/checks/idle_power.py
+	$(PYTHON) signoff/checks/idle_power.py simulate --window $* --netlist $(CHECK_NETLIST) --bench $(POWER_BENCH) \
+	  --models $(CELL_MODELS) $(MACRO_MODELS) --simulator '$(GATE_SIM_RUN)' --vcd $@ \
+	  --plusargs +idle_cycles=2000 +load_offset=8000 +load_cycles=2000
+
+own_idle_power: $(POWER)_idle.vcd $(POWER)_load.vcd $(CHECK_DEF)
+	$(PYTHON) signoff/checks/idle_power.py judge --def $(CHECK_DEF) --spef '$(CHECK_SPEF)' --netlist $(CHECK_NETLIST) \
+	  --idle-vcd $(POWER)_idle.vcd --load-vcd $(POWER)_load.vcd --limit-pct 15 --tool '$(OPENROAD_RUN)' --work $(OWN)/power
+
+# Scan shift through every chain of the layout netlist
+SCAN_CHAINS ?= $(BUILD)/reports/3_2_scan_chains.txt
+
+own_scan_shift: $(CHECK_NETLIST) $(BUILD)/3_2_scan_stitch.odb $(CELL_MODELS) tests/scan/scan_tb.sv
+	$(PYTHON) signoff/checks/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --bench tests/scan/scan_tb.sv \
+	  --models $(CELL_MODELS) $(MACRO_MODELS) --simulator '$(GATE_SIM_RUN)' --work $(OWN)/scan
+
+# Four-state reset check of the RTL
+RESET_RTL ?= $(RTL_FILES)
+
+own_reset_xcheck: $(RESET_RTL) tests/reset/reset_tb.sv
+	$(PYTHON) signoff/checks/reset_xcheck.py --rtl $(RESET_RTL) --models $(wildcard sim/*.sv) \
+	  --bench tests/reset/reset_tb.sv --simulator '$(SIM_RUN)' --work $(OWN)/reset

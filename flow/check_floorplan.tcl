@@ -128,7 +128,7 @@ foreach entry $boxes {
   if {$below eq ""} {
     check {[near $y1 $core_top]} [format "%s is flush with the north edge (top %.3f, core %.3f)" $name $y1 $core_top]
   } else {
-    check {[near $y1 [lindex $below 1]]} "$name stands right under [[lindex $below 4] getName]"
+    check {[near [expr {$y1 + $macro_stack_gap}] [lindex $below 1]]} "$name stands right under [[lindex $below 4] getName]"
   }
   set pins_west [expr {$orient eq "R0"}]
   set gap 1e9

@@ -17,5 +17,11 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_macros
+
+# Supplies
+check_supply_pins
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 write_db $env(BUILD)/3_3_place.odb

@@ -44,7 +44,9 @@ puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
 # Macro row, west to east
 # The mesh stores stand at the west end and the banks follow in pairs. Each
 # pair is mirrored back to back so that their pins, all on the macros' left
-# edge, face the pin channels.
+# edge, face the pin channels. The lower mesh store stands 0.24 um (five M4
+# tracks) below the upper one, whose lowest pin would otherwise lie too near
+# the other's edge for M4 spacing.
 proc macros_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -77,7 +79,8 @@ set core_left $core_margin
 set core_top [expr {$core_margin + $core_height}]
 set x $core_left
 place_macro -macro_name [[lindex $meshes 0] getName] -location [list $x [expr {$core_top - $mesh_height}]] -orientation MY
-place_macro -macro_name [[lindex $meshes 1] getName] -location [list $x [expr {$core_top - 2 * $mesh_height}]] -orientation MY
+place_macro -macro_name [[lindex $meshes 1] getName] \
+  -location [list $x [expr {$core_top - 2 * $mesh_height - $macro_stack_gap}]] -orientation MY
 set x [expr {$x + $mesh_width + $channel_width}]
 foreach {west east} $banks {
   place_macro -macro_name [$west getName] -location [list $x [expr {$core_top - $bank_height}]] -orientation R0
@@ -138,4 +141,5 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+check_macros
 write_db $env(BUILD)/2_1_floorplan.odb

@@ -10,6 +10,7 @@ set core_margin 2.16
 set layout_grid 2.16
 set channel_width 10.0
 set macro_halo 1.08
+set macro_stack_gap 0.24
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -45,3 +46,44 @@ set scan_swap {DFFHQN SDFH}
 # Placement
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL*}
+
+# Timing corners
+# Repair sees the slow corner for setup and the fast one for hold. Every
+# view and the final report of each corner are written with one corner loaded.
+set timing_corners {slow fast}
+set setup_margin 10
+set hold_margin 15
+set hold_buffer_percent 40
+
+# Clock tree
+# Clock wires are estimated as M5, where the tree is routed, in place of the
+# platform's average. The tree is built of SLVT buffers, smallest first, which
+# take about 40 ps off the insertion delay at SS against LVT, for a few hundred
+# cells.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_max_slew 60
+set root_clock_gate u_root_gate.u_cell
+set macro_clock_pin clk
+set macro_clock_lead 35
+set macro_clock_distance_cost 0.2
+
+# Routing
+# Global routing keeps back a share of each layer's tracks for the detailed
+# router.
+set routing_adjustments {M2-M7 0.25}
+set route_threads 8
+
+# Fill
+# A gap takes the threshold flavour of its neighbours, so both are listed.
+set decap_cells {}
+set filler_cells {}
+foreach flavour {L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$flavour
+  }
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
