@@ -71,7 +71,6 @@ module wrp_front (
   logic        cell_entered;
   logic        load_current;
   logic        corners_ready;
-  logic        corners_loaded;
   logic        first_probes_done;
   logic        fetch_busy;
   logic        fill_busy;
@@ -84,11 +83,12 @@ module wrp_front (
   logic        port_write_r;
   logic [7:0]  port_address;
   logic [63:0] port_write_data;
-  logic [1:0]  port_corner;
-  logic        port_high;
+  logic        capture_valid;
+  logic [1:0]  capture_corner;
+  logic        capture_high;
 
-  logic [127:0]       next_corners_l;
-  logic [127:0]       next_corners_r;
+  logic [31:0]        read_vertex_l;
+  logic [31:0]        read_vertex_r;
   logic [15:0]        base_x_l;
   logic [15:0]        base_y_l;
   logic signed [16:0] step_down_x_l;
@@ -162,10 +162,10 @@ module wrp_front (
     .port_write_r    (port_write_r),
     .port_address    (port_address),
     .port_write_data (port_write_data),
-    .port_corner     (port_corner),
-    .port_high       (port_high),
+    .capture_valid   (capture_valid),
+    .capture_corner  (capture_corner),
+    .capture_high    (capture_high),
     .corners_ready   (corners_ready),
-    .corners_loaded  (corners_loaded),
     .target_cell     (target_cell),
     .target_band     (target_band)
   );
@@ -179,10 +179,11 @@ module wrp_front (
     .port_write      (port_write_l),
     .port_address    (port_address),
     .port_write_data (port_write_data),
-    .port_corner     (port_corner),
-    .port_high       (port_high),
+    .capture_valid   (capture_valid),
+    .capture_corner  (capture_corner),
+    .capture_high    (capture_high),
     .load_current    (load_current),
-    .next_corners    (next_corners_l),
+    .read_vertex     (read_vertex_l),
     .base_x          (base_x_l),
     .base_y          (base_y_l),
     .step_down_x     (step_down_x_l),
@@ -200,10 +201,11 @@ module wrp_front (
     .port_write      (port_write_r),
     .port_address    (port_address),
     .port_write_data (port_write_data),
-    .port_corner     (port_corner),
-    .port_high       (port_high),
+    .capture_valid   (capture_valid),
+    .capture_corner  (capture_corner),
+    .capture_high    (capture_high),
     .load_current    (load_current),
-    .next_corners    (next_corners_r),
+    .read_vertex     (read_vertex_r),
     .base_x          (base_x_r),
     .base_y          (base_y_r),
     .step_down_x     (step_down_x_r),
@@ -221,9 +223,10 @@ module wrp_front (
     .frame_begin       (frame_begin),
     .walker_active     (walker_active),
     .cell_entered      (cell_entered),
-    .corners_loaded    (corners_loaded),
-    .corners_l         (next_corners_l),
-    .corners_r         (next_corners_r),
+    .corner_write      (capture_valid),
+    .corner_index      (capture_corner),
+    .corner_vertex_l   (read_vertex_l),
+    .corner_vertex_r   (read_vertex_r),
     .source_width      (source_width),
     .source_height     (source_height),
     .fill_busy         (fill_busy),
@@ -322,7 +325,7 @@ module wrp_front (
   end
 
   // The cell entered must be the cell whose corners were loaded
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && cell_entered) begin
       assert (w_slot.cell_start && (w_x[11:5] == target_cell) && (w_y[11:5] == target_band))
       else $error("corners loaded for another cell than the one entered");

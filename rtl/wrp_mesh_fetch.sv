@@ -28,10 +28,10 @@ module wrp_mesh_fetch (
   output logic         port_write_r,
   output logic [7:0]   port_address,
   output logic [63:0]  port_write_data,
-  output logic [1:0]   port_corner,
-  output logic         port_high,
+  output logic         capture_valid,
+  output logic [1:0]   capture_corner,
+  output logic         capture_high,
   output logic         corners_ready,
-  output logic         corners_loaded,
   output logic [6:0]   target_cell,
   output logic [6:0]   target_band
 );
@@ -64,12 +64,17 @@ module wrp_mesh_fetch (
   logic        row_complete;
   logic        fetch_done;
   logic        buffer_valid_next;
+  logic        buffer_half_next;
+  logic        reading_next;
   logic [7:0]  rows_done;
 
   logic        target_valid;
   logic        reading;
   logic [1:0]  read_step;
-  logic [1:0]  load_pipe;
+  logic        issue_valid;
+  logic [1:0]  issue_corner;
+  logic        issue_high;
+  logic        read_high;
   logic        rows_present;
   logic        read_start;
   logic [1:0]  read_slot;
@@ -133,14 +138,17 @@ module wrp_mesh_fetch (
   end
 
   // Beat buffer
-  // One beat is held and written as two words, so a beat is taken every third
-  // cycle at most. That is far above the rate the walk needs.
+  // One beat is held and written as two words. Ready is raised for the cycle
+  // in which the second word is sure to be written, since no corner read can
+  // start in it, so a beat is taken every second cycle.
   assign beat_accept = mesh_beat_valid && mesh_beat_ready;
   assign write_grant = buffer_valid && !reading;
   assign buffer_drain = write_grant && buffer_half;
   assign row_complete = buffer_drain && buffer_eye && buffer_last_beat;
   assign fetch_done = row_complete && (rows_done == row_last);
   assign buffer_valid_next = beat_accept || (buffer_valid && !buffer_drain);
+  assign buffer_half_next = !beat_accept && (buffer_half || write_grant);
+  assign reading_next = read_start || (reading && (read_step != 2'd3));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,11 +182,11 @@ module wrp_mesh_fetch (
         end else begin
           receive_beat <= receive_beat + 5'd1;
         end
-      end else if (write_grant) begin
-        buffer_half <= 1'b1;
+      end else begin
+        buffer_half <= buffer_half_next;
       end
       buffer_valid <= buffer_valid_next;
-      mesh_beat_ready <= fetch_active && !fetch_done && !buffer_valid_next;
+      mesh_beat_ready <= fetch_active && !fetch_done && (!buffer_valid_next || (buffer_half_next && !reading_next));
 
       if (row_complete) begin
         rows_done <= rows_done + 8'd1;
@@ -202,9 +210,10 @@ module wrp_mesh_fetch (
   // the ring once rows_done passes j+1, and every later row goes to a slot
   // whose row lies below the target band.
   assign rows_present = rows_done >= ({1'b0, target_band} + 8'd2);
-  assign read_start = target_valid && !reading && (load_pipe == 2'd0) && !corners_ready && rows_present;
+  assign read_start = target_valid && !reading && !issue_valid && !capture_valid && !corners_ready && rows_present;
   assign read_slot = target_band[1:0] + {1'b0, read_step[1]};
   assign read_word = read_step[0] ? (target_cell[6:1] + {5'd0, target_cell[0]}) : target_cell[6:1];
+  assign read_high = read_step[0] ^ target_cell[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,18 +222,18 @@ module wrp_mesh_fetch (
       target_valid <= 1'b0;
       reading <= 1'b0;
       read_step <= '0;
-      load_pipe <= '0;
+      issue_valid <= 1'b0;
+      capture_valid <= 1'b0;
       corners_ready <= 1'b0;
-      corners_loaded <= 1'b0;
     end else if (frame_begin) begin
       target_cell <= '0;
       target_band <= '0;
       target_valid <= 1'b1;
       reading <= 1'b0;
       read_step <= '0;
-      load_pipe <= '0;
+      issue_valid <= 1'b0;
+      capture_valid <= 1'b0;
       corners_ready <= 1'b0;
-      corners_loaded <= 1'b0;
     end else begin
       if (read_start) begin
         reading <= 1'b1;
@@ -235,11 +244,12 @@ module wrp_mesh_fetch (
         read_step <= read_step + 2'd1;
       end
 
-      // The store takes the last word three edges after the read is chosen
-      load_pipe <= {load_pipe[0], reading && (read_step == 2'd3)};
-      corners_loaded <= load_pipe[1];
+      // A read is chosen, leaves the pin registers, and its word is captured
+      // from the macro output, on three successive edges
+      issue_valid <= reading;
+      capture_valid <= issue_valid;
 
-      if (load_pipe[1]) begin
+      if (capture_valid && (capture_corner == 2'd3)) begin
         corners_ready <= 1'b1;
       end else if (cell_entered) begin
         corners_ready <= 1'b0;
@@ -257,17 +267,26 @@ module wrp_mesh_fetch (
     end
   end
 
-  // Store port: corner reads go first, beat words fill the other cycles
+  always_ff @(posedge clk) begin
+    if (reading) begin
+      issue_corner <= read_step;
+      issue_high <= read_high;
+    end
+    if (issue_valid) begin
+      capture_corner <= issue_corner;
+      capture_high <= issue_high;
+    end
+  end
+
+  // Store port, corner reads first
   assign port_read = reading;
   assign port_write_l = write_grant && !buffer_eye;
   assign port_write_r = write_grant && buffer_eye;
   assign port_address = reading ? {read_slot, read_word} : {rows_done[1:0], buffer_beat, buffer_half};
   assign port_write_data = buffer_half ? buffer_data[127:64] : buffer_data[63:0];
-  assign port_corner = read_step;
-  assign port_high = read_step[0] ^ target_cell[0];
 
   // Ring and burst checks
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && !frame_begin) begin
       if (write_grant && target_valid) begin
         assert (rows_done < ring_limit)

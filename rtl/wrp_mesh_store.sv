@@ -1,8 +1,8 @@
-// Mesh store of one eye: four vertex rows as a ring in one 256x64 macro (row
-// slot in address bits 7:6, two vertices a word), the next cell's corners as
-// read from it, and the current cell's interpolation terms. The terms are
-// formed from the next corners at the edge that issues the cell's first slot,
-// so that the W stage always sees the terms of the slot it holds.
+// Mesh store of one eye. One 256x64 macro holds four vertex rows as a ring
+// (row slot in address bits 7:6, two vertices a word), and registers hold the
+// next cell's corners as read from it and the current cell's interpolation
+// terms. The terms are formed from the next corners at the edge that issues
+// the cell's first slot, so the W stage always sees the terms of its slot.
 module wrp_mesh_store (
   input  logic                clk,
   input  logic                rst_n,
@@ -10,10 +10,11 @@ module wrp_mesh_store (
   input  logic                port_write,
   input  logic [7:0]          port_address,
   input  logic [63:0]         port_write_data,
-  input  logic [1:0]          port_corner,
-  input  logic                port_high,
+  input  logic                capture_valid,
+  input  logic [1:0]          capture_corner,
+  input  logic                capture_high,
   input  logic                load_current,
-  output logic [127:0]        next_corners,
+  output logic [31:0]         read_vertex,
   output logic [15:0]         base_x,
   output logic [15:0]         base_y,
   output logic signed [16:0]  step_down_x,
@@ -30,13 +31,6 @@ module wrp_mesh_store (
   logic [63:0] sram_write_data;
   logic [63:0] sram_read_data;
 
-  logic        issue_read;
-  logic [1:0]  issue_corner;
-  logic        issue_high;
-  logic        data_read;
-  logic [1:0]  data_corner;
-  logic        data_high;
-  logic [31:0] read_vertex;
 
   // Vertices of the next cell: 0 (i,j), 1 (i+1,j), 2 (i,j+1), 3 (i+1,j+1)
   logic [3:0][31:0] corner;
@@ -70,37 +64,14 @@ module wrp_mesh_store (
     .read_data  (sram_read_data)
   );
 
-  // Corner capture, two edges behind the pin registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_read <= 1'b0;
-      data_read <= 1'b0;
-    end else begin
-      issue_read <= port_read;
-      data_read <= issue_read;
-    end
-  end
+  // Corner capture, one edge behind the pin registers
+  assign read_vertex = capture_high ? sram_read_data[63:32] : sram_read_data[31:0];
 
   always_ff @(posedge clk) begin
-    if (port_read) begin
-      issue_corner <= port_corner;
-      issue_high <= port_high;
-    end
-    if (issue_read) begin
-      data_corner <= issue_corner;
-      data_high <= issue_high;
+    if (capture_valid) begin
+      corner[capture_corner] <= read_vertex;
     end
   end
-
-  assign read_vertex = data_high ? sram_read_data[63:32] : sram_read_data[31:0];
-
-  always_ff @(posedge clk) begin
-    if (data_read) begin
-      corner[data_corner] <= read_vertex;
-    end
-  end
-
-  assign next_corners = corner;
 
   // Current cell terms, x in bits 15:0 and y in bits 31:16 of a vertex
   always_ff @(posedge clk) begin

@@ -203,7 +203,7 @@ module wrp_walker (
   end
 
   // Corners must be in place whenever a cell's first slot is issued
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && advance && issue_cell_start) begin
       assert (corners_ready)
       else $error("cell entered without its corners");
