@@ -3,9 +3,14 @@ include = "signoff/hamilton_wrp.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder; make passes its own with -D build=...
+[vars]
+build = "build/hamilton_wrp"
+
 [files]
-synth = "build/hamilton_wrp/1_synth.v"
-def = "build/hamilton_wrp/3_place.def"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 # Modes
 [[mode]]
