@@ -138,9 +138,9 @@ module wrp_mesh_fetch (
   end
 
   // Beat buffer
-  // One beat is held and written as two words. Ready is raised for the cycle
-  // in which the second word is sure to be written, since no corner read can
-  // start in it, so a beat is taken every second cycle.
+  // One beat is held and written as two words. Ready is also raised for the
+  // cycle that writes the second word, which is known a cycle ahead because
+  // corner reads start from registers, so a beat is taken every second cycle.
   assign beat_accept = mesh_beat_valid && mesh_beat_ready;
   assign write_grant = buffer_valid && !reading;
   assign buffer_drain = write_grant && buffer_half;
