@@ -13,12 +13,14 @@ it. How the block works inside is described in the specification.
 Ports
 =====
 
-Every input is registered before it drives logic. Every output comes from a
-flop, except ``pix_*_data`` and ``pix_*_valid`` (a select after flops, with no
-path from any input) and constant outputs. In the constraints every input is
-driven by ``BUFx4_ASAP7_75t_L``, and outputs see 4 fF on the west and south
-edges and 10 fF on the east edge, whose wires cross the die. In ``shift`` mode
-every port gets 5 ns against its clock.
+Every input is registered before it drives logic, except ``m_axi_arready``,
+which drives the load of the AR register directly, because the register must
+take the next request at the edge where the current one is accepted. Every
+output comes from a flop, except ``pix_*_data`` and ``pix_*_valid`` (a select
+after flops, with no path from any input) and constant outputs. In the
+constraints every input is driven by ``BUFx4_ASAP7_75t_L``, and outputs see
+4 fF on the west and south edges and 10 fF on the east edge, whose wires cross
+the die. In ``shift`` mode every port gets 5 ns against its clock.
 
 West edge, AXI4 read master (400 ps input and output delay)
 -----------------------------------------------------------
@@ -236,25 +238,31 @@ The port uses a four-phase handshake on ``cfg_clk``:
 1. The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and
    ``cfg_wdata`` and holds them all until ``cfg_ack`` rises.
 2. The block captures ``cfg_req`` in a request flop at one rising edge and sets
-   ``cfg_ack`` at the next. The access is made at that second edge. A write
-   updates the register, and a read loads ``cfg_rdata``, which holds its value
-   while ``cfg_ack`` is high.
+   ``cfg_ack`` at the next. The access is made at that second edge. Every
+   access loads ``cfg_rdata`` with the register's value from before the
+   access, so a read returns the register and a write returns its old value.
+   ``cfg_rdata`` holds while ``cfg_ack`` is high.
 3. The requester drops ``cfg_req``. In the same way ``cfg_ack`` falls at the
-   second edge after that.
+   edge after the one that samples ``cfg_req`` low.
 4. A new request may be raised only after ``cfg_ack`` has fallen.
 
 So ``cfg_ack`` follows ``cfg_req`` two edges later in both directions, and a
-request takes four cycles with a prompt requester. Every request is
-acknowledged, including those to unused addresses. ``cfg_ack`` stays low while
-the configuration domain is in reset.
+request takes four cycles with a prompt requester. A requester may rely on
+only this much: ``cfg_ack`` changes no earlier than the second and no later
+than the eighth edge after ``cfg_req`` changes. Every request is acknowledged,
+including those to unused addresses. ``cfg_ack`` stays low while the
+configuration domain is in reset, which lasts two or three edges past the rise
+of ``reset_cfg_n`` (section Resets), so a request raised then waits that much
+longer.
 
 Register map
 ------------
 
 Registers are 32 bits at byte addresses. Bits outside the listed fields read 0
-and ignore writes. Unused addresses read 0 and ignore writes, and writes to
-read-only registers are ignored. Every read-write register resets to 0 on the
-configuration reset.
+and ignore writes. Unused addresses, every address that is not a multiple of 4
+among them (0x01, 0x0A, 0x41 or 0xFF, for example), read 0 and ignore writes,
+and writes to read-only registers are ignored. Every read-write register
+resets to 0 on the configuration reset.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +375,12 @@ configuration reset.
 The counters saturate at 0xFFFF. STATUS bits 0 and 2, FRAME_COUNT and
 AXI_ERROR_COUNT reflect the core domain. They reach the register port through
 synchronizers and a sampling handshake that runs continuously, so a read may
-return a value a few ``cfg_clk`` cycles old.
+return a value up to about 10 ``cfg_clk`` cycles old. STATUS bit 0,
+FRAME_COUNT and AXI_ERROR_COUNT read 0 from the cycle after STATUS bit 2 rises
+until the first sample after the core reset, and for about 5 ``cfg_clk`` cycles
+after a configuration reset. STATUS bit 1 is 1 from an accepted frame start
+until the core has taken the holding set and the handshake has completed, so it
+reads 1 for a few ``cfg_clk`` cycles even for a frame that starts at once.
 
 Fovea rectangles are in output pixels, on even coordinates, and are clipped to
 the view. A rectangle with x0 >= x1 or y0 >= y1 is empty, and that eye then
@@ -379,11 +392,14 @@ Frame start
 
 ``frame_start`` is a one-cycle pulse on ``cfg_clk``. It is accepted when
 CONTROL.enable is 1 and neither domain is in reset, and is otherwise ignored
-and not counted.
+and not counted. The pulse is registered before it is judged, so the
+acceptance and the copy below happen at the edge after the one that samples
+it.
 
 An accepted frame start with the holding set empty copies every read-write
-register into the holding set and sets STATUS bit 1. Writes after that do not
-change the holding set. The core takes the holding set as soon as no frame is
+register except CONTROL into the holding set and sets STATUS bit 1. Writes
+after that do not change the holding set, and clearing CONTROL.enable does not
+cancel the waiting frame. The core takes the holding set as soon as no frame is
 active, which frees it (STATUS bit 1 falls) and starts the frame. An accepted
 frame start that finds the holding set full is dropped and DROP_COUNT
 increments. So one frame start can wait behind a running frame, and a third is
@@ -437,7 +453,8 @@ slot are presented in the same cycle, and each leaves at most 20 cycles after
 its issue when nothing stalls. When one stream's ready is held low, that eye's
 output queue fills and then both streams stop. The compositor may hold either
 ready low at any time, but must not hold one stream's ready low until the other
-stream delivers a pixel, or both streams wait forever.
+stream delivers a pixel, or both streams wait forever. Each output queue holds
+four pixels, and with ready held high it never stops the pipeline.
 
 AXI read master
 ===============
@@ -460,7 +477,8 @@ may be low in any cycle.
    * - 0
      - Demand tile row
      - 2 (arlen 1)
-     - source base + (8 ty + r) x stride + 32 tx, for row r of tile (tx, ty)
+     - source base + min(8 ty + r, SH - 1) x stride + 32 tx, for row r of
+       tile (tx, ty)
    * - 1
      - Prefetch tile row
      - 2 (arlen 1)
@@ -471,12 +489,14 @@ may be low in any cycle.
      - mesh base of the eye + j x mesh stride, for row j
 
 The memory must return exactly arlen + 1 beats for each burst, with
-``m_axi_rlast`` on the last, and only the IDs that the block issued. Each ID
-returns in order, as AXI requires. Beats of different IDs may interleave at any
-beat, and the block accepts them in any such order. The block keeps up to 64
-bursts in flight on each tile ID and up to eight mesh rows. When several
-requests are ready, demand tile rows go first, then mesh rows, then prefetch
-tile rows.
+``m_axi_rlast`` on the last, and only the IDs that the block issued. A beat
+with any other ID is dropped. Each ID returns in order, as AXI requires. Beats
+of different IDs may interleave at any beat, and the block accepts them in any
+such order. The block keeps up to 64 bursts in flight on each tile ID and up to
+eight mesh rows. When several requests are ready, demand tile rows go first,
+then mesh rows, then prefetch tile rows. While a demand tile still has rows to
+request, including the few cycles in which its first address is computed, no
+mesh or prefetch burst is issued.
 
 A beat with ``m_axi_rresp`` other than OKAY increments AXI_ERROR_COUNT, and its
 data is used as returned. The frame goes on. A mesh row with an error can give
@@ -501,9 +521,9 @@ Bus byte order is little-endian: byte address A of a beat is in
 Source image. Pixel (x, y) of the SW x SH camera frame is the 32-bit word at
 source base + y x stride + 4x, with red in bits 29:20, green in 19:10 and blue
 in 9:0. Bits 31:30 are ignored. The block reads whole tile rows, so the stride
-must be at least 32 x ceil(SW/8) bytes, and memory must be readable for
-ceil(SH/8) x 8 lines. Pixels beyond SW and lines beyond SH are read but never
-used.
+must be at least 32 x ceil(SW/8) bytes, and pixels beyond SW in the last tile
+column are read but never used. Tile rows below the last line read line SH - 1
+again, so memory must be readable for SH lines.
 
 Meshes. Vertex (i, j) of an eye, for output pixel (32i, 32j), is the 32-bit word
 at mesh base + j x mesh stride + 4i, with i from 0 to W/32 and j from 0 to H/32.
@@ -551,9 +571,11 @@ Where requests meet
        write takes effect at the next accepted frame start.
    * - Register write near a frame start, with edge n the ``cfg_clk`` edge at
        which ``frame_start`` is high
-     - A write whose ``cfg_ack`` rose at edge n-1 or earlier is in the frame. One
-       whose ``cfg_ack`` rises at edge n or n+1 may be in it or not (the order
-       is free). A later one is not.
+     - A write whose ``cfg_ack`` rose at edge n or earlier is in the frame. A
+       later one is not, so a write whose ``cfg_req`` is first sampled at
+       edge n is not in it.
+   * - CONTROL.enable cleared while an accepted frame start waits
+     - The waiting frame still starts.
    * - Frame start during a frame, holding set empty
      - Accepted. It waits and starts when the running frame is no longer
        active.
@@ -577,8 +599,8 @@ Where requests meet
        value unless the register has been written since.
    * - Register access in the first cycle after the core reset ends
      - Completes normally, because the register port is in the other domain.
-       The core-side status may read its reset values, or values from before
-       the reset, until the sampling handshake has refreshed them.
+       STATUS bit 0, FRAME_COUNT and AXI_ERROR_COUNT read 0 until the sampling
+       handshake has refreshed them.
    * - Configuration reset while a frame start waits
      - Free. The core starts the waiting frame with the holding set's values,
        or never sees it.

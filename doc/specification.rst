@@ -8,13 +8,15 @@ position, a mesh interpolator turns it into a source coordinate, a source cache
 supplies the 2x2 source pixels around that coordinate, and a bilinear filter
 blends them. Both eyes travel through one pipeline of 15 stages that advances or
 stalls as a whole, and each eye leaves on a 32-bit valid/ready stream to the
-compositor. The block is one flat level on ASAP7 at 1.0 GHz, with about 48,000
-standard cells, eight 256x128 cache banks and two 256x64 mesh memories.
+compositor. The block is one flat level on ASAP7 at 1.0 GHz, with about 48,500
+standard cells after synthesis, eight 256x128 cache banks and two 256x64 mesh
+memories.
 
 What is seen at the ports and registers, and the outcome wherever requests meet,
 is given in the interface specification. This document explains how the block
-works and derives its sizes and margins. The RTL is not frozen. Cell counts,
-areas and the outline are estimates until trial synthesis replaces them.
+works and derives its sizes and margins. The RTL is not frozen, so the outline
+is not fixed yet. Layout figures name the run that gave them (r01, r03), as
+listed in the table of runs.
 
 .. list-table:: Names
    :header-rows: 1
@@ -179,8 +181,10 @@ Per 10-bit channel::
     out    = lerp(top, bottom, fy)
 
 This is a + (b - a) f / 64 rounded half up. The result lies between a and b,
-so it is never negative and fits 10 bits. The difference b - a is an 11-bit
-signed value, so each lerp is an 11 x 6 multiply, an add and a shift.
+so it is never negative and fits 10 bits. The RTL does not multiply. It sums
+a + 32 and, for i = 0 to 5, 2^i times (b if f[i] is 1, else a), which equals
+64a + (b - a) f + 32 exactly. The seven 10-bit terms go into one carry-save
+sum (at most 65,504), so each lerp fits one stage.
 
 Worked example
 --------------
@@ -325,7 +329,7 @@ at each edge where ``advance`` is 1, bubbles included.
    * - T
      - Per eye: fetch mask per parity, quad and tile coordinates, pixel
        selects, fx, fy
-     - Tag lookup, eight demand ports (two eyes x four parities)
+     - Tag lookup, eight demand ports (two eyes x four tile groups)
    * - Q
      - Adds line ids and the miss flag
      - Miss retry and allocation, early reads for this slot
@@ -431,7 +435,8 @@ in each bank, told apart by qy[1].
 
 A quad word holds pixel (0,0) of the quad in bits 29:0, (1,0) in 59:30, (0,1)
 in 89:60 and (1,1) in 119:90, and zeros in 127:120. Footprint pixel (x, y) is
-in the quad register of parity {y[1], x[1]}, at pixel {y[0], x[0]}.
+in the quad register of parity {y[1], x[1]}, at pixel {y[0], x[0]}. Extraction
+in E selects the rows ya and yb first, then the columns xa and xb of each.
 
 Why b2 is folded. The eyes differ mainly by a horizontal disparity. With
 b2 = qx[1] alone, any disparity that is a multiple of 8 source pixels puts both
@@ -440,8 +445,13 @@ cycles). The XOR of qx[6:1] aligns the eyes only at multiples of 256 pixels,
 beyond any disparity the headset sees.
 
 Tags, valid, pending, the used-by-current-cell bit of each line and a
-round-robin pointer per set are flops. All tags and held-quad shadows are
-cleared at frame start, because the source frame changes between frames.
+round-robin pointer per set are flops. The source frame changes between frames,
+so the one-cycle ``frame_begin`` pulse at a frame start clears the valid,
+pending and used bits, the held-quad shadows, the delivery queues and their
+counts, the miss and conflict flags, the allocation candidate, the probe
+register and any allocation in progress. The fill unit and the AXI master are
+idle by then, because a frame ends only when every burst has returned, and an
+assertion checks this rather than clearing them.
 
 Held quads
 ----------
@@ -449,8 +459,8 @@ Held quads
 Stage A keeps a shadow per eye and parity, holding the quad that the eye's quad
 register of that parity will hold once all earlier slots have passed X, with a
 valid bit. A needed quad equal to the shadow is not fetched. Otherwise it is
-fetched and the shadow updated at the advancing edge. The shadow sits at A because the quad
-registers trail A by several slots.
+fetched and the shadow updated at the advancing edge. The shadow sits at A
+because the quad registers trail A by several slots.
 
 Inside the fovea the source moves about 0.6 pixels per slot, so most slots need
 no bank. In the periphery it moves about 1.2 pixels per slot, and an eye needs
@@ -460,49 +470,88 @@ Lookup and misses
 -----------------
 
 Stage T looks up the tiles of the slot in register T, and the miss flag is
-registered with the slot into Q. A miss blocks. While the miss flag is 1 the
-lookup ports look up the slot in Q instead, Q's line ids update on hits, and the
-next miss flag is whether any of that slot's tiles still misses. A missing tile
-that is not pending is allocated, one per cycle, and a demand fill is requested.
-A missing tile that is already pending (for example from a prefetch) waits for
-that fill, with no second request.
+registered with the slot into Q. The tiles of one eye's footprint are adjacent,
+so they differ in {ty[0], tx[0]}, which we call the tile group. Each eye has
+one lookup port per group, and a port chooses among the quarter of the sets in
+its group only.
+
+A miss blocks. While the miss flag is 1 the lookup ports look up the slot in Q
+instead, Q's line ids update on hits, and the next miss flag is whether any of
+that slot's tiles still misses. The ports that miss on a tile that is not
+pending are registered as a miss mask. In the next cycle the first of them
+(left eye before right, groups 0 to 3 in order) becomes the allocation
+candidate, and its tile gets a demand fill. A missing tile that is already
+pending (for example from a prefetch) waits for that fill, with no second
+request.
+
+Allocation has a port of its own and takes two cycles, so a new decision starts
+at most every second cycle. The first cycle looks the tile up again, so a tile
+that has meanwhile become valid or pending is not allocated, and picks a victim
+(section Replacement and protection). The second writes the tag and sets the
+line pending. The demand candidate goes ahead of a probe.
 
 Fill
 ----
 
 A line is filled by eight AXI bursts of two beats, one per tile row r, at
-source_base + (8ty + r) * stride + 32tx. Beat 0 holds pixels 0 to 3 of the row
-(pixel k in bits 32k+29:32k) and beat 1 pixels 4 to 7. The fill unit pairs rows
-2r' and 2r'+1 into the four quads qy = 4ty + r', qx = 4tx to 4tx+3, which go to
-four distinct banks. A line is pending from allocation until all 16 quads are
-written, and valid after that.
+source_base + (8ty + r) * stride + 32tx. A row below the last source line
+repeats that line's address, so no burst reads outside the frame (the clamp in
+stage A never uses those rows). Beat 0 holds pixels 0 to 3 of the row (pixel k
+in bits 32k+29:32k) and beat 1 pixels 4 to 7. The fill unit pairs rows 2r' and
+2r'+1 into the four quads qy = 4ty + r', qx = 4tx to 4tx+3, which go to four
+distinct banks.
 
 Demand fills, prefetch fills and mesh rows use AXI IDs 0, 1 and 2, so each
-kind returns in order and a demand fill never waits behind prefetch data. On the
-address channel demand requests go first, then mesh rows, then prefetches, and
-an assertion in the RTL checks that a demand request does not wait behind a
-queued prefetch. The fill unit keeps up to 64 bursts in flight per tile ID
-(eight tiles of eight rows). At a read latency of 100 cycles and one beat per
-cycle, about 50 bursts of two beats cover the latency, so 64 leave some room.
+kind returns in order and a demand fill never waits behind prefetch data. Each
+tile ID has a tile queue that holds up to eight tiles (64 bursts) from
+allocation until their last beat. A tile's first row address takes four cycles
+to compute, and each further row adds the stride. A mesh row request waits in a
+one-entry register. The AR register takes demand rows first, then the mesh row,
+then prefetch rows, and while the demand queue has rows not yet requested
+(including the four cycles of a first address) no mesh or prefetch burst goes
+out. An assertion in the RTL checks that no prefetch row is issued while demand
+rows wait. At a read latency of 100 cycles and one beat per cycle, about 50
+bursts of two beats cover the latency, so 64 leave some room.
+
+The R channel is registered at the port and then enters a four-entry R queue.
+``m_axi_rready`` is a flop, set when the queue count after the edge plus the
+present rready is at most 3, because one beat can sit in the port register and
+one more can be taken at the next edge. A beat with an ID other than 0 to 2 is
+dropped, and an assertion fires. ``axi_error`` is registered one cycle after
+the port register. Mesh beats share the R queue and leave through a mesh beat
+register, which loads when it is empty or when the mesh stores take its beat. A
+mesh beat waiting at the head therefore blocks the tile beats behind it, and
+rready drops once the queue fills.
+
+The fill unit keeps the even row of each ID, and each beat of the odd row
+completes two quads. Each bank has a write register that drives the macro's
+write data directly and holds it until the arbiter grants the write. An
+odd-row beat is accepted only when the write registers of both its banks are
+free. A line is pending from allocation until its last write has reached the
+macro pins, and valid after that. The next tile of the same ID holds its first
+odd-row beat until then, so each ID has at most one tile finishing.
 
 Fill-ahead
 ----------
 
-When the walker issues the first slot of cell n, the fill unit computes, per
-eye, the box of cell n+1 (the next cell in walk order). It takes the minimum and
-maximum of the four corners' integer parts (x >> 4, y >> 4), adds one to the
-maximum for the footprint, clamps the box to the source frame and converts it
-to tiles. A separate probe port then looks up each tile. A tile that hits or
-is pending is skipped. A miss allocates a way that is neither protected nor used
-by the current cell, or is skipped when there is none, and requests a prefetch
-fill.
+When the walker enters cell n, the corners of cell n+1 (the next cell in walk
+order) are read from the mesh stores, and each eye's box gathers the minimum
+and maximum of their integer parts (x >> 4, y >> 4) as they come. The box adds
+one to the maximum for the footprint, is clamped to the source frame and is
+converted to tiles. The tiles go out as probes, left eye first and row by row,
+into the cache's one-entry probe register. ``probe_ready`` is a flop that means
+"register empty", so at most one probe is taken every two cycles. The
+allocation port then looks the tile up. A tile that hits or is pending is
+skipped. A miss allocates a way and requests a prefetch fill, or is skipped when
+the set has no way that a probe may take. A probe that misses waits while the
+prefetch tile queue is full.
 
 A cell at 0.6 scale spans about 20 source pixels, so a normal box has at most 16
 tiles per eye. A box of more than 32 tiles is not prefetched, because a bad mesh
 row (an AXI error returns zeros) can make a box of thousands of tiles. No box is
 computed at the end of the frame, or when the next cell's mesh rows are not yet
-in the store. Probes left for cell n+1 are dropped when the walker issues the
-first slot of cell n+2. Demand allocation goes ahead of probes in the same cycle.
+in the store. Probes left for cell n+1 are dropped when the walker enters cell
+n+2.
 
 At frame start no earlier cell has prefetched cell 0, so the walker issues its
 first slot only after the probes of cell 0 of both eyes have been accepted and
@@ -511,14 +560,19 @@ mesh rows 0 and 1 of both eyes are in the stores.
 Replacement and protection
 --------------------------
 
-A line is protected while the slot in Q or in B refers to it, while a lookup
-port hits it in the current cycle, and while it is pending. A protected line is
-not replaced.
+A way may be chosen as victim unless it is pending or the slot in Q or in B
+refers to it. A probe also passes over lines that the current cell has used, so
+prefetching the next cell does not evict the current cell's working set. The
+victim is the lowest way that is neither valid nor pending. Otherwise it is the
+first allowed way counting from the set's round-robin pointer. The pointer
+becomes victim + 1 after every decision.
 
-A demand miss takes an invalid way of the set if there is one, else the next way
-from the set's round-robin pointer that is not protected. It may replace a line
-that the current cell has used. A probe may not, so prefetching the next cell
-does not evict the current cell's working set.
+The write in the second allocation cycle is abandoned if the victim has become
+referenced by Q or B, is looked up by a demand port in that cycle, or (for a
+probe) has been used meanwhile. An abandoned demand allocation is decided again
+from the next miss mask, and an abandoned probe is dropped. The used bit of a
+line is set by a demand port hit and by a demand allocation, and all used bits
+are cleared at the edge where a slot with the cell-start bit enters T.
 
 Lines used by the current cell stay replaceable by demand misses to avoid a
 deadlock. A bad mesh can make one cell use all four ways of a set. A demand miss
@@ -527,15 +581,14 @@ clear only when the next cell starts, and the pipeline cannot get there.
 
 With the rules above no demand miss waits forever. The tiles of one eye's
 footprint are adjacent, and adjacent tiles differ in set index, so a slot uses
-at most one way of any set per eye, and two with both eyes. The slot in B then
-protects at most two ways of the missing tile's set, and the slot in Q at most
-one more (its other eye's tile), which leaves at least one way once the pending
-fills of that set have completed. Pending fills do complete during a miss stall,
-because the slot in B issues its demand reads at stalled edges too, which frees
-the banks for fill writes, and fill writes go ahead of early reads. Probe hits
-protect a line for one cycle only, and the probe queue is finite. Demand
-allocation also goes first in any cycle, so a probe cannot take the way that a
-waiting demand miss needs.
+at most one way of any set per eye, and two with both eyes. During a demand
+miss the slot in Q holds at most one other way of the missing tile's set (its
+other eye's tile) and the slot in B at most two, which leaves at least one way
+once the pending fills of that set have completed. Pending fills do complete
+during a miss stall, because the slot in B issues its demand reads at stalled
+edges too, which frees the banks for fill writes, and fill writes go ahead of
+early reads. A way that a probe has taken is pending only until its fill
+completes, and the demand candidate goes first at the allocation port.
 
 Slots behind B need no protection. A slot leaves B only with all its demand
 reads issued, and those reads reach the macro at the next edge. A replaced line
@@ -555,16 +608,19 @@ cycle it serves, in this order:
 1. The unissued demand reads of the slot in B. When both eyes read the same
    word of a bank, one read serves both. When they read different words of one
    bank they conflict, and the eye with priority is served. The priority bit
-   flips on each conflict.
+   flips on each such conflict.
 2. Fill writes, on banks that no demand read uses.
-3. Early reads for the slot in Q, on banks still free, for words whose lines
-   hit.
+3. Early reads for the slot in Q, for words whose lines hit, on banks with
+   neither a demand read nor a waiting fill write. When the two eyes want
+   different words of one bank, the eye with priority goes first, and the
+   priority bit stays as it is.
 
-An early read of eye e and parity p is allowed only when the slot in B has no
-unissued demand read of (e, p) at the start of the cycle, and fewer than four
-words of (e, p) are outstanding (issued and not yet taken at X). So at most one
-word per eye and parity is issued in a cycle, and reads of each (e, p) are
-issued in slot order.
+An early read of eye e and parity p is allowed only when the miss flag is 0,
+the slot in B has no unissued demand read of (e, p) at the start of the cycle,
+and fewer than four words of (e, p) are outstanding. A 3-bit count per eye and
+parity holds the words issued and not yet taken at X. So at most one word per
+eye and parity is issued in a cycle, and reads of each (e, p) are issued in
+slot order.
 
 The conflict flag is registered at each edge for the slot that will be in B in
 the next cycle. It is 1 when, after this cycle's issues, that slot still has two
@@ -578,15 +634,17 @@ in the RTL checks.
 Bank registers and delivery queues
 ----------------------------------
 
-Each bank has address, enable, write-data and tag flops at the macro pins (S),
-the macro, and a bank data register (D) that captures the macro output at the
-edge after each read. All of these are clocked in each cycle, whatever the
+Each bank has address, enable, write and tag flops at the macro pins (S), the
+macro, and a bank data register (D) that captures the macro output at the edge
+after each read. The write data comes straight from the fill unit's write
+register of the bank. All of these are clocked in each cycle, whatever the
 stall does, because the macro's read data is valid only in the cycle after a
-read. The bank data register's tag is an eye mask (both eyes for a shared word)
-and a valid bit.
+read. The bank data register's tag is an eye mask, with both eyes for a shared
+word and none when it holds no read.
 
 Per eye and parity, a four-entry delivery queue of 120-bit words is fed from the
-two bank data registers of that parity (b2 = 0 and 1). A word for eye e in the
+two bank data registers of that parity (b2 = 0 and 1). It has a write and a read
+pointer, and its head comes through a 4:1 select. A word for eye e in the
 bank data register of bank {b2, p} is pushed into queue (e, p) at the next edge,
 unless stage X takes it at that edge directly. At an advancing edge the slot in
 X loads quad register (e, p) for each parity it fetches, from the queue head,
@@ -720,11 +778,21 @@ The stall is the OR of three flags, each a flop output: the miss flag (slot in
 Q), the conflict flag (slot in B) and the output flag (an output queue that
 could not take the pixels in flight). So the stall is settled at the start of
 the cycle and has nearly the whole cycle to spread. It drives the enables of the
-stage clock gates (about 300, inferred by synthesis from the stage registers'
-``if (advance)`` enables), not the flops, so its net reaches hundreds of loads
-instead of ten thousand. The output flag is computed from registered queue
-occupancy, so no pixel is dropped or duplicated, and the pipeline keeps one
-pixel per cycle while ready stays high.
+clock gates, not the flops. Synthesis infers about 990 gates (ICGx4) from the
+registers' enables, the stage registers' ``if (advance)`` among them, so the
+stall net reaches gates rather than some 16,000 flops.
+
+Each eye's output queue has four entries, with the head in entry 0, and shifts
+when a pixel is taken. Because ``pix_*_ready`` only feeds a flop, a transfer is
+known one cycle after its edge, so the queue's count holds the entries after the
+last write, including one that may have left at the last edge (pop is the
+registered valid and ready). The port shows entry 1 when a pixel left at the
+last edge and entry 0 otherwise, and valid is high while the count exceeds pop.
+The output flag is a flop loaded with whether the next count is 4, because one
+more pixel can arrive before the flag stops the pipeline. With ready always high
+the count stays at 2, so the queue never stalls the pipeline, and from there
+ready must be low for two cycles before the flag rises. No pixel is dropped or
+duplicated, and the queue reports busy while its count is not 0.
 
 The logic that ends a stall keeps running while the stall holds the stages, on
 separate enables: the miss flag and its retried lookup, the conflict flag, the
@@ -735,11 +803,14 @@ slot in Q still lacks a valid line, and the conflict flag clears once the
 loser's read is issued.
 
 A root clock gate (``u_root_gate``) at the clock's entry turns off everything
-that waits between frames: walker, interpolators, tags, arbiter, queues,
-filters and the SRAM clocks. Its enable is high while a frame is active, a
-frame start is pending or the core reset is active. The always-on branch keeps only the
-frame-start synchronizer and snapshot, the root gate's control and the status
-responder. The test enable of all clock gates is ``scan_en``.
+that waits between frames: walker, interpolators, tags, arbiter, queues, filters
+and the SRAM clocks. Its enable is ``root_enable_q | !core_rst_n``. The flop
+``root_enable_q`` is set at the edge where the core takes a start and stays set
+while the frame is active and not done, so the gate opens at the same edge that
+raises ``frame_begin``. The always-on branch keeps the start synchronizer, the
+snapshot, frame activity, the counters, the root gate's control and the status
+responder, so the enable needs no term for a pending start or a status sample.
+The test enable of all clock gates is ``scan_en``.
 
 Flops have synchronous resets, and a synchronous reset needs clock edges. The
 synchronized reset of each domain therefore forces all enables of that domain
@@ -749,35 +820,55 @@ gates, the root gate included.
 Frames and configuration
 ========================
 
-The configuration registers live in the cfg_clk domain. An accepted frame start
-copies all read-write registers into a holding set of cfg_clk flops and raises
-a level request, ``start_req``. Later register writes do not change the holding
-set. The core domain sees ``start_req`` through a two-flop synchronizer and,
-when no frame is active, copies the holding set into its snapshot registers,
-raises ``start_ack`` and starts the frame. The holding set is stable from before
-``start_req`` rises until the core has acknowledged, so its bits cross without
-synchronizers, qualified by the handshake. The cfg side drops ``start_req`` when
-it sees ``start_ack``, and frees the holding set when it then sees ``start_ack``
-fall. A frame start during a frame thus waits, one deep, and starts as soon as
-the current frame has drained. One that finds the holding set full is dropped
-and counted.
+The configuration registers live in the cfg_clk domain. ``frame_start`` is
+registered once before it is accepted, so a start sampled at the same edge as a
+write's request sees the values from before that write. An accepted frame start
+copies every read-write register except CONTROL (251 bits) into a holding set of
+cfg_clk flops and raises a level request, ``start_req``. Later register writes
+do not change the holding set, and clearing CONTROL.enable does not cancel a
+frame that waits. The core domain sees ``start_req`` through a two-flop
+synchronizer and, when no frame is active, copies the holding set into its
+snapshot registers, raises ``start_ack`` and starts the frame. The holding set
+is stable from before ``start_req`` rises until the core has acknowledged, so
+its bits cross without synchronizers, qualified by the handshake. The cfg side
+drops ``start_req`` when it sees ``start_ack``, and frees the holding set when
+it then sees ``start_ack`` fall. A frame start during a frame thus waits, one
+deep, and starts as soon as the current frame has drained. One that finds the
+holding set full is dropped and counted. The full flag (STATUS bit 1) is
+``start_req`` or the wait for ``start_ack`` to fall, so it reads 1 for a few
+cycles even for a frame that starts at once.
 
 The holding set replaces a snapshot taken directly from the registers, because
 register writes during such a snapshot could give a frame a mix of old and new
-values. Its data bits have no reset, so a configuration reset does not disturb
-a waiting frame's values.
+values. The holding set has no reset, so a configuration reset does not
+disturb a waiting frame's values, and the core's snapshot has none either.
 
 A frame is active from its start until the last pixel of both eyes has been
 accepted and all AXI bursts it issued (demand, prefetch and mesh) have returned
 their last beats. Only then can the root gate close and the next frame start. A
 frame that ended with its pixels alone would leave prefetch bursts in flight,
 whose data would then be lost behind a closed root gate or land in lines of the
-next frame after its tags were cleared.
+next frame after its tags were cleared. The frame ends on a registered "all
+idle" of the front, the cache, both filters and both output queues. It is
+ignored for the first 7 cycles after the start, until the units have seen
+``frame_begin``, and an assertion fires if no unit is busy by then. The cache's
+busy flag is a flop that also counts the A register and the probe and mesh
+request inputs, so it has no gap while a slot or request crosses into the
+cache.
 
-Status (frame active, core in reset, frame count, AXI error count) reaches the
-cfg domain through a sampling handshake that runs continuously, so read values
-may be a few cfg_clk cycles old. AXI read errors are counted, and the frame goes
-on with the returned data.
+Status (frame active, frame count, AXI error count) reaches the cfg domain
+through a four-phase sampling handshake that runs continuously. The cfg side
+raises ``status_req`` when it sees ``status_ack`` low, and drops it, loading its
+shadow, when it sees ``status_ack`` high. The responder in the core, on the
+always-on clock, drives ``status_ack`` from the synchronized request and
+captures the three values at the request's rising edge. Read values are thus up
+to about 10 cfg_clk cycles old. The shadow reads 0 while the core is seen in
+reset, and for about 5 cfg_clk cycles after a configuration reset.
+
+AXI read errors are counted, and the frame goes on with the returned data. The
+counter runs on the always-on clock and takes the cache's one-cycle error pulse
+only when a flop records that the gated clock had an edge, so each pulse counts
+once.
 
 Clocks, resets and modes
 ========================
@@ -799,7 +890,9 @@ Clocks, resets and modes
      - Register port, configuration registers, holding set, frame start
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. The SS
-corner is 0.63 V at 100 C. In ``shift`` the constraints set ``scan_en`` to 1 by
+corner is 0.63 V at 100 C. The constraints derate every delay by 5% (0.95
+early, 1.05 late) and the macros' cell delays by 10%, because their model is
+typical only. In ``shift`` the constraints set ``scan_en`` to 1 by
 case analysis, and both clock ports carry 100 MHz from the tester. The signals
 that cross between the clocks are ``start_req``, ``start_ack``, the holding set,
 the status handshake and the core reset, each through the scheme above.
@@ -807,8 +900,12 @@ the status handshake and the core reset, each through the scheme above.
 Each reset is asynchronous at the pin and synchronized in its domain by
 ``wrp_reset_sync``, whose two flops are the only ones with an asynchronous
 input. All other flops use their domain's synchronous reset, because ASAP7 has
-no scan flop with an asynchronous reset. The cfg domain also synchronizes the
-raw ``reset_core_n``, to know when the core is in reset.
+no scan flop with an asynchronous reset. The cfg domain sees the core reset by
+synchronizing the output of the core reset synchronizer, not the raw pin, so
+the pin reaches only its own reset synchronizer. STATUS bit 2 reads that view,
+and it gates the acceptance of a frame start. The cfg reset synchronizer
+releases its domain two or three cfg_clk edges after ``reset_cfg_n`` rises, so
+a request raised in that window waits longer for ``cfg_ack``.
 
 Core reset alone (``reset_core_n`` low for at least 16 core_clk cycles). The
 frame in flight ends. Tags, queues, fill state and the frame and AXI error
@@ -832,14 +929,20 @@ open, so all flops see reset edges.
 Scan
 ====
 
-Full scan, with eight chains, seven in core_clk and one in cfg_clk, so no chain
-crosses a domain. With 10,000 to 12,000 flops a core chain holds about 1,500
-flops. Flops are synthesized as DFFHQN and swapped to SDFH after the floorplan,
-so the chains invert. The chains are stitched by placement after the first global
-placement, and none ends on a synchronizer's first stage. The reset
-synchronizer flops stay off the chains, because they have an asynchronous input.
-The RTL declares ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` and ties
+Full scan, with eight chains, seven on core_clk and one on cfg_clk, so no chain
+crosses a domain. Flops are synthesized as DFFHQN and swapped to their scan
+twin SDFH after the floorplan, so every link inverts. The four flops of the two
+reset synchronizers have an asynchronous input and no scan twin, and stay off
+the chains. Every clock gate takes ``scan_en`` as its test enable. The RTL
+declares ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` and ties
 ``scan_out`` low.
+
+The chains are stitched by location after global placement. Chains 0 to 6 share
+the core_clk flops in equal counts, in stripes from west to east, and each chain
+runs north and back south, so that it starts and ends by its pins on the south
+edge. Chain 7 holds the cfg_clk flops. A synchronizer's first stage shifts
+straight into its second stage, so no chain ends on a first stage. In run r01
+the core chains held about 2,180 flops each and the cfg_clk chain 627.
 
 Throughput budget
 =================
@@ -903,49 +1006,66 @@ the remaining collisions a cycle ahead.
 Throughput workload
 -------------------
 
-The testbench measures the figure on this workload:
-
-- a 512 x 256 view per eye
-- a camera at 0.6 of the view's scale with mild barrel distortion
-- a fovea of 30% of the view in each eye, the right rectangle 8 pixels to the
-  right of the left one
-- a disparity between the eyes' meshes that runs from 24 source pixels at the
-  top of the view to 56 at the bottom (a receding floor, so every alignment of
-  the two eyes' quads occurs)
-- a memory that returns the first beat of a burst 100 core_clk cycles after the
-  address is accepted, then one beat per cycle
-- a compositor that is always ready
-
-The figure is::
+The testbench measures the figure on the frame given below (section Workload
+construction), with a memory that returns the first beat of a burst 100
+core_clk cycles after the address is accepted and then one beat per cycle, and
+with a compositor that is always ready. The figure is::
 
     eye_mpix_per_s = min(left pixels, right pixels) x 1000 / cycles
 
-where cycles are the core_clk cycles from the ``frame_start`` pulse to the
-acceptance of the last pixel of the frame. The run prints it as
-``FIGURE eye_mpix_per_s N``, with N rounded down to one decimal. The goal is at
-least 841. Counting from the frame start pulse is stricter than counting from
-the walker's first issue, but the first issue is not visible at the ports. Runs
+where cycles are the core_clk cycles from the cfg_clk edge that samples
+``frame_start`` to the edge that takes the last pixel of the frame. Both ends
+are seen at the ports, which the walker's first issue is not, and counting from
+the start is the stricter choice. The run prints ``FIGURE eye_mpix_per_s N``
+with N to one decimal, and fails when the figure is below the goal of 841. Runs
 with fixed disparities of 40 and 44 pixels print their figure the same way.
 
-For a sense of scale, the case generator's 280 x 140 fovea (29.9%) gives each
-eye 39,200 fovea pixels and 22,968 periphery pixels, 62,168 in all. The 8-pixel
-offset adds 280 blocks that take four slots for one eye only, so the frame takes
-63,008 slots (a lockstep loss of 1.3%). At 841 the run may take 73,921 cycles.
-The frame start costs an estimated 300 cycles (crossing and snapshot, the first
-mesh rows, the first fills of cell 0), which leaves about 10,600 cycles, 14.4%
-of the run, for misses and conflicts.
+For a sense of scale, the 280 x 140 fovea (29.9%) gives each eye 39,200 fovea
+pixels and 22,968 periphery pixels, 62,168 in all. The 8-pixel offset adds 280
+blocks that take four slots for one eye only, so the frame takes 63,008 slots
+(a lockstep loss of 1.3%). At 841 the run may take 73,921 cycles. The frame
+start costs an estimated 300 cycles (crossing and snapshot, the first mesh
+rows, the first fills of cell 0), which leaves about 10,600 cycles, 14.4% of
+the run, for misses and conflicts.
 
 Workload construction
 ---------------------
 
-The case generator builds the workload's source image, meshes, memory image and
-register values, and the reference model computes the expected pixel streams
-from them. The meshes map each eye's view onto the camera image at 0.6 of the
-view's scale with a mild barrel distortion. The right eye's mesh is offset
-horizontally from the left one by the disparity, which runs from 24 source
-pixels at the top of the view to 56 at the bottom. The exact formulas and
-constants (source size, distortion, disparity law, fovea rectangles, memory
-addresses) are those of the case generator and the reference model.
+The case generator builds the workload as the case ``workload``, and the
+reference model computes its expected pixel streams.
+
+- The view is 512 x 256 pixels per eye. The source frame is 360 x 168 pixels
+  with a line stride of 1440 bytes at byte address 40'h12_3400_0000, and its
+  image uses seed 1.
+- Vertex (i, j), for i = 0 to 16 and j = 0 to 8, sits at output pixel
+  (32i, 32j). With ox = 32i - 256, oy = 32j - 128,
+  r2 = (ox^2 + oy^2) / 81920 and g = 0.6 (1 - r2 / 16), its source position is
+  x = 180 + g ox - d(j) / 2 in the left eye and x = 180 + g ox + d(j) / 2 in
+  the right eye, and y = 84 + g oy in both, each rounded half up to 1/16
+  pixel. This is a camera at 0.6 of the view's scale with a barrel distortion
+  of 6.25% at the corners.
+- The disparity d(j) is 24 + 4j source pixels, from 24 at the view's top edge
+  to 56 at its bottom edge, as a receding floor gives, so every alignment of
+  the two eyes' quads occurs. The fixed-disparity cases use d(j) = 40 and 44.
+- The left fovea is x in [116, 396), y in [58, 198), a centred 280 x 140
+  rectangle. The right fovea is the same rectangle moved 8 pixels to the
+  right, x in [124, 404).
+- The meshes start at 40'h12_340C_0000 (left) and 40'h12_340C_2000 (right)
+  with a row pitch of 512 bytes. Every vertex lies inside the source frame,
+  with x from 8 to 352 and y from 8.1875 to 159.8125.
+
+Source pixel (x, y) with image seed s is built from a hash h, with all
+arithmetic modulo 2^32::
+
+    h     = lowbias32((s << 24) | (y << 12) | x)
+    lowbias32(n):  n ^= n >> 16,  n *= 0x7FEB352D,  n ^= n >> 15,
+                   n *= 0x846CA68B,  n ^= n >> 16
+    red   = clamp(floor(1024 x / SW) + (h & 63) - 32, 0, 1023)
+    green = clamp(floor(1024 y / SH) + ((h >> 6) & 63) - 32, 0, 1023)
+    blue  = (h >> 12) & 1023,  bits 31:30 = h >> 30
+
+Pixels of a tile that lie past the frame's last column or row hold lowbias32 of
+the same key with bit 31 set, so that a missing clamp changes the output.
 
 Floorplan
 =========
@@ -953,39 +1073,47 @@ Floorplan
 Size
 ----
 
+The floorplan stage sizes the core from the synthesized netlist, so the outline
+follows the RTL until it is frozen. It counts each flop at the size of its scan
+twin, adds the macros, divides by the starting utilization of 50% and fits a
+1.6:1 rectangle on a 2.16 um grid. The die adds a margin of 2.16 um on each
+side.
+
 .. list-table::
    :header-rows: 1
+   :widths: 35 65
 
    * - Item
-     - Estimate
-   * - Standard cells at 128 lines
-     - 48,000: tags and their nine lookup ports 13,000, filters 8,000,
-       crossbar and bank registers 5,000, mesh interpolators 4,000, fill unit
-       and AXI 4,000, the rest 14,000
-   * - Flops
-     - about 10,000
-   * - Cell area
-     - 10,000 x 0.36 um2 (scan flop) + 38,000 x 0.09 um2 = 7,020 um2
+     - Value
+   * - Standard cells after synthesis at 128 lines (run r01)
+     - 48,490, of which 15,887 registers: source cache 31,443, front 7,987,
+       filters 2,090 and 2,085, output stages 817 and 815, register port
+       1,605, top level and frame control 1,643
    * - Macro area
      - 8 x 16.72 x 84 um + 2 x 16.72 x 42 um = 12,640 um2
-   * - Core at 50% utilization
-     - (7,020 + 12,640) / 0.5 = 39,320 um2
-   * - Outline at 1.6:1, long side east-west
-     - about 251 x 157 um
+   * - Core
+     - (about 9,450 um2 of cells + 12,640 um2) / 0.5, so 265.68 x 166.32 um
+       (1.597:1), long side east-west
+   * - Placed (run r01)
+     - 51,258 cells (16,883 sequential), 9,817 um2, utilization 51.2%
+   * - After clock tree and repair (run r03)
+     - 63,989 cells, 10,938 um2, utilization 53.7%
 
-These figures are estimates until trial synthesis replaces them, and the
-outline is frozen only after that. The cell estimate predates the delivery
-queues, which hold 3,840 bits, about 1,900 flops more than the registers they
-replace. At 251 x 157 um that would raise the starting utilization to about 52%.
+With 128 lines the block is the nearer of the two accepted sizes to 50,000
+cells, because 64 lines would remove about 1,000 registers and the tag logic of
+half the sets. ``CACHE_LINES`` therefore stays at 128.
 
 Placement
 ---------
 
-A 157 um core fits one row of 84 um macros, so all macros stand along the
-north edge, flush with it, as R0 or MY, so that their pins (all on the M4 left
-edge) face a shared channel. The two mesh memories (42 um each) stack in one
-column. Nine macro columns of 16.72 um and five channels of about 10 um make a
-macro row of about 200 x 84 um::
+A 166 um core fits one row of 84 um macros, so all macros stand along the
+north edge as R0 or MY, so that their pins (all on the M4 left edge) face a
+shared channel. The two mesh memories (42 um each) stack in one column at the
+west end. The upper one is flush with the north edge and the lower one stands
+0.24 um below it, because with the two flush the lower one's lowest M4 pin sat
+too close to the upper one for M4 spacing (run r02). Nine macro columns of
+16.72 um and five pin channels of 10.0 um make a macro row of 200.5 x 84 um,
+and every macro has a halo of 1.08 um::
 
     north
     | mesh_l MY |    | B0 R0 | B1 MY |    | B2 R0 | B3 MY |    | B4 R0 | B5 MY |    | B6 R0 | B7 MY |    | filters  |
@@ -1001,6 +1129,7 @@ the east pins. The tags, arbiter and stall control sit in the middle, so that
 the stall net reaches all clock gates. The delivery queues and quad registers
 of both eyes sit under the middle banks, so no bank is more than about 100 um
 from them, and a full cycle separates the bank data registers from them.
+Placement runs at a target density of 0.62, with tap cells every 25 um.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -1008,7 +1137,7 @@ from them, and a full cycle separates the bank data registers from them.
    * - Edge
      - Pins
      - Layers
-   * - West (AXI)
+   * - West (AXI), below the macro row
      - 196
      - M4, M6
    * - East (pixel streams)
@@ -1018,54 +1147,63 @@ from them, and a full cycle separates the bank data registers from them.
      - 97
      - M5, M7
 
+On the south edge the clocks lie within 6 um of the middle, the register port
+and ``frame_start`` to the west of them, and the resets, ``scan_en`` and the
+scan pins to the east, the scan pins in chain order.
+
 Clocking
 --------
 
 Both clocks enter at the middle of the south edge. The root gate sits at the
-core_clk entry, and the tree below it drives about 300 stage gates and the
-always-on branch. The insertion budget at SS is 350 ps:
+core_clk entry, and the tree below it drives the clock gates and the always-on
+branch. The tree is built of SLVT buffers, which take about 40 ps off the
+insertion delay at SS against LVT, for a few hundred cells. In run r03 the
+core_clk tree had 338 buffers over 15,247 sinks, six to seven levels deep, and
+cfg_clk had 37. After routing, the latest core_clk arrival was 271.9 ps at SS
+against the budget of 350 ps, and sign-off measured a skew of 22.1 ps.
 
-.. list-table::
-   :header-rows: 1
+The macros' clock pins skip the stage gates. Once the tree stands, each SRAM
+clock pin is hung through two buffers on the tree net, behind the root gate and
+no stage gate, whose arrival at SS best fits a point 35 ps ahead of the
+registers that drive the macro's inputs, and never after them. An early macro
+clock eases hold into the macros and gives the read more time. In run r03 the
+macros were clocked 11 to 24 ps ahead of those registers. The tree builder
+alone had put them 10 to 20 ps late.
 
-   * - Part
-     - Estimate
-   * - Root buffer and gate
-     - 60 ps
-   * - Four tree levels
-     - 140 ps
-   * - Wires
-     - 50 ps
-   * - Stage gate
-     - 35 ps
-   * - Total
-     - about 285 ps of 350
-
-The banks' clock pins skip the stage gates, so they are clocked about 35 ps
-before the flops that drive their inputs. That eases hold into the macros, which
-needs about 50 ps at each corner.
+Repair after the tree works to a setup margin of 10 ps at SS and a hold margin
+of 15 ps at FF. The case analysis that holds ``scan_en`` at 0 is lifted for
+repair, so the shift paths get hold repair too. In run r03 that added 13,382
+hold buffers, mostly on the short links from one scan flop's QN to the next
+SI, about a fifth of the cells.
 
 Power grid
 ----------
 
-Signals route on M1 to M7, and M8 and M9 carry only power. Rails are on M1 and
-M2. Over the logic, M5 and M6 straps join the rails. Over each macro, M5 straps
-cross its M4 supply stripes. M7 straps cover the whole block, so M6 reaches M8
-through M7, and M8 and M9 straps cover the whole block as a mesh. The grid is
-fed from the SoC's bumps, taken as 16 um pads on a 50 um pitch for each rail,
-and each pad's M9 straps are the sources for the drop analysis.
+Signals route on M2 to M7, with M1 used only inside the cells, and M8 and M9
+carry only supply. Rails on M1 and M2 follow the rows. Over the logic, M5 and
+M6 straps at 5.4 um pitch join the rails, and M7 straps at 10.8 um pitch cover
+the whole block. M8 and M9 straps 1.6 um wide at 14.4 um pitch form the top
+mesh, and the block's supply pins are its M9 straps. Over each macro, M5
+straps at 2.16 um pitch cross its M4 supply stripes. M5 and M7 both run north
+to south, so M6 straps cross them to join the two.
 
 The block is one flat level, so the whole 3% per rail (21 mV at 0.7 V) applies
 to it. The macro row draws 8 x 8 mW + 2 x 3 mW = 70 mW in about 200 x 84 um, a
-density of 4.2 W/mm2. The cells draw perhaps 40 mW over the remaining 22,600
-um2, about 1.8 W/mm2. As a reference point from outside this project, an ASAP7
-grid of this kind at 1.6 W/mm2 was recorded at 1.3% drop with such pads. Scaled
-by density, that is about 3.4% over the
-macro row, above the limit, and about 1.4% over the logic. The M8 and M9 straps
-over the macro row are therefore at least twice as dense as over the logic,
-which brings the estimate there to about 1.7% if the drop scales with the strap
-resistance. These are estimates. The grid's drop is checked with estimated
-currents before placement, and sign-off measures it.
+density of 4.2 W/mm2. The cells draw perhaps 40 mW over the remaining
+27,000 um2, about 1.5 W/mm2. As a reference point from outside this project, an
+ASAP7 grid of this kind at 1.6 W/mm2 was recorded at 1.3% drop with such pads.
+Scaled by density, that is about 3.4% over the macro row, above the limit, and
+about 1.2% over the logic. The M8 and M9 pitch is therefore halved over the
+macro row. A second set of M8 straps covers the row's height, and a second set
+of M9 straps covers its width, running the full core height. If the drop scales
+with the strap resistance, that brings the macro row to about 1.7%.
+
+The SoC's bumps are taken as 16 um pads on a 50 um pitch per rail, VDD pads at
+(12.5 + 50i, 12.5 + 50j) um and VSS pads 25 um further in both directions. The
+M9 straps under each pad are the sources for the drop analysis. With estimated
+currents before placement (the cells' power shared out by area, each macro at
+its assumed power) run r01 gave 1.09% on VDD and 1.32% on VSS. Sign-off
+measures the drop on the routed layout.
 
 Timing budgets at SS, 0.63 V, 100 C
 -----------------------------------
@@ -1077,9 +1215,9 @@ Timing budgets at SS, 0.63 V, 100 C
    * - Path
      - Budget
    * - Stall
-     - Flag flop 60 ps, OR 25 ps, tree to about 300 gates 150 ps, wire 80 ps,
-       gate setup 40 ps, about 50 ps lost because a gate is clocked ahead of its
-       flops: about 400 ps of 970
+     - Flag flop 60 ps, OR 25 ps, buffer tree to the stage gates 150 ps, wire
+       80 ps, gate setup 40 ps, about 50 ps lost because a gate is clocked
+       ahead of its flops: about 400 ps of 970
    * - SRAM read
      - 218 ps clock to output, plus 10% because the macro's model is typical
        only, then a short wire into the bank data register
@@ -1087,41 +1225,99 @@ Timing budgets at SS, 0.63 V, 100 C
      - Bank data register to queue and quad register: a select and up to 180 um
        of buffered wire, a full cycle
    * - Lerp
-     - 11 x 6 multiply, add and round in one stage, split if it misses
+     - Seven-term carry-save sum and shift in one stage (section Filter)
 
-LVT is the base library. SLVT is used where a path needs it, up to 35% of the
-cells.
+In run r03 the routed block met setup at SS with a worst slack of +90.4 ps and
+hold at FF with +9.3 ps, both in sign-off. LVT is the base library. SLVT is
+used where a path needs it and in the clock tree, up to 35% of the cells.
 
 Targets
 =======
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 20 58 22
 
    * - Item
      - Target
+     - Check
    * - Outline
      - Rectangle, 1.6:1, long side east-west, fixed at RTL freeze
+     - Floorplan check in CI
    * - Starting utilization
-     - 50%
+     - 50%, within 2 points, as cells, taps and macros over the core area on
+       the last database before placement
+     - ``utilization``
    * - Layers
-     - Signals M1 to M7, M8 and M9 power
+     - Signals M1 to M7, M8 and M9 supply only
+     - Sign-off command, floorplan check
    * - Static IR drop
      - 3% per rail, with 8 mW per 256x128 macro and 3 mW per 256x64 macro
+     - Sign-off command
    * - Vt mix
-     - SLVT at most 35% of cells, LVT unrestricted
+     - SLVT at most 35% of the standard cells of the layout netlist, with taps,
+       fill, decaps and macros not counted, LVT unrestricted
+     - ``slvt_share``
    * - Clock insertion delay
-     - 350 ps, the latest arrival at any flop or macro clock pin at SS
+     - 350 ps, the latest rising clock arrival at any flop or macro clock pin
+       at SS, with propagated clocks, the routed parasitics and the
+       functional constraints as written (their 5% late derate included)
+     - ``clock_insertion``
    * - Idle power
-     - Standard-cell power with the block enabled and no frame in flight, at
-       most 15% of full load from the throughput run, both from simulation
-       activity at the same corner
+     - Standard-cell power (sequential, combinational and clock groups) at
+       most 15% of full load, both at the typical corner from simulation of
+       the layout netlist. Idle is 2,000 cycles with the block enabled and no
+       frame ever started, from 500 cycles after the last register write.
+       Full load is cycles 8,000 to 10,000 after the start of the workload
+       frame, with a read latency of 100 cycles and a compositor that is
+       always ready. The activity must reach 95% of the pins.
+     - ``idle_power``
    * - Throughput
      - ``eye_mpix_per_s`` at least 841 on the throughput workload
+     - Workload run, read by the sign-off command
    * - Latency
      - A pixel leaves at most 20 cycles after its issue when nothing stalls
+     - None, because the issue is not seen at the ports. It follows from the
+       15 stages (section Pipeline).
 
-Utilization, the SLVT share, the clock insertion delay, idle against full-load
-power, the scan shift simulation and the four-state reset check are measured by
-scripts in the project, and each is listed as pending until it passes.
+Verification
+============
+
+The reference model in ``model/`` computes both eyes' pixel streams bit for bit
+from the register values and the memory image, as sections Walk order and
+lockstep and Arithmetic define them. Its self-checks compare it with pixels
+worked by hand, the walk order, an exhaustive lerp check and a direct
+per-pixel form. The case
+generator, ``model/make_cases.py``, writes the 17 cases in ``tests/cases``
+from fixed seeds: each case holds a frame's register writes, memory image,
+expected streams, error beats and a cycle ceiling. ``--check`` confirms that
+the committed files match the generator.
+
+The testbench drives the block through its ports only, with a memory model on
+the west and two compositor models on the east that compare every pixel, and
+checks the port rules of the interface specification in every run. It has
+twelve runs, chosen by ``+test=NAME``: ``workload``, ``disparity_40``,
+``disparity_44``, ``backpressure``, ``conflicts``, ``axi``, ``frame_starts``,
+``resets``, ``edges``, ``fovea``, ``registers`` and ``stride``. The document
+Testbench lists what each run adds (section Runs) and what the ports cannot
+show (section Not checked). Assertions in the RTL cover internal rules, among them no queue overflow,
+no dropped bank read data, no slot leaving B with unissued reads and no
+prefetch row issued while demand rows wait.
+
+The project's own checks in ``signoff/checks`` cover what the sign-off command
+does not measure. ``utilization``, ``slvt_share``, ``clock_insertion`` and
+``idle_power`` measure the targets above. ``scan_shift`` simulates the layout
+netlist in shift mode and sends a 128-bit pattern through all eight chains, in
+the order that the stitching wrote, with each chain's inversions counted from
+the netlist. ``reset_xcheck`` is a four-state simulation of the RTL in which no
+control output (``m_axi_arvalid``, ``m_axi_rready``, both pixel valids and
+``cfg_ack``) may be unknown from the third edge of each reset on. Each check is
+a make target (``make own_utilization`` and so on), ``make own_checks`` runs
+all six, and a check that cannot run fails.
+
+``make signoff`` rebuilds the block from a clean checkout to the GDS and the
+hand-off views, runs the sign-off command (``signoff run
+signoff/hamilton_wrp.toml``) and then the own checks, and fails if any of them
+fails. CI runs the sign-off command's lock, design, bench and mutant checks,
+the flow through placement with the floorplan check, equivalence of the placed
+netlist with the RTL, and the sign-off command's early run on the placed DEF.
