@@ -42,6 +42,7 @@ set chains_by_clock {core_clk 7 cfg_clk 1}
 set synchronizer_first_stage sync_stage1
 set synchronizer_second_stage sync_stage2
 set scan_swap {DFFHQN SDFH}
+set scan_group_size 16
 
 # Placement
 set place_density 0.62
@@ -53,6 +54,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL*}
 set timing_corners {slow fast}
 set setup_margin 10
 set hold_margin 15
+set shift_hold_margin 5
 set hold_buffer_percent 40
 
 # Clock tree
