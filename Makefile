@@ -49,7 +49,7 @@ export SIGNOFF_SDC_DIR LIMITS SLOW_LIBS FAST_LIBS TYPICAL_LIBS TECH_LEF CELL_LEF
 LOGS := $(BUILD)/logs
 FLOW := flow/settings.tcl flow/load.tcl
 
-.PHONY: all synth floorplan place report signoff_bench early equiv check_floorplan ci clean
+.PHONY: all synth floorplan place report signoff_bench early equiv check_floorplan ci clean picture
 .PHONY: cts global_route route finish gds views signoff
 
 all: report
@@ -93,8 +93,10 @@ report: $(BUILD)/reports/3_place.rpt $(BUILD)/reports/3_place.png
 $(BUILD)/reports/3_place.rpt $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/3_3_place.odb flow/report.tcl $(FLOW) | $(BUILD)/reports
 	$(PNR) flow/report.tcl 2>&1 | tee $(LOGS)/3_report.log
 
-$(BUILD)/reports/3_place.png: $(BUILD)/3_place.def flow/picture.tcl | $(BUILD)/reports
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/3_picture.log
+$(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl | $(BUILD)/reports
+	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/$*_picture.log
+
+picture: $(BUILD)/reports/6_final.png
 
 # Checks
 signoff_bench:
@@ -182,7 +184,7 @@ SIGNOFF_ARGS ?= -D build=$(BUILD)
 
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) BUILD=$(BUILD) finish gds views
+	$(MAKE) BUILD=$(BUILD) finish gds views picture
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) BUILD=$(BUILD) $$check || status=1; done; \
