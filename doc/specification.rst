@@ -14,9 +14,13 @@ memories.
 
 What is seen at the ports and registers, and the outcome wherever requests meet,
 is given in the interface specification. This document explains how the block
-works and derives its sizes and margins. The RTL is not frozen, so the outline
-is not fixed yet. Layout figures name the run that gave them (r01, r03), as
-listed in the table of runs.
+works and derives its sizes and margins. Layout figures name the run that
+gave them, as listed in the table of runs.
+
+The RTL is frozen at commit 4cd7a5b, after the first full pass through
+sign-off (run r04). From then on an RTL change needs a reason from a report, a
+review or a failing test. The outline is frozen with it: a core of 265.68 x
+166.32 um (1.597:1) and a die of 270.00 x 170.64 um, 46,072.8 um2.
 
 .. list-table:: Names
    :header-rows: 1
@@ -1073,8 +1077,9 @@ Floorplan
 Size
 ----
 
-The floorplan stage sizes the core from the synthesized netlist, so the outline
-follows the RTL until it is frozen. It counts each flop at the size of its scan
+The floorplan stage sized the core from the synthesized netlist until RTL
+freeze, and keeps that size since (``frozen_core_size`` in the layout
+settings), so that the utilization now follows the netlist. It counts each flop at the size of its scan
 twin, adds the macros, divides by the starting utilization of 50% and fits a
 1.6:1 rectangle on a 2.16 um grid. The die adds a margin of 2.16 um on each
 side.

@@ -38,8 +38,17 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $layout_grid) * $layout_grid}]
 set core_width [expr {round($core_height * $aspect_ratio / $layout_grid) * $layout_grid}]
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core for %.0f%% %.2f x %.2f um" \
+  $cell_area $macro_area [expr {100.0 * $start_utilization}] $core_width $core_height]
+
+# Frozen outline
+# Since RTL freeze the core keeps the size that the first full pass gave it,
+# and the utilization follows the netlist instead.
+if {[info exists frozen_core_size]} {
+  lassign $frozen_core_size core_width core_height
+  puts [format "Floorplan: frozen core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 
 # Macro row, west to east
 # The mesh stores stand at the west end and the banks follow in pairs. Each

@@ -7,6 +7,8 @@ set mesh_macro fakeram_256x64
 set aspect_ratio 1.6
 set start_utilization 0.50
 set core_margin 2.16
+# Core frozen at RTL freeze, as the first full pass sized it from 50%
+set frozen_core_size {265.68 166.32}
 set layout_grid 2.16
 set channel_width 10.0
 set macro_halo 1.08

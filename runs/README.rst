@@ -2,9 +2,11 @@ Runs
 ====
 
 One row per layout run that decided something. WNS and TNS are setup at SS
-(0.63 V, 100 C) with 5% OCV and 30 ps uncertainty; hold is at FF. Area is the
-standard-cell area without macros, taps or fill. A dash means the stage was not
-reached.
+(0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold is at FF, both as
+the sign-off command reads them where it ran (r03, r04) and as the flow reads
+them otherwise; a positive WNS is the worst slack. Cells and area are the
+sign-off command's placed cells and standard-cell area, without macros, taps
+or fill. A dash means the stage was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -31,3 +33,36 @@ reached.
      - 51,258
      - 9,817
      - ``r01_trial_placement.rst``
+   * - r02
+     - after 4a631d1
+     - detailed route
+     - +74.9
+     - 0.0
+     - +15.0
+     - 0
+     - 1
+     - \-
+     - \-
+     - ``r02_first_route.rst``
+   * - r03
+     - after feb35e4
+     - GDS and views
+     - +90.4
+     - 0.0
+     - +9.3
+     - 0
+     - 0
+     - 63,989
+     - 10,938
+     - ``r03_routed_partial_signoff.rst``
+   * - r04
+     - 6595525
+     - whole sign-off
+     - +90.4
+     - 0.0
+     - +9.3
+     - 0
+     - 0
+     - 63,989
+     - 10,938
+     - ``r04_full_signoff.rst``
