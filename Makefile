@@ -100,7 +100,7 @@ picture: $(BUILD)/reports/6_final.png
 
 # Checks
 signoff_bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 early: $(BUILD)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
