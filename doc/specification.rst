@@ -941,10 +941,15 @@ the chains. Every clock gate takes ``scan_en`` as its test enable. The RTL
 declares ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` and ties
 ``scan_out`` low.
 
-The chains are stitched by location after global placement. Chains 0 to 6 share
-the core_clk flops in equal counts, in stripes from west to east, and each chain
-runs north and back south, so that it starts and ends by its pins on the south
-edge. Chain 7 holds the cfg_clk flops. A synchronizer's first stage shifts
+The chains are stitched after global placement, by clock gate first and
+location second. The flops are grouped by the cell that drives their clock
+before the tree (a stage gate, the root gate or the clock port), larger groups
+are halved across their longer side until each holds at most 16 flops, and
+each flop is followed by its nearest neighbour in the group. The groups are
+ordered through stripes from west to east, each running north and back south,
+so that every chain starts and ends by its pins on the south edge, and chains
+0 to 6 share the core_clk flops in equal counts. Linked flops then share a
+clock branch, so a shift link sees little skew. Chain 7 holds the cfg_clk flops. A synchronizer's first stage shifts
 straight into its second stage, so no chain ends on a first stage. In run r01
 the core chains held about 2,180 flops each and the cfg_clk chain 627.
 
@@ -1176,10 +1181,17 @@ macros were clocked 11 to 24 ps ahead of those registers. The tree builder
 alone had put them 10 to 20 ps late.
 
 Repair after the tree works to a setup margin of 10 ps at SS and a hold margin
-of 15 ps at FF. The case analysis that holds ``scan_en`` at 0 is lifted for
-repair, so the shift paths get hold repair too. In run r03 that added 13,382
-hold buffers, mostly on the short links from one scan flop's QN to the next
-SI, about a fifth of the cells.
+of 15 ps at FF for functional paths. The shift links (a scan flop's QN to the
+next SI) are repaired in a second pass to a hold margin of 5 ps, both after
+the tree and after global routing, because routing moves the slack of such a
+short link by at most about 4 ps. The SI hold check of the scan flop stands
+whatever ``scan_en`` is, so the first pass leaves the SI pins out by a hold
+exception that is removed before the second. With chains stitched by
+location alone (run r03), 12,879 of 15,864 links crossed from one clock gate
+to another and repair added 13,382 hold buffers, about a fifth of the cells.
+Stitched by clock gate, 1,061 links cross and the routed block holds about
+4,900 hold buffers, most of them ahead of the SRAMs' inputs, whose model asks
+for 50 ps of hold.
 
 Power grid
 ----------
