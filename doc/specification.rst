@@ -1199,28 +1199,37 @@ Power grid
 Signals route on M2 to M7, with M1 used only inside the cells, and M8 and M9
 carry only supply. Rails on M1 and M2 follow the rows. Over the logic, M5 and
 M6 straps at 5.4 um pitch join the rails, and M7 straps at 10.8 um pitch cover
-the whole block. M8 and M9 straps 1.6 um wide at 14.4 um pitch form the top
-mesh, and the block's supply pins are its M9 straps. Over each macro, M5
-straps at 2.16 um pitch cross its M4 supply stripes. M5 and M7 both run north
-to south, so M6 straps cross them to join the two.
+the whole block. Over each macro, M5 straps at 2.16 um pitch cross its M4
+supply stripes, M6 straps at 2.7 um pitch cross the M5 straps (M5 and M7 both
+run north to south), and M7 straps at 5.4 um pitch take the current up to M8.
+The macro grid keeps a halo of 0.54 um, so the rows beside a macro keep their
+vias to M5.
+
+The top mesh is laid out from the bumps. The SoC's bumps are taken as 16 um
+pads on a 50 um pitch per rail, VDD pads at (12.5 + 50i, 12.5 + 50j) um and VSS
+pads 25 um further in both directions. M8 straps are 2.0 um wide (the layer's
+widest) at 10 um pitch, with a strap of each rail through its pad rows, and M9
+straps are 1.5 um wide at 5 um pitch, so every pad covers three M9 straps of
+its own rail, each on an M8 to M9 via. The block's supply pins are its M9
+straps, and the three points under each pad are the sources for the drop
+analysis: 72 for VDD and 45 for VSS, since the die holds 24 VDD pads and 15
+VSS pads.
 
 The block is one flat level, so the whole 3% per rail (21 mV at 0.7 V) applies
 to it. The macro row draws 8 x 8 mW + 2 x 3 mW = 70 mW in about 200 x 84 um, a
-density of 4.2 W/mm2. The cells draw perhaps 40 mW over the remaining
-27,000 um2, about 1.5 W/mm2. As a reference point from outside this project, an
-ASAP7 grid of this kind at 1.6 W/mm2 was recorded at 1.3% drop with such pads.
-Scaled by density, that is about 3.4% over the macro row, above the limit, and
-about 1.2% over the logic. The M8 and M9 pitch is therefore halved over the
-macro row. A second set of M8 straps covers the row's height, and a second set
-of M9 straps covers its width, running the full core height. If the drop scales
-with the strap resistance, that brings the macro row to about 1.7%.
+density of 4.2 W/mm2, plus each macro's own clock power from its Liberty view
+(about 2.8 mW each). The first grid fed each pad's current along a thin M9
+strap to an M8 strap up to 9 um away and reached the macros through few M7
+vias; sign-off then read 3.23% on VSS (run r04). The grid above measures
+1.56% on VDD and 1.61% on VSS (run r05).
 
-The SoC's bumps are taken as 16 um pads on a 50 um pitch per rail, VDD pads at
-(12.5 + 50i, 12.5 + 50j) um and VSS pads 25 um further in both directions. The
-M9 straps under each pad are the sources for the drop analysis. With estimated
-currents before placement (the cells' power shared out by area, each macro at
-its assumed power) run r01 gave 1.09% on VDD and 1.32% on VSS. Sign-off
-measures the drop on the routed layout.
+The flow checks the grid before placement with estimated currents: the cells'
+power shared out by area, and each macro at its assumed power plus its own
+power with the clock toggling every cycle, fed at the same points as sign-off
+and with the extraction rules' resistance for M8 and M9. It fails above the
+limit less a margin of 0.5 points. On the final grid it reads 1.03% on VDD and
+1.87% on VSS, since the worst VDD spot after placement is a clock buffer that
+the estimate cannot see.
 
 Timing budgets at SS, 0.63 V, 100 C
 -----------------------------------

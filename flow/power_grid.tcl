@@ -20,37 +20,33 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_width \
-  -pitch $top_strap_pitch -offset $top_strap_offset
-add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_width \
-  -pitch $top_strap_pitch -offset $top_strap_offset
 
-# Second set of M8 and M9 straps over the macro row
-# The macros draw about four times the power density of the logic, so the
-# mesh above them gets twice the straps: M8 across the row's height and M9
-# across its width, where they run the full height of the core.
+# Top mesh, lined up with the supply pads
+# Every pad row has an M8 strap of its rail through the pads' centres, and
+# every pad covers three M9 straps of its rail, so that each feed point stands
+# on an M8 to M9 via. A feed point between two M8 straps would push its whole
+# current along several microns of thin M9 first. The two rails' pads are half
+# a pad pitch apart, so the M8 pitch is a fifth of the pad pitch and the M9
+# pitch a tenth, with the other rail's strap half a pitch on. M9 straps stand a
+# quarter of their pitch west of the VDD pads' centres, and so east of the VSS
+# pads' centres, which puts three under every pad.
 set core [$block getCoreArea]
-set core_bottom [microns [$core yMin]]
 set core_left [microns [$core xMin]]
-set core_top [microns [$core yMax]]
-set row_bottom $core_top
-set row_east $core_left
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set row_bottom [expr {min($row_bottom, [microns [$box yMin]])}]
-    set row_east [expr {max($row_east, [microns [$box xMax]])}]
-  }
+set core_bottom [microns [$core yMin]]
+
+# First strap inside the core, as the offset of its centre and its rail
+proc first_strap {vdd_centre core_edge pitch width} {
+  set step [expr {int(ceil(($core_edge + $width / 2 - $vdd_centre) / ($pitch / 2)))}]
+  set offset [expr {$vdd_centre + $step * $pitch / 2 - $core_edge}]
+  list $offset [expr {$step % 2 == 0 ? "POWER" : "GROUND"}]
 }
-set half_pitch [expr {$top_strap_pitch / 2}]
-set first_row_strap [expr {ceil(($row_bottom - $core_bottom - $top_strap_offset) / $top_strap_pitch) \
-  * $top_strap_pitch + $top_strap_offset + $half_pitch}]
-add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_width \
-  -pitch $top_strap_pitch -offset $first_row_strap \
-  -number_of_straps [expr {int(($core_top - $core_bottom - $first_row_strap) / $top_strap_pitch)}]
-add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_width \
-  -pitch $top_strap_pitch -offset [expr {$top_strap_offset + $half_pitch}] \
-  -number_of_straps [expr {int(ceil(($row_east - $core_left) / $top_strap_pitch))}]
+set first_pad [expr {$pad_pitch / 4}]
+lassign [first_strap $first_pad $core_bottom $m8_strap_pitch $m8_strap_width] m8_offset m8_rail
+lassign [first_strap [expr {$first_pad - $m9_strap_pitch / 4}] $core_left $m9_strap_pitch $m9_strap_width] m9_offset m9_rail
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] \
+  -pitch $m8_strap_pitch -offset $m8_offset -starts_with $m8_rail
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] \
+  -pitch $m9_strap_pitch -offset $m9_offset -starts_with $m9_rail
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -61,13 +57,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Grid over the macros
 # M5 straps cross the macros' M4 supply stripes. M5 and M7 both run north to
-# south, so M6 straps cross them to join the two.
-define_pdn_grid -name macros -macro -default -halo $macro_halo
+# south, so M6 straps cross them to join the two. The macros draw about four
+# times the power density of the logic, so M6 and M7 are twice as dense over
+# them as over the logic. The grid's halo is half the rows' own, because with
+# the full one the row under the lower mesh store keeps no VSS via to M5 along
+# the store's width.
+define_pdn_grid -name macros -macro -default -halo [expr {$macro_halo / 2}]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.544 -pitch [expr {$m7_strap_pitch / 2}] -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen -failed_via_report $env(BUILD)/reports/2_3_failed_vias.rpt
 check_power_grid -net VDD -floorplanning
@@ -77,8 +79,9 @@ write_db $env(BUILD)/2_3_power_grid.odb
 
 # Supply pads
 # Each rail has 16 um pads on a 50 um pitch, the two rails offset by half a
-# pitch in both directions. Sign-off takes the M9 straps under each pad as
-# sources, one point a strap at the pad's centre.
+# pitch in both directions. Sign-off feeds each M9 strap under a pad at one
+# point, a square of the strap's width at the pad's centre, and the drop check
+# below takes the same points.
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
@@ -90,6 +93,7 @@ foreach {net offset} {VDD 0.25 VSS 0.75} {
     }
   }
 }
+set feeds {}
 set sources [open $env(BUILD)/reports/2_3_power_sources.toml w]
 puts $sources "# M9 straps under the supply pads, for the sign-off's power sources"
 foreach net {VDD VSS} {
@@ -109,6 +113,7 @@ foreach net {VDD VSS} {
       lassign $strap x0 x1 y0 y1
       if {$x0 >= $x - $pad_size / 2 && $x1 <= $x + $pad_size / 2 && $y0 <= $y && $y1 >= $y} {
         lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2}] $y]
+        dict lappend feeds $net [list [expr {($x0 + $x1) / 2}] $y [expr {$x1 - $x0}]]
         incr landed
       }
     }
@@ -123,8 +128,9 @@ close $sources
 # Static drop with estimated currents
 # The standard cells are spread evenly over the free rows in this session
 # only, and their estimated power is shared out by cell area, as clock and
-# high-fanout nets have no buffers yet. Each macro draws the power that the
-# limits give it, and the supply pads above are the sources.
+# high-fanout nets have no buffers yet. Each macro draws its own power with its
+# clock pin toggling every cycle, as in the sign-off workload, plus the power
+# that the limits add to it. The feed points above are the sources.
 set file [open $env(LIMITS)]
 set limits [read $file]
 close $file
@@ -134,6 +140,11 @@ foreach {-> macro milliwatts} [regexp -all -inline {macro_mw\.(\w+)\s*=\s*([0-9.
   dict set macro_power $macro $milliwatts
 }
 
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set_power_activity -pins [get_pins [$inst getName]/$macro_clock_pin] -activity 2 -duty 0.5
+  }
+}
 with_output_to_variable power_text {report_power}
 regexp {\nTotal\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_text -> total_power
 regexp {\nMacro\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_text -> library_macro_power
@@ -178,29 +189,38 @@ set assumed_macro_power 0.0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_power $master]} {
-    set watts [expr {[dict get $macro_power $master] * 1e-3}]
+    set own [lindex [sta::instance_power [get_cells [$inst getName]] [sta::cmd_scene]] end]
+    set watts [expr {$own + [dict get $macro_power $master] * 1e-3}]
     set_pdnsim_inst_power -inst [$inst getName] -power $watts
     set assumed_macro_power [expr {$assumed_macro_power + $watts}]
   }
 }
 
+# Sign-off takes M8 and M9 at 0.401 ohm a square, as M7, which is more than
+# the extraction rules that the other stages give them.
+set_layer_rc -layer M8 -resistance 1.0025e-2
+set_layer_rc -layer M9 -resistance 1.0025e-2
+
 set report [open $env(BUILD)/reports/2_3_power_grid.rpt w]
 puts $report "Static drop with estimated currents, before placement"
-puts $report [format "Sources: %.0f um pads on a %.0f um pitch per rail" $pad_size $pad_pitch]
-puts $report [format "Power: standard cells %.1f mW by area, macros %.1f mW" [expr {$cell_power * 1e3}] [expr {$assumed_macro_power * 1e3}]]
+puts $report [format "Sources: %.0f um pads on a %.0f um pitch per rail, fed at the M9 straps under them" $pad_size $pad_pitch]
+foreach net {VDD VSS} {
+  puts $report [format "%s: %d feed points" $net [llength [dict get $feeds $net]]]
+}
+puts $report [format "Power: standard cells %.1f mW by area, macros %.1f mW with their own" [expr {$cell_power * 1e3}] [expr {$assumed_macro_power * 1e3}]]
 set worst 0.0
 foreach net {VDD VSS} {
   set volts [expr {$net eq "VDD" ? $supply_volts : 0.0}]
-  set pad_file $env(BUILD)/reports/2_3_pads_$net.csv
-  set file [open $pad_file w]
-  foreach pad [dict get $pads $net] {
-    lassign $pad x y
-    puts $file [format "%.3f, %.3f, %.1f, %.3f" $x $y $pad_size $volts]
+  set feed_file $env(BUILD)/reports/2_3_feeds_$net.csv
+  set file [open $feed_file w]
+  foreach feed [dict get $feeds $net] {
+    lassign $feed x y width
+    puts $file [format "%.3f, %.3f, %.3f, %.3f" $x $y $width $volts]
   }
   close $file
   set_pdnsim_net_voltage -net $net -voltage $volts
   set voltages $env(BUILD)/reports/2_3_voltage_$net.csv
-  analyze_power_grid -net $net -vsrc $pad_file -voltage_file $voltages
+  analyze_power_grid -net $net -vsrc $feed_file -voltage_file $voltages
 
   set extreme $volts
   set file [open $voltages]
@@ -218,11 +238,13 @@ foreach net {VDD VSS} {
   set worst [expr {max($worst, $percent)}]
   puts $report [format "%s: worst drop %.1f mV, %.2f%% of %.2f V" $net [expr {$drop * 1e3}] $percent $supply_volts]
 }
-puts $report [format "Limit: %.1f%%" $drop_limit]
+set drop_target [expr {$drop_limit - $drop_margin_pct}]
+puts $report [format "Limit: %.1f%%, less a margin of %.1f%% for the estimate: %.1f%%" $drop_limit $drop_margin_pct $drop_target]
 close $report
 set file [open $env(BUILD)/reports/2_3_power_grid.rpt]
 puts [read $file]
 close $file
-if {$worst > $drop_limit} {
-  error [format "power grid: estimated drop %.2f%% is over the limit of %.1f%%" $worst $drop_limit]
+if {$worst > $drop_target} {
+  error [format "power grid: estimated drop %.2f%% is over the limit of %.1f%% less the margin of %.1f%%" \
+    $worst $drop_limit $drop_margin_pct]
 }

@@ -32,9 +32,13 @@ set supply_volts 0.7
 set pad_size 16.0
 set pad_pitch 50.0
 set m7_strap_pitch 10.8
-set top_strap_pitch 14.4
-set top_strap_offset 2.0
-set top_strap_width 1.6
+set m8_strap_width 2.0
+set m8_strap_pitch 10.0
+set m9_strap_width 1.5
+set m9_strap_pitch 5.0
+# The drop estimate before placement is rough, so the grid must meet the
+# limit with this margin, in percent of the supply.
+set drop_margin_pct 0.5
 
 # Scan
 set scan_enable_port scan_en

@@ -51,8 +51,8 @@ output_ns = [0.0, 0.1]
 # under them. The points are written by the power grid stage
 # (reports/2_3_power_sources.toml) and copied here.
 [power]
-sources.VDD = [["M9", 14.560, 12.500], ["M9", 7.360, 12.500], ["M9", 14.560, 62.500], ["M9", 7.360, 62.500], ["M9", 14.560, 112.500], ["M9", 7.360, 112.500], ["M9", 14.560, 162.500], ["M9", 7.360, 162.500], ["M9", 57.760, 12.500], ["M9", 64.960, 12.500], ["M9", 57.760, 62.500], ["M9", 64.960, 62.500], ["M9", 57.760, 112.500], ["M9", 64.960, 112.500], ["M9", 57.760, 162.500], ["M9", 64.960, 162.500], ["M9", 115.360, 12.500], ["M9", 108.160, 12.500], ["M9", 115.360, 62.500], ["M9", 108.160, 62.500], ["M9", 115.360, 112.500], ["M9", 108.160, 112.500], ["M9", 115.360, 162.500], ["M9", 108.160, 162.500], ["M9", 158.560, 12.500], ["M9", 165.760, 12.500], ["M9", 158.560, 62.500], ["M9", 165.760, 62.500], ["M9", 158.560, 112.500], ["M9", 165.760, 112.500], ["M9", 158.560, 162.500], ["M9", 165.760, 162.500], ["M9", 208.960, 12.500], ["M9", 208.960, 62.500], ["M9", 208.960, 112.500], ["M9", 208.960, 162.500], ["M9", 266.560, 12.500], ["M9", 266.560, 62.500], ["M9", 266.560, 112.500], ["M9", 266.560, 162.500]]
-sources.VSS = [["M9", 40.160, 37.500], ["M9", 32.960, 37.500], ["M9", 40.160, 87.500], ["M9", 32.960, 87.500], ["M9", 40.160, 137.500], ["M9", 32.960, 137.500], ["M9", 83.360, 37.500], ["M9", 90.560, 37.500], ["M9", 83.360, 87.500], ["M9", 90.560, 87.500], ["M9", 83.360, 137.500], ["M9", 90.560, 137.500], ["M9", 140.960, 37.500], ["M9", 133.760, 37.500], ["M9", 140.960, 87.500], ["M9", 133.760, 87.500], ["M9", 140.960, 137.500], ["M9", 133.760, 137.500], ["M9", 184.160, 37.500], ["M9", 191.360, 37.500], ["M9", 184.160, 87.500], ["M9", 191.360, 87.500], ["M9", 184.160, 137.500], ["M9", 191.360, 137.500], ["M9", 234.560, 37.500], ["M9", 234.560, 87.500], ["M9", 234.560, 137.500]]
+sources.VDD = [["M9", 16.250, 12.500], ["M9", 11.250, 12.500], ["M9", 6.250, 12.500], ["M9", 16.250, 62.500], ["M9", 11.250, 62.500], ["M9", 6.250, 62.500], ["M9", 16.250, 112.500], ["M9", 11.250, 112.500], ["M9", 6.250, 112.500], ["M9", 16.250, 162.500], ["M9", 11.250, 162.500], ["M9", 6.250, 162.500], ["M9", 66.250, 12.500], ["M9", 61.250, 12.500], ["M9", 56.250, 12.500], ["M9", 66.250, 62.500], ["M9", 61.250, 62.500], ["M9", 56.250, 62.500], ["M9", 66.250, 112.500], ["M9", 61.250, 112.500], ["M9", 56.250, 112.500], ["M9", 66.250, 162.500], ["M9", 61.250, 162.500], ["M9", 56.250, 162.500], ["M9", 116.250, 12.500], ["M9", 111.250, 12.500], ["M9", 106.250, 12.500], ["M9", 116.250, 62.500], ["M9", 111.250, 62.500], ["M9", 106.250, 62.500], ["M9", 116.250, 112.500], ["M9", 111.250, 112.500], ["M9", 106.250, 112.500], ["M9", 116.250, 162.500], ["M9", 111.250, 162.500], ["M9", 106.250, 162.500], ["M9", 166.250, 12.500], ["M9", 161.250, 12.500], ["M9", 156.250, 12.500], ["M9", 166.250, 62.500], ["M9", 161.250, 62.500], ["M9", 156.250, 62.500], ["M9", 166.250, 112.500], ["M9", 161.250, 112.500], ["M9", 156.250, 112.500], ["M9", 166.250, 162.500], ["M9", 161.250, 162.500], ["M9", 156.250, 162.500], ["M9", 216.250, 12.500], ["M9", 211.250, 12.500], ["M9", 206.250, 12.500], ["M9", 216.250, 62.500], ["M9", 211.250, 62.500], ["M9", 206.250, 62.500], ["M9", 216.250, 112.500], ["M9", 211.250, 112.500], ["M9", 206.250, 112.500], ["M9", 216.250, 162.500], ["M9", 211.250, 162.500], ["M9", 206.250, 162.500], ["M9", 266.250, 12.500], ["M9", 261.250, 12.500], ["M9", 256.250, 12.500], ["M9", 266.250, 62.500], ["M9", 261.250, 62.500], ["M9", 256.250, 62.500], ["M9", 266.250, 112.500], ["M9", 261.250, 112.500], ["M9", 256.250, 112.500], ["M9", 266.250, 162.500], ["M9", 261.250, 162.500], ["M9", 256.250, 162.500]]
+sources.VSS = [["M9", 43.750, 37.500], ["M9", 38.750, 37.500], ["M9", 33.750, 37.500], ["M9", 43.750, 87.500], ["M9", 38.750, 87.500], ["M9", 33.750, 87.500], ["M9", 43.750, 137.500], ["M9", 38.750, 137.500], ["M9", 33.750, 137.500], ["M9", 93.750, 37.500], ["M9", 88.750, 37.500], ["M9", 83.750, 37.500], ["M9", 93.750, 87.500], ["M9", 88.750, 87.500], ["M9", 83.750, 87.500], ["M9", 93.750, 137.500], ["M9", 88.750, 137.500], ["M9", 83.750, 137.500], ["M9", 143.750, 37.500], ["M9", 138.750, 37.500], ["M9", 133.750, 37.500], ["M9", 143.750, 87.500], ["M9", 138.750, 87.500], ["M9", 133.750, 87.500], ["M9", 143.750, 137.500], ["M9", 138.750, 137.500], ["M9", 133.750, 137.500], ["M9", 193.750, 37.500], ["M9", 188.750, 37.500], ["M9", 183.750, 37.500], ["M9", 193.750, 87.500], ["M9", 188.750, 87.500], ["M9", 183.750, 87.500], ["M9", 193.750, 137.500], ["M9", 188.750, 137.500], ["M9", 183.750, 137.500], ["M9", 243.750, 37.500], ["M9", 238.750, 37.500], ["M9", 233.750, 37.500], ["M9", 243.750, 87.500], ["M9", 238.750, 87.500], ["M9", 233.750, 87.500], ["M9", 243.750, 137.500], ["M9", 238.750, 137.500], ["M9", 233.750, 137.500]]
 
 # Constant outputs
 [[allow]]
