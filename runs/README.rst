@@ -66,3 +66,14 @@ or fill. A dash means the stage was not reached.
      - 63,989
      - 10,938
      - ``r04_full_signoff.rst``
+   * - r05
+     - f06ccea
+     - whole sign-off, PASS
+     - +86.6
+     - 0.0
+     - +5.4
+     - 0
+     - 0
+     - 54,678
+     - 10,243
+     - ``r05_signoff_pass.rst``
