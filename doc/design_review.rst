@@ -8,8 +8,8 @@ review. The implementation then changed the memory path, the cache rules, the
 frame handling, the pixel port and the register alignment, and the changed
 design was reviewed the same way, which gave S1 to S6. No requirement was
 eased. The fixes are in the specification and the interface specification.
-The testbench runs named below pass on commit b1f1864. Items marked "to run"
-are not run yet.
+The testbench runs named below pass on commit b1f1864 and again in the whole
+sign-off of run r05.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +55,8 @@ are not run yet.
      - Each domain's synchronized reset opens its clock gates. Resets are held
        for at least 16 core_clk or 4 cfg_clk cycles.
      - ``+test=resets`` (core reset while idle and during a miss stall, each
-       followed by a frame and by an access in the first cycle after). Passes.
-       Four-state reset check: to run.
+       followed by a frame and by an access in the first cycle after), and
+       the project's four-state reset check. Both pass.
    * - R4
      - With b2 = qx[1] and the right mesh 40 pixels right of the left, both
        eyes need the same bank in the same slot at every fetch, about 20,000
@@ -97,8 +97,9 @@ are not run yet.
      - A macro grid of M5 straps, M7 straps over the whole block, M8 and M9 at
        least twice as dense over the macro row, and pad sources on a 50 um pitch
        per rail.
-     - Grid drop with estimated currents before placement (1.32%, run r01).
-       Sign-off IR drop at 3%: to run.
+     - Grid drop with estimated currents before placement, and sign-off's
+       static drop: 3.23% on VSS in run r04, which led to a top mesh laid
+       out from the pads; 1.56% on VDD and 1.61% on VSS in run r05. Passes.
    * - R8
      - Ready goes straight into a flop, so with same-cycle valid/ready the
        block cannot tell whether a pixel left. Holding each pixel halves the
