@@ -8,16 +8,16 @@ threads. This is the first synthesis of the whole RTL at full size, with
 Synthesis gave 48,490 cells with 15,887 registers. The source cache is about
 two thirds of the block.
 
-============================  ========
-Unit                          Cells
-============================  ========
-``u_cache``                   31,443
-``u_front``                   7,987
-``u_filter_left``, ``_right`` 2,090, 2,085
-``u_output_left``, ``_right`` 817, 815
-register port                 1,605
-top level and frame control   1,643
-============================  ========
+==============================  ============
+Unit                            Cells
+==============================  ============
+``u_cache``                     31,443
+``u_front``                     7,987
+``u_filter_left``, ``_right``   2,090, 2,085
+``u_output_left``, ``_right``   817, 815
+register port                   1,605
+top level and frame control     1,643
+==============================  ============
 
 The count decides ``CACHE_LINES``. At 128 lines the placed block has 51,258
 cells, which is the nearest to 50,000 of the two accepted sizes (64 lines

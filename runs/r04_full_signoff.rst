@@ -1,5 +1,5 @@
 r04: first full sign-off, 27 checks pass, VSS drop over the limit
-================================================================
+=================================================================
 
 ``make signoff`` from commit 6595525, eight threads, 32 minutes in all: the build from a clean
 folder to GDS and views, the sign-off command, then the project's own checks.

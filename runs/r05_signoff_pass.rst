@@ -41,19 +41,19 @@ it now models all three as sign-off does.
 Result
 ------
 
-=============================  ===========  ===========
-Figure                         r04          r05
-=============================  ===========  ===========
-Placed cells (sign-off)        63,989       54,678
-Standard-cell area             10,938 um2   10,243 um2
-Setup slack SS / FF            +90.4 ps     +86.6 ps / +269.2 ps
-Hold slack FF (both modes)     +9.3 ps      +5.4 ps
-Clock latency, skew            241, 22 ps   249, 25 ps
-IR drop VDD / VSS              2.23 / 3.23% 1.56 / 1.61%
-Power, workload                115.3 mW     115.0 mW
-Router violations              0            0
-Sign-off                       FAIL (ir)    PASS
-=============================  ===========  ===========
+=============================  =====================  =====================
+Figure                         r04                    r05
+=============================  =====================  =====================
+Placed cells (sign-off)        63,989                 54,678
+Standard-cell area             10,938 um2             10,243 um2
+Setup slack SS / FF            +90.4 ps / +276.9 ps   +86.6 ps / +269.2 ps
+Hold slack FF (both modes)     +9.3 ps                +5.4 ps
+Clock latency, skew            241 ps, 22 ps          249 ps, 25 ps
+IR drop VDD / VSS              2.23% / 3.23%          1.56% / 1.61%
+Power, workload                115.3 mW               115.0 mW
+Router violations              0                      0
+Sign-off                       FAIL (ir)              PASS
+=============================  =====================  =====================
 
 ::
 
