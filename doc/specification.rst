@@ -1341,9 +1341,25 @@ control output (``m_axi_arvalid``, ``m_axi_rready``, both pixel valids and
 a make target (``make own_utilization`` and so on), ``make own_checks`` runs
 all six, and a check that cannot run fails.
 
+Sign-off
+--------
+
+The block's limits stand in ``signoff/hamilton_wrp.limits.toml`` and are the
+targets of this specification. The size setting there, 100,000 cells, is a
+ceiling and not the planned size. The sign-off command allows up to one and a
+half times that many synthesized cells, and synthesis settings alone move our
+count by about half, so the ceiling is set at about twice the planned 50,000
+to stay clear of that spread. The planned size is judged against the measured
+counts in the README's results table (synthesized cells and the routed cell
+count), not by the ceiling. The outline frozen at RTL freeze, a die of
+270.00 x 170.64 um, stands there as a goal on the die area (46,072 to
+46,074 um2).
+
 ``make signoff`` rebuilds the block from a clean checkout to the GDS and the
 hand-off views, runs the sign-off command (``signoff run
 signoff/hamilton_wrp.toml``) and then the own checks, and fails if any of them
-fails. CI runs the sign-off command's lock, design, bench and mutant checks,
+fails. Open items stand in ``signoff/pending``, one row each with its figure
+and cause, and a release run (``make signoff SIGNOFF_RELEASE=1``) needs that
+list empty. CI runs the sign-off command's lock, design, bench and mutant checks,
 the flow through placement with the floorplan check, equivalence of the placed
 netlist with the RTL, and the sign-off command's early run on the placed DEF.
