@@ -47,10 +47,10 @@ export TOP BUILD THREADS CACHE_LINES PLATFORM_DIR RTL_FILES SDC_FUNC SDC_SHIFT
 export SIGNOFF_SDC_DIR LIMITS SLOW_LIBS FAST_LIBS TYPICAL_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 
 LOGS := $(BUILD)/logs
-FLOW := flow/settings.tcl flow/load.tcl
+FLOW := flow/settings.tcl flow/load.tcl $(PNR_HOOKS)
 
 .PHONY: all synth floorplan place report signoff_bench early equiv check_floorplan ci clean picture
-.PHONY: cts global_route route finish gds views signoff
+.PHONY: cts global_route route eco finish gds views signoff
 
 all: report
 
@@ -131,10 +131,16 @@ route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(FLOW)
 	$(PNR) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
+# Repair on extracted parasitics, placed and routed incrementally
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl $(FLOW) | $(LOGS)
+	$(PNR) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
 # Final checks, DEF, netlist, parasitics and a report at each corner
 finish: $(BUILD)/6_final.def $(foreach corner,slow fast typical,$(BUILD)/reports/6_corner_$(corner).rpt)
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_2_route.odb flow/finish.tcl $(FLOW)
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_3_eco.odb flow/finish.tcl $(FLOW)
 	$(PNR) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 
 $(BUILD)/reports/6_corner_%.rpt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/corner_report.tcl $(FLOW)
@@ -180,7 +186,8 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/6_final.odb $(VIEWS)/$(TO
 # Every result is built again, then the sign-off command and the project's own
 # checks run; each project check is a make target added to PROJECT_CHECKS.
 PROJECT_CHECKS ?=
-SIGNOFF_ARGS ?= -D build=$(BUILD)
+SIGNOFF_RELEASE ?=
+SIGNOFF_ARGS ?= -D build=$(BUILD) $(if $(SIGNOFF_RELEASE),--release)
 
 signoff:
 	rm -rf $(BUILD)

@@ -1,7 +1,7 @@
 # Checks of the routed block, its DEF and netlist, parasitics and timing
 
 source [file join [file dirname [info script]] load.tcl]
-load_design 5_2_route $timing_corners
+load_design 5_3_eco $timing_corners
 
 # Layout checks
 global_connect

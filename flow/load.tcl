@@ -2,6 +2,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# Options of the layout tool's own, where the tool set names any
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 proc load_stage {stage {corners slow}} {
   load_design $stage $corners
   read_sdc $::env(SDC_FUNC)

@@ -95,3 +95,15 @@ foreach flavour {L SL} {
   }
   lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+
+# ECO
+# Repair on extracted parasitics aims at the margins of the earlier repairs.
+set eco_setup_margin $setup_margin
+set eco_hold_margin $hold_margin
+set eco_shift_hold_margin $shift_hold_margin
+set eco_rounds 2
+set eco_route_threads $route_threads
+set eco_route_attempts 3
+# The layout tool's hooks may add options that keep hold repair to the
+# endpoints that miss.
+set eco_hold_repair_options {}
