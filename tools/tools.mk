@@ -12,6 +12,9 @@ SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 # fails a stage whose constraints name something that is not there
 PNR = tools/pnr.sh $(PNR_TOOL)
 
+# Options of the layout tool's own, which the layout scripts read by name
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
 # Simulation compiles and runs in one call
 SIM = $(SIM_TOOL) sim
 
