@@ -50,7 +50,7 @@ LOGS := $(BUILD)/logs
 FLOW := flow/settings.tcl flow/load.tcl $(PNR_HOOKS)
 
 .PHONY: all synth floorplan place report signoff_bench early equiv check_floorplan ci clean picture
-.PHONY: cts global_route route eco finish gds views signoff
+.PHONY: cts global_route route eco finish paths gds views signoff
 
 all: report
 
@@ -146,6 +146,18 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sp
 $(BUILD)/reports/6_corner_%.rpt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/corner_report.tcl $(FLOW)
 	CORNER=$* $(PNR) flow/corner_report.tcl 2>&1 | tee $(LOGS)/6_corner_$*.log
 
+# Worst paths by mode and corner, with the groups of the timing budgets
+PATH_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/6_paths_$(mode)_$(corner).json))
+
+paths: $(BUILD)/reports/6_paths.txt
+
+$(BUILD)/reports/6_paths_%.json: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) $(SDC_SHIFT) flow/timing_paths.tcl $(FLOW)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  SDC=$(if $(filter func_%,$*),$(SDC_FUNC),$(SDC_SHIFT)) $(PNR) flow/timing_paths.tcl 2>&1 | tee $(LOGS)/6_paths_$*.log
+
+$(BUILD)/reports/6_paths.txt: $(PATH_REPORTS) flow/path_table.py
+	$(PYTHON) flow/path_table.py $(PATH_REPORTS) | tee $@
+
 # GDS: the routed DEF with the kit's cell layouts; the macros have none
 gds: $(BUILD)/6_final.gds
 
@@ -191,7 +203,7 @@ SIGNOFF_ARGS ?= -D build=$(BUILD) $(if $(SIGNOFF_RELEASE),--release)
 
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) BUILD=$(BUILD) finish gds views picture
+	$(MAKE) BUILD=$(BUILD) finish paths gds views picture
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) BUILD=$(BUILD) $$check || status=1; done; \
