@@ -1141,6 +1141,22 @@ of both eyes sit under the middle banks, so no bank is more than about 100 um
 from them, and a full cycle separates the bank data registers from them.
 Placement runs at a target density of 0.62, with tap cells every 25 um.
 
+The strip of the core east of the macro row, about 55 um wide, holds almost no
+logic after placement. In run r05, 1,176 of the 54,678 routed cells stand east
+of x = 212 um, 735 of them cache cells and 288 output stage cells. The filters
+were planned there, but each filter takes four 120-bit quads from the crossbar
+under the middle banks and sends a single 32-bit pixel east, so the placer,
+which shortens wires, pulls it to the crossbar. Below the macro row the core
+offers about 21,500 um2 for 10,200 um2 of cells, so the density target never
+pushes logic east either. A placement region could put the filters and output
+stages into the strip. That would lower the density under the banks by about a
+tenth, but it would stretch the 960 quad wires of each eye by up to 60 um on
+the delivery paths, which have 641 ps of slack at SS, and would shorten only
+the 68 east port wires, which have 122 ps. No target asks for it, so the
+placer is left free. The strip stays in the outline because the outline is
+frozen at the 50% starting utilization, and a smaller block would be the real
+use of it.
+
 .. list-table:: Pins
    :header-rows: 1
 
