@@ -170,8 +170,19 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/stream_gds.py
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow fast
 
-views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+VIEW_WINDOWS := load idle
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+  $(foreach window,$(VIEW_WINDOWS),$(VIEWS)/$(TOP)_activity_$(window).vcd.gz $(VIEWS)/$(TOP)_power_$(window).rpt)
+RUN ?= unnamed
+COMMIT = $(shell git rev-parse --short HEAD)$(shell git status --porcelain --untracked-files=no | grep -q . && echo -modified)
+
+views: $(VIEWS)/MANIFEST.txt
+
+# The manifest is written on every call, since it names the commit and run
+.PHONY: $(VIEWS)/MANIFEST.txt
+$(VIEWS)/MANIFEST.txt: $(VIEW_FILES) flow/views_manifest.py
+	$(PYTHON) flow/views_manifest.py --views $(VIEWS) --top $(TOP) --commit $(COMMIT) --run $(RUN) --output $@
 
 $(VIEWS):
 	mkdir -p $@
@@ -203,7 +214,8 @@ SIGNOFF_ARGS ?= -D build=$(BUILD) $(if $(SIGNOFF_RELEASE),--release)
 
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) BUILD=$(BUILD) finish paths gds views picture
+	$(MAKE) BUILD=$(BUILD) finish paths gds picture
+	$(MAKE) BUILD=$(BUILD) views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) BUILD=$(BUILD) $$check || status=1; done; \
@@ -287,3 +299,12 @@ RESET_RTL ?= $(RTL_FILES)
 own_reset_xcheck: $(RESET_RTL) tests/reset/reset_tb.sv
 	$(PYTHON) signoff/checks/reset_xcheck.py --rtl $(RESET_RTL) --models $(wildcard sim/*.sv) \
 	  --bench tests/reset/reset_tb.sv --simulator '$(SIM_RUN)' --work $(OWN)/reset
+
+# Power views
+# The views take the activity of both windows of the idle power check, as the
+# power analysis read it, and the power of the whole block in each.
+$(VIEWS)/$(TOP)_activity_%.vcd.gz: $(OWN)/power/6_final_%.vcd | $(VIEWS)
+	gzip -c -n $< > $@
+
+$(VIEWS)/$(TOP)_power_%.rpt: $(OWN)/power/6_final_%.vcd $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views_power.tcl $(FLOW) | $(VIEWS)
+	WINDOW=$* POWER_VCD=$< POWER_SCOPE=power_tb/dut REPORT=$@ $(PNR) flow/views_power.tcl 2>&1 | tee $(LOGS)/7_views_power_$*.log
