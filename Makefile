@@ -50,7 +50,7 @@ LOGS := $(BUILD)/logs
 FLOW := flow/settings.tcl flow/load.tcl $(PNR_HOOKS)
 
 .PHONY: all synth floorplan place report signoff_bench early equiv check_floorplan ci clean picture
-.PHONY: cts global_route route eco finish paths gds views signoff
+.PHONY: cts global_route route eco finish paths gds views signoff drc_markers
 
 all: report
 
@@ -218,8 +218,17 @@ signoff:
 	$(MAKE) BUILD=$(BUILD) views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) BUILD=$(BUILD) drc_markers || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) BUILD=$(BUILD) $$check || status=1; done; \
 	exit $$status
+
+# Stock DRC markers of the sign-off run by rule, for the integration notes
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+
+drc_markers: $(BUILD)/reports/drc_markers.txt
+
+$(BUILD)/reports/drc_markers.txt: $(SIGNOFF_OUT)/drc/violations.txt $(BUILD)/6_final.def flow/drc_markers.py | $(BUILD)/reports
+	$(PYTHON) flow/drc_markers.py --markers $< --def $(BUILD)/6_final.def | tee $@
 
 clean:
 	rm -rf $(BUILD)
