@@ -16,6 +16,7 @@
     "rtl/wrp_mesh_fetch.sv",
     "rtl/wrp_mesh_interp.sv",
     "rtl/wrp_mesh_store.sv",
+    "rtl/wrp_pipeline_checks.sv",
     "rtl/wrp_pixel_output.sv",
     "rtl/wrp_read_crossbar.sv",
     "rtl/wrp_register_port.sv",

@@ -239,6 +239,10 @@ module hamilton_wrp #(
   );
 
   // Walker, mesh and fill-ahead
+  logic         w_valid_l;
+  logic         w_valid_r;
+  logic [11:0]  w_x;
+  logic [11:0]  w_y;
   logic         a_valid_l;
   logic         a_valid_r;
   logic         a_periph_l;
@@ -283,6 +287,10 @@ module hamilton_wrp #(
     .source_width    (source_width),
     .source_height   (source_height),
     .front_busy      (front_busy),
+    .w_valid_l       (w_valid_l),
+    .w_valid_r       (w_valid_r),
+    .w_x             (w_x),
+    .w_y             (w_y),
     .a_valid_l       (a_valid_l),
     .a_valid_r       (a_valid_r),
     .a_periph_l      (a_periph_l),
@@ -308,6 +316,8 @@ module hamilton_wrp #(
   );
 
   // Source cache and AXI master
+  logic         alloc_valid;
+  logic         alloc_prefetch;
   logic         e_valid_l;
   logic         e_valid_r;
   logic         e_periph_l;
@@ -339,6 +349,8 @@ module hamilton_wrp #(
     .miss_flag       (miss_flag),
     .conflict_flag   (conflict_flag),
     .axi_error       (axi_error),
+    .alloc_valid     (alloc_valid),
+    .alloc_prefetch  (alloc_prefetch),
     .a_valid_l       (a_valid_l),
     .a_valid_r       (a_valid_r),
     .a_periph_l      (a_periph_l),
@@ -432,6 +444,9 @@ module hamilton_wrp #(
   );
 
   // East port
+  logic pop_l;
+  logic pop_r;
+
   wrp_pixel_output u_output_left (
     .clk         (core_gclk),
     .rst_n       (core_rst_n),
@@ -440,6 +455,7 @@ module hamilton_wrp #(
     .pixel_data  (pixel_data_l),
     .output_flag (output_flag_l),
     .output_busy (output_busy_l),
+    .pop         (pop_l),
     .pix_data    (pix_l_data),
     .pix_valid   (pix_l_valid),
     .pix_ready   (pix_l_ready)
@@ -453,9 +469,40 @@ module hamilton_wrp #(
     .pixel_data  (pixel_data_r),
     .output_flag (output_flag_r),
     .output_busy (output_busy_r),
+    .pop         (pop_r),
     .pix_data    (pix_r_data),
     .pix_valid   (pix_r_valid),
     .pix_ready   (pix_r_ready)
+  );
+
+  // Pipeline checks
+  // Assertions and their counters only, on the gated clock of the pipeline.
+  // Nothing reads the instance, so synthesis removes it.
+  wrp_pipeline_checks u_pipeline_checks (
+    .clk            (core_gclk),
+    .rst_n          (core_rst_n),
+    .frame_begin    (frame_begin),
+    .advance        (advance),
+    .miss_flag      (miss_flag),
+    .conflict_flag  (conflict_flag),
+    .output_flag_l  (output_flag_l),
+    .output_flag_r  (output_flag_r),
+    .w_valid_l      (w_valid_l),
+    .w_valid_r      (w_valid_r),
+    .w_x            (w_x),
+    .w_y            (w_y),
+    .pixel_valid_l  (pixel_valid_l),
+    .pixel_valid_r  (pixel_valid_r),
+    .pop_l          (pop_l),
+    .pop_r          (pop_r),
+    .pix_l_valid    (pix_l_valid),
+    .pix_r_valid    (pix_r_valid),
+    .alloc_valid    (alloc_valid),
+    .alloc_prefetch (alloc_prefetch),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_arid     (m_axi_arid),
+    .m_axi_araddr   (m_axi_araddr)
   );
 
 endmodule

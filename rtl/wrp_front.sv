@@ -24,6 +24,11 @@ module wrp_front (
   input  logic [11:0]  source_width,
   input  logic [11:0]  source_height,
   output logic         front_busy,
+  // W register, read by the pipeline checks
+  output logic         w_valid_l,
+  output logic         w_valid_r,
+  output logic [11:0]  w_x,
+  output logic [11:0]  w_y,
   output logic         a_valid_l,
   output logic         a_valid_r,
   output logic         a_periph_l,
@@ -62,8 +67,6 @@ module wrp_front (
   slot_t       m1_slot;
   slot_t       m2_slot;
   slot_t       m3_slot;
-  logic [11:0] w_x;
-  logic [11:0] w_y;
   logic [4:0]  m1_u;
 
   logic        walker_active;
@@ -236,6 +239,10 @@ module wrp_front (
     .probe_tx          (probe_tx),
     .probe_ty          (probe_ty)
   );
+
+  // W register to the pipeline checks
+  assign w_valid_l = w_slot.valid_l;
+  assign w_valid_r = w_slot.valid_r;
 
   // Slot information, M1 to A
   always_ff @(posedge clk) begin

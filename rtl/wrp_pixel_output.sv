@@ -11,6 +11,8 @@ module wrp_pixel_output (
   input  logic [31:0] pixel_data,
   output logic        output_flag,
   output logic        output_busy,
+  // registered transfer, read by the pipeline checks
+  output logic        pop,
   output logic [31:0] pix_data,
   output logic        pix_valid,
   input  logic        pix_ready
@@ -25,7 +27,6 @@ module wrp_pixel_output (
   logic        valid_q;
   logic        ready_q;
   logic        push;
-  logic        pop;
 
   // count holds the entries after the last push, including one that may have
   // left at the last edge (pop). output_flag is raised when count reaches the

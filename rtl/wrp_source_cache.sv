@@ -19,6 +19,9 @@ module wrp_source_cache #(
   output logic         miss_flag,
   output logic         conflict_flag,
   output logic         axi_error,
+  // tile allocation, read by the pipeline checks
+  output logic         alloc_valid,
+  output logic         alloc_prefetch,
   // A register
   input  logic         a_valid_l,
   input  logic         a_valid_r,
@@ -310,8 +313,6 @@ module wrp_source_cache #(
   logic [15:0][LINE_BITS-1:0]  reference_line;
   logic                        demand_room;
   logic                        prefetch_room;
-  logic                        alloc_valid;
-  logic                        alloc_prefetch;
   logic [8:0]                  alloc_tx;
   logic [8:0]                  alloc_ty;
   logic [LINE_BITS-1:0]        alloc_line;
