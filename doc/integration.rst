@@ -37,8 +37,106 @@ Views
      - The block's constraints by mode, with the port delays resolved against
        the built clock tree
 
+The views folder also holds the activity of both power windows and the power
+reports behind the power table below, and ``MANIFEST.txt``, which names the
+commit and the run that built each file, with its size and digest.
+
 The SRAM macros have typical-only abstracts, so their timing arcs carry a 10%
 derate, and the power and drop figures that include them are estimates.
+
+How the views are made and checked
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - View
+     - Made by
+     - Checked
+   * - GDS
+     - The routed DEF merged with the kit's cell layouts in KLayout, macros as
+       black boxes
+     - The sign-off command's DRC deck on a sample of windows and its layout
+       versus schematic trace of metal and vias to the cells' pins (ASAP7 has
+       no LVS deck, so no device is extracted)
+   * - LEF
+     - The layout tool's abstract writer, every occupied layer covered whole
+     - Not compared with the layout beyond the tool's own writer. Pins are
+       those of the final database.
+   * - Netlist
+     - Written from the final database without fill and decap cells
+     - The same file as the routed netlist that the sign-off command proves
+       equal to the synthesized netlist (scan_en at 0), simulates with the
+       testbench, and that the scan shift check runs
+   * - Liberty SS and FF
+     - The layout tool's timing model writer, one corner loaded per session,
+       from the functional constraints without driving cells
+     - Not compared with the block's own timing at the ports. The top should
+       check the arcs of the first ports it closes against flat timing.
+   * - SPEF
+     - Extraction with the kit's rules, once per corner
+     - The sign-off command extracts its own parasitics, and every net has
+       them there. The view itself is not read back.
+   * - SDC
+     - The mode's constraints read behind the final tree and written out, so
+       the port budgets hold numbers in place of the mean-arrival helper
+     - The sign-off command checks the source constraints in both modes, not
+       the written copy
+   * - Activity and power
+     - Simulation of the routed netlist in the two windows of the idle power
+       check, and power analysis at TT
+     - The idle power check reads the same activity, at least 95% of pins
+       annotated
+
+Routing over the block
+----------------------
+
+The block uses every layer. Signals route on M2 to M7, the cells' pins and the
+row rails are on M1 and M2, and the supply mesh covers the whole block on M8
+(2 um straps, each rail every 10 um) and M9 (1.5 um straps at 5 um pitch).
+The abstract therefore covers M1 to M9 whole, and the top must not route over
+the block on any layer. Top signals join the block only at its edge pins,
+which reach the die edge on M4 and M6 (west and east) and on M5 and M7
+(south). The top should keep its own wires on those layers at least one track
+clear of the block's edge beside the pins, so that each pin keeps its access
+from outside. The top's supply joins the block's VDD and VSS straps on M9,
+from bumps over the block as the power section assumes.
+
+Stock DRC markers
+-----------------
+
+The sign-off command runs the kit's DRC deck on a sample of windows of the GDS
+and reports no error beyond the classes that stock ASAP7 blocks break too. Those
+markers stay in the GDS. In run r05 the sample held 93,869 of them, counted by
+``make drc_markers``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Rule
+     - Markers
+     - Where
+   * - V7.M8.AUX.2, V6.M7.AUX.2, V4.M5.AUX.2
+     - 58,293
+     - Every one on the vias of the supply straps (M8, M7 and M5)
+   * - V5.M6.AUX.2
+     - 12,443
+     - 1,810 on the vias under the M6 supply straps, the rest on signal vias
+   * - V2.M3.AUX.2
+     - 5,534
+     - Every one in the supply via stacks that rise from the M2 rails
+   * - M1.S.2, LIG.S.4-5, V0.S.1, LIG.LISD.S.7, LIG.SDT.S.8, V1.S.4
+     - 14,459
+     - M1 and below, which only the cells and the row rails draw
+   * - M4.S.5, M5.S.5, M4.S.3, M4.S.4
+     - 3,140
+     - Spacing on the signal layers M4 and M5
+
+The deck ran on 98 of the die's 486 windows, so a full run at the top will
+find more markers of the same classes, about five times as many. A marker of
+any other rule is the top's own.
 
 Clocks and resets
 -----------------
