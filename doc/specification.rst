@@ -20,7 +20,10 @@ gave them, as listed in the table of runs.
 The RTL is frozen at commit 4cd7a5b, after the first full pass through
 sign-off (run r04). From then on an RTL change needs a reason from a report, a
 review or a failing test. The outline is frozen with it: a core of 265.68 x
-166.32 um (1.597:1) and a die of 270.00 x 170.64 um, 46,072.8 um2.
+166.32 um (1.597:1) and a die of 270.00 x 170.64 um, 46,072.8 um2. Since the
+freeze the RTL has changed once, to add the pipeline checks (section
+Verification), whose ports carry existing signals and which synthesis removes,
+so the synthesized netlist is the same file as at the freeze.
 
 .. list-table:: Names
    :header-rows: 1
@@ -1319,8 +1322,7 @@ Targets
      - Workload run, read by the sign-off command
    * - Latency
      - A pixel leaves at most 20 cycles after its issue when nothing stalls
-     - None, because the issue is not seen at the ports. It follows from the
-       15 stages (section Pipeline).
+     - Pipeline checks in every bench run, which print the largest figure
 
 Verification
 ============
@@ -1342,9 +1344,18 @@ twelve runs, chosen by ``+test=NAME``: ``workload``, ``disparity_40``,
 ``disparity_44``, ``backpressure``, ``conflicts``, ``axi``, ``frame_starts``,
 ``resets``, ``edges``, ``fovea``, ``registers`` and ``stride``. The document
 Testbench lists what each run adds (section Runs) and what the ports cannot
-show (section Not checked). Assertions in the RTL cover internal rules, among them no queue overflow,
-no dropped bank read data, no slot leaving B with unissued reads and no
-prefetch row issued while demand rows wait.
+show (section Not checked). Assertions in the RTL cover internal rules, among
+them no queue overflow, no dropped bank read data, no slot leaving B with
+unissued reads and no prefetch row issued while demand rows wait.
+
+The pipeline checks (``wrp_pipeline_checks``, one instance in the top) hold
+three rules that the ports cannot show. Each slot is followed per eye from W
+to its output transfer, and its advancing edges, without stalls and
+back-pressure, must not exceed 20. Every run with pixels prints 15 as its
+largest figure. A conflict stall lasts exactly one cycle unless another stall
+flag is up, and no prefetch or mesh burst goes onto AR after a cycle in which
+a demand row waited. The module has inputs only, so synthesis removes it and
+the gate-level runs do without it.
 
 The project's own checks in ``signoff/checks`` cover what the sign-off command
 does not measure. ``utilization``, ``slvt_share``, ``clock_insertion`` and
