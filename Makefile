@@ -210,7 +210,8 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/6_final.odb $(VIEWS)/$(TO
 # checks run; each project check is a make target added to PROJECT_CHECKS.
 PROJECT_CHECKS ?=
 SIGNOFF_RELEASE ?=
-SIGNOFF_ARGS ?= -D build=$(BUILD) $(if $(SIGNOFF_RELEASE),--release)
+SIGNOFF_RECORD ?=
+SIGNOFF_ARGS ?= -D build=$(BUILD) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record)
 
 signoff:
 	rm -rf $(BUILD)
