@@ -50,7 +50,7 @@ LOGS := $(BUILD)/logs
 FLOW := flow/settings.tcl flow/load.tcl $(PNR_HOOKS)
 
 .PHONY: all synth floorplan place report signoff_bench early equiv check_floorplan ci clean picture
-.PHONY: cts global_route route eco finish paths gds views signoff drc_markers
+.PHONY: cts global_route route eco finish paths gds views views_compare signoff drc_markers
 
 all: report
 
@@ -216,7 +216,7 @@ SIGNOFF_ARGS ?= -D build=$(BUILD) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGN
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) BUILD=$(BUILD) finish paths gds picture
-	$(MAKE) BUILD=$(BUILD) views
+	$(MAKE) BUILD=$(BUILD) views views_compare
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) BUILD=$(BUILD) drc_markers || status=1; \
@@ -309,6 +309,31 @@ RESET_RTL ?= $(RTL_FILES)
 own_reset_xcheck: $(RESET_RTL) tests/reset/reset_tb.sv
 	$(PYTHON) signoff/checks/reset_xcheck.py --rtl $(RESET_RTL) --models $(wildcard sim/*.sv) \
 	  --bench tests/reset/reset_tb.sv --simulator '$(SIM_RUN)' --work $(OWN)/reset
+
+# Timing views against the block
+# Each view is timed in a wrapper, and the block flat, with the same plain port
+# constraints; the view must nowhere read more slack than the block.
+VIEW_COMPARE := $(BUILD)/views_compare
+
+views_compare: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/reports/7_views_compare_$(corner).txt)
+
+.SECONDARY: $(foreach side,block view,$(foreach corner,$(VIEW_CORNERS),$(VIEW_COMPARE)/$(side)_$(corner).txt))
+
+$(VIEW_COMPARE)/wrapper.v: $(VIEWS)/$(TOP).v flow/views_compare.py
+	mkdir -p $(VIEW_COMPARE)
+	$(PYTHON) flow/views_compare.py wrapper --netlist $< --top $(TOP) --output $@
+
+$(VIEW_COMPARE)/block_%.txt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views_compare.tcl $(FLOW)
+	mkdir -p $(VIEW_COMPARE)
+	SIDE=block CORNER=$* $(PNR) flow/views_compare.tcl 2>&1 | tee $(LOGS)/7_views_compare_block_$*.log
+
+$(VIEW_COMPARE)/view_%.txt: $(VIEWS)/$(TOP)_%.lib $(VIEW_COMPARE)/wrapper.v flow/views_compare.tcl $(FLOW)
+	SIDE=view CORNER=$* $(PNR) flow/views_compare.tcl 2>&1 | tee $(LOGS)/7_views_compare_view_$*.log
+
+$(BUILD)/reports/7_views_compare_%.txt: $(VIEW_COMPARE)/block_%.txt $(VIEW_COMPARE)/view_%.txt flow/views_compare.py | $(BUILD)/reports
+	$(PYTHON) flow/views_compare.py compare --block $< --model $(VIEW_COMPARE)/view_$*.txt > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
 
 # Power views
 # The views take the activity of both windows of the idle power check, as the
