@@ -1076,8 +1076,11 @@ arithmetic modulo 2^32::
     green = clamp(floor(1024 y / SH) + ((h >> 6) & 63) - 32, 0, 1023)
     blue  = (h >> 12) & 1023,  bits 31:30 = h >> 30
 
-Pixels of a tile that lie past the frame's last column or row hold lowbias32 of
-the same key with bit 31 set, so that a missing clamp changes the output.
+Pixels of a tile that lie past the frame's last column hold lowbias32 of the
+same key with bit 31 set, so that a missing clamp changes the output. The
+image holds no line below the last one, and the memory model of the testbench
+fails a tile row burst that starts there, so a missing row clamp is seen as
+well.
 
 Floorplan
 =========
@@ -1332,7 +1335,7 @@ from the register values and the memory image, as sections Walk order and
 lockstep and Arithmetic define them. Its self-checks compare it with pixels
 worked by hand, the walk order, an exhaustive lerp check and a direct
 per-pixel form. The case
-generator, ``model/make_cases.py``, writes the 17 cases in ``tests/cases``
+generator, ``model/make_cases.py``, writes the 19 cases in ``tests/cases``
 from fixed seeds: each case holds a frame's register writes, memory image,
 expected streams, error beats and a cycle ceiling. ``--check`` confirms that
 the committed files match the generator.

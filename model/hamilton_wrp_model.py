@@ -221,10 +221,14 @@ def round_up(value, step):
 
 
 def place_source(memory, config, image):
-    """Store an image of tile-rounded size (rows, columns) at the source base."""
+    """Store an image of SH lines, each a whole number of tiles wide, at the source base.
+
+    Lines below the last are left out. The fill unit reads line SH-1 again for
+    those rows of a tile, so no correct design reads them.
+    """
     rows, columns = image.shape
-    if rows != round_up(config.source_height, 8) or columns != round_up(config.source_width, 8):
-        raise ValueError("source image must cover whole tiles")
+    if rows != config.source_height or columns != round_up(config.source_width, 8):
+        raise ValueError("source image must hold SH lines of whole tiles")
     for y in range(rows):
         memory.write_words(config.source_base + y * config.source_stride, image[y])
 
@@ -239,7 +243,8 @@ def place_mesh(memory, config, eye, vertices, filler=0xFFFFFFFF):
 
 
 def tile_row_beats(config, tile_x, tile_y, row):
-    address = config.source_base + (8 * tile_y + row) * config.source_stride + 32 * tile_x
+    line = min(8 * tile_y + row, config.source_height - 1)
+    address = config.source_base + line * config.source_stride + 32 * tile_x
     return [address, address + BEAT_BYTES]
 
 

@@ -48,8 +48,8 @@ def hash32(values):
 
 
 def source_image(config, seed):
-    """Gradients in R and G with a little noise, random B and bits 31:30; junk outside the frame."""
-    rows = model.round_up(config.source_height, 8)
+    """Gradients in R and G with a little noise, random B and bits 31:30; junk right of the frame."""
+    rows = config.source_height
     columns = model.round_up(config.source_width, 8)
     y, x = np.indices((rows, columns), dtype=np.uint32)
     key = (np.uint32(seed) << np.uint32(24)) | (y << np.uint32(12)) | x
@@ -62,8 +62,8 @@ def source_image(config, seed):
     blue = (noise >> 12) & 1023
     image = (noise >> 30) << 30 | red << 20 | green << 10 | blue
 
-    # Pixels past the frame edge get unrelated values so that a missing clamp shows
-    outside = (x >= config.source_width) | (y >= config.source_height)
+    # Pixels past the last column get unrelated values so that a missing clamp shows
+    outside = x >= config.source_width
     junk = hash32(key ^ np.uint32(0x80 << 24)).astype(np.int64)
     return np.where(outside, junk, image).astype(np.uint32)
 
@@ -375,6 +375,38 @@ def probe_skip_case():
                 config, meshes, image_seed=13)
 
 
+def row_clamp_case():
+    """Both eyes' bottom bands reach past the last of 41 lines, so the last tile row holds one line."""
+    config = frame(view=(64, 64), source=(120, 41), stride=480, source_offset=0x50000,
+                   mesh_offsets=(0x80000, 0x81000),
+                   fovea_left=(16, 48, 32, 64), fovea_right=(0, 32, 40, 64))
+    meshes = {
+        "left": affine_mesh(config, ("10.25", "8.5"), ("0.9", "0.05"), ("0.1", "0.6"), 51),
+        "right": affine_mesh(config, ("40.5", "12"), ("0.85", "0.02"), ("-0.05", "0.7"), 52),
+    }
+    return Case("row_clamp", "41-line source with both meshes reaching past the last line",
+                config, meshes, image_seed=14)
+
+
+FULL_SETS_BOX = (21, 28, 2, 5)
+FULL_SETS_CHECKED = tuple((tile_x, tile_y) for tile_y in (3, 5) for tile_x in range(21, 25))
+FULL_SETS_PIXEL = 768
+
+
+def full_sets_case():
+    """Source x follows the output rows and source y the output columns, so cell 0 walks tile columns
+    left to right and leaves each column for good. The next cell, below it, has a box of 8 x 4 tiles."""
+    config = frame(view=(32, 64), source=(496, 48), stride=1984, source_offset=0,
+                   mesh_offsets=(0x80000, 0x81000),
+                   fovea_left=(0, 32, 0, 32), fovea_right=(0, 0, 0, 0))
+    meshes = {
+        "left": explicit_mesh([[(40, 16), (40, 46)], [(168, 16), (168, 46)], [(228, 16), (228, 46)]]),
+        "right": explicit_mesh([[(296, 16), (296, 46)], [(424, 16), (424, 46)], [(488, 16), (488, 46)]]),
+    }
+    return Case("full_sets", "cell 0 fills and leaves the sets of tiles that the next cell's box probes late",
+                config, meshes, image_seed=15)
+
+
 def all_cases():
     return [
         workload_case("workload", lambda j: 24 + 4 * j,
@@ -395,6 +427,8 @@ def all_cases():
         one_set_wide_case(),
         drain_case(),
         probe_skip_case(),
+        row_clamp_case(),
+        full_sets_case(),
     ]
 
 
@@ -527,6 +561,76 @@ def check_drain(case, config, memory):
             raise AssertionError("%s: the %s eye's last box does not end in tile row %d" % (case.name, eye, row))
 
 
+def check_row_clamp(case, config, memory):
+    """SH is no multiple of 8, both eyes have pixels whose y0 is the last line and pixels below it,
+    and a prefetched box takes in the last tile row."""
+    last = config.source_height - 1
+    if config.source_height % 8 == 0:
+        raise AssertionError("%s: the source height is a multiple of 8" % case.name)
+    frame_slots = model.walk(config)
+    for eye in EYES:
+        valid = frame_slots.valid[eye]
+        x = frame_slots.x[valid].astype(np.int64)
+        y = frame_slots.y[valid].astype(np.int64)
+        _, vertex_y = model.read_mesh(config, memory, eye)
+        line = model.interpolate(vertex_y, x, y) >> 6
+        if not np.any(line == last) or not np.any(line > last):
+            raise AssertionError("%s: the %s eye has no pixel at and below line %d" % (case.name, eye, last))
+    boxes = [box_tiles(config, memory, eye, cell) for eye in EYES
+             for cell in range(config.view_width // 32 * config.view_height // 32)]
+    if not any(ty1 == last >> 3 and (tx1 - tx0 + 1) * (ty1 - ty0 + 1) <= 32 for tx0, tx1, ty0, ty1 in boxes):
+        raise AssertionError("%s: no prefetched box takes in tile row %d" % (case.name, last >> 3))
+
+
+def check_full_sets(case, config, memory):
+    """The left box of cell 1 is FULL_SETS_BOX, the only one prefetched, and holds no tile of cell 0.
+    Cell 1 uses every tile of FULL_SETS_CHECKED. Before left pixel FULL_SETS_PIXEL cell 0 puts four
+    tiles into the set of each of them, for 128 lines and for 64, and from that pixel on it uses no
+    tile of that set. Those sets hold no tile of the box's first row."""
+    tx0, tx1, ty0, ty1 = FULL_SETS_BOX
+    if box_tiles(config, memory, "left", 1) != FULL_SETS_BOX:
+        raise AssertionError("%s: the left box of cell 1 is not %s" % (case.name, FULL_SETS_BOX))
+    for eye in EYES:
+        for cell in (0, 1):
+            bx0, bx1, by0, by1 = box_tiles(config, memory, eye, cell)
+            if (eye, cell) != ("left", 1) and (bx1 - bx0 + 1) * (by1 - by0 + 1) <= 32:
+                raise AssertionError("%s: the %s box of cell %d is prefetched" % (case.name, eye, cell))
+    box = np.array([ty << 9 | tx for ty in range(ty0, ty1 + 1) for tx in range(tx0, tx1 + 1)])
+    first_row = box[:tx1 - tx0 + 1]
+
+    # Tiles of cell 0 in slot order, over both eyes
+    frame_slots = model.walk(config)
+    touches = []
+    for eye in EYES:
+        cells, keys = footprint_tiles(config, memory, eye)
+        slots = np.flatnonzero(frame_slots.valid[eye])
+        for slot, row in zip(slots[cells == 0].tolist(), keys[cells == 0].tolist()):
+            touches += [(slot, key) for key in row]
+    touches.sort()
+    if np.intersect1d(box, [key for _, key in touches]).size:
+        raise AssertionError("%s: cell 0 uses a tile of the box" % case.name)
+    cells, keys = footprint_tiles(config, memory, "left")
+    for tile_x, tile_y in FULL_SETS_CHECKED:
+        if (tile_y << 9 | tile_x) not in keys[cells == 1]:
+            raise AssertionError("%s: cell 1 does not use tile (%d, %d)" % (case.name, tile_x, tile_y))
+    last_slot = np.flatnonzero(frame_slots.valid["left"])[FULL_SETS_PIXEL]
+    before = np.array(list(dict.fromkeys(key for slot, key in touches if slot < last_slot)))
+    after = np.array([key for slot, key in touches if slot >= last_slot])
+
+    for lines in (128, 64):
+        for tile_x, tile_y in FULL_SETS_CHECKED:
+            target = cache_sets(np.array([tile_y << 9 | tile_x]), lines)[0]
+            if np.count_nonzero(cache_sets(before, lines) == target) < 4:
+                raise AssertionError("%s: cell 0 puts fewer than four tiles into set %d before left pixel %d (%d lines)"
+                                     % (case.name, target, FULL_SETS_PIXEL, lines))
+            if np.any(cache_sets(after, lines) == target):
+                raise AssertionError("%s: cell 0 uses set %d from left pixel %d on (%d lines)"
+                                     % (case.name, target, FULL_SETS_PIXEL, lines))
+            if np.any(cache_sets(first_row, lines) == target):
+                raise AssertionError("%s: set %d also holds a tile of the box's first row (%d lines)"
+                                     % (case.name, target, lines))
+
+
 def spot_check(case, config, memory, streams):
     generator = random.Random(case.name)
     for eye in EYES:
@@ -585,6 +689,10 @@ def write_case(case, directory):
         check_drain(case, config, memory)
     if case.name == "probe_skip":
         check_probe_skip(case, config, memory)
+    if case.name == "row_clamp":
+        check_row_clamp(case, config, memory)
+    if case.name == "full_sets":
+        check_full_sets(case, config, memory)
     bound = cycle_bound(config, figures, tiles)
 
     directory.mkdir(parents=True, exist_ok=True)
@@ -685,9 +793,23 @@ n ^= n >> 16, n *= 0x7FEB352D, n ^= n >> 15, n *= 0x846CA68B, n ^= n >> 16
 modulo 2^32. R is floor(x * 1024 / SW) + (h & 63) - 32 and G is
 floor(y * 1024 / SH) + ((h >> 6) & 63) - 32, both clamped to 0..1023, B is
 (h >> 12) & 1023, and bits 31:30 are h >> 30. Pixels of a tile that lie past the frame's last
-column or row are lowbias32 of the same key with bit 31 set, so that a missing
-clamp changes the output. Unused vertex slots at the end of a mesh row hold
+column are lowbias32 of the same key with bit 31 set, so that a missing clamp
+changes the output. ``mem.hex`` holds the SH lines of the frame and nothing
+below them. The fill unit reads line SH - 1 again for the rows of a tile that
+lie below it, so a correct design never reads there, and the testbench fails
+a tile row burst that does. Unused vertex slots at the end of a mesh row hold
 32'hFFFFFFFF.
+
+Last source line
+----------------
+
+``row_clamp`` has a source of 41 lines, so tile row 5 holds line 40 alone and
+its fill reads that line eight times. The bottom band of both meshes reaches
+past it, to y = 49.2 in the left eye and 57.9 in the right. Both eyes have
+pixels whose y0 is 40, where the clamp acts on yb alone, and pixels below it,
+where it acts on ya and yb. The fill-ahead boxes of that band hold at most 20
+tiles, so they are prefetched, and they take in tile row 5. The generator
+checks these facts.
 
 Cache and fill-ahead cases
 --------------------------
@@ -727,6 +849,21 @@ its cache set, for 128 lines and for 64, with no tile of the frame but cell
 0's. The right eye's corners all lie at x = 44.5, in other sets. Every other
 box holds more than 32 tiles, so the left box of cell 1 is the only one
 prefetched. The generator checks these facts.
+
+In ``full_sets`` the view is one cell wide and two tall, and source x follows
+the output row while source y follows the output column. Cell 0 of the left
+eye therefore walks tile columns 5 to 20 from left to right, one column per
+block row, over source lines 16 to 46 (tile rows 2 to 5), and never returns to
+a column. The right eye does the same 32 tile columns further right, so both
+eyes fall into the same sets at the same time. In a 128-line cache each set of
+cell 0 gets two tiles in the block row of its first column and two more eight
+block rows later, and no more after that. Cell 1 lies below cell 0, from
+x = 168 to x = 228, so its left box holds tiles (21, 2) to (28, 5). That is 32
+tiles, and it is the only box prefetched. Its first eight probes, row 2, fill
+the prefetch queue. Tiles (21, 3) to (24, 3) and (21, 5) to (24, 5) fall into
+sets that cell 0 fills with four tiles of its own and leaves before left pixel
+768, for 128 lines and for 64. Those sets hold no tile of row 2, and cell 1
+uses each of those tiles. The generator checks these facts.
 
 Throughput workload
 -------------------

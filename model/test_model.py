@@ -25,9 +25,10 @@ def tiny_frame(vertices, source_pixels, fovea_left=(0, 0, 0, 0), fovea_right=(0,
         mesh_stride=512, fovea_left=Fovea(*fovea_left), fovea_right=Fovea(*fovea_right))
     memory = model.Memory()
 
-    # Tile padding (columns and rows 4..7) is 0x3FFFFFFF so that a missing clamp shows
-    image = np.full((8, 8), 0x3FFFFFFF, dtype=np.uint32)
-    image[:4, :4] = 0
+    # Columns 4..7 are 0x3FFFFFFF so that a missing clamp shows. Lines 4..7 are
+    # not in memory at all, so a read of them raises.
+    image = np.full((4, 8), 0x3FFFFFFF, dtype=np.uint32)
+    image[:, :4] = 0
     for (x, y), value in source_pixels.items():
         image[y, x] = value
     model.place_source(memory, config, image)
@@ -84,6 +85,15 @@ class HandComputedPixels(unittest.TestCase):
         self.assertEqual(model.pixel_direct(config, memory, "left", 0, 0), rgb(777, 5, 1))
         stream = model.eye_stream(config, memory, "right")
         self.assertTrue(np.all(stream & model.RGB_MASK == rgb(777, 5, 1)))
+
+    def test_no_line_below_the_frame(self):
+        # Line 4 of a 4-line source is not in memory, and row 6 of tile (0, 0) reads line 3
+        config, memory = tiny_frame([[(0, 0), (0, 0)], [(0, 0), (0, 0)]], {})
+        with self.assertRaises(ValueError):
+            memory.read_word(config.source_base + 4 * config.source_stride)
+        self.assertEqual(model.tile_row_beats(config, 0, 0, 6),
+                         [config.source_base + 3 * config.source_stride,
+                          config.source_base + 3 * config.source_stride + 16])
 
     def test_largest_coordinate(self):
         # Vertex 4095.9375 is P = 262140: x0 = 4095, fx = 60, clamped to SW-1.
