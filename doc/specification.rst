@@ -1215,6 +1215,14 @@ Stitched by clock gate, 1,061 links cross and the routed block holds about
 4,900 hold buffers, most of them ahead of the SRAMs' inputs, whose model asks
 for 50 ps of hold.
 
+After detailed routing, the ECO stage extracts the routed block and repairs
+only what misses these margins on the extracted parasitics, slew, capacitance
+and fanout included. The cells it adds or resizes are placed with every other
+cell locked, their nets are routed again incrementally, and the stage fails if
+the router leaves a violation. Its report lists every cell it changed. On the
+r05 layout it added three hold buffers and resized one, on functional paths
+that had dropped just below 15 ps at FF.
+
 Power grid
 ----------
 
