@@ -55,7 +55,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+")
     arguments = parser.parse_args()
-    print(f"{'mode':<6} {'corner':<6} {'path':<18} {'slack':>7} {'launch':>7} {'data':>7} {'capture':>7} {'cells':>5} {'largest cell':>24} "
+    print(f"{'mode':<6} {'corner':<6} {'path':<24} {'slack':>7} {'launch':>7} {'data':>7} {'capture':>7} {'cells':>5} {'largest cell':>24} "
           f"{'wire':>6} {'um':>6}  start -> end")
     for name in arguments.reports:
         match = re.fullmatch(r"6_paths_([a-z]+)_([a-z]+)\.json", os.path.basename(name))
@@ -71,7 +71,7 @@ def main():
             if len(checks) != 1:
                 sys.exit(f"{name}: {entry['label']} has {len(checks)} paths, not one")
             row = describe(entry["label"], checks[0])
-            print(f"{mode:<6} {corner:<6} {row['label']:<18} {row['slack']:7.1f} {row['launch']:7.1f} {row['data']:7.1f} {row['capture']:7.1f} "
+            print(f"{mode:<6} {corner:<6} {row['label']:<24} {row['slack']:7.1f} {row['launch']:7.1f} {row['data']:7.1f} {row['capture']:7.1f} "
                   f"{row['cells']:5d} {row['largest']:>24} {row['wire']:6.1f} {row['length']:6.0f}  "
                   f"{row['start']} -> {row['end']}")
 

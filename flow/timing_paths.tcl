@@ -44,12 +44,13 @@ proc worst {args} {
 
 # Budget groups at SS
 if {$corner eq "slow" && $mode eq "func"} {
-  set flags [get_cells {u_cache.miss_flag* u_cache.u_arbiter.conflict_flag* u_output_left.output_flag* u_output_right.output_flag*}]
   set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]
   set banks [get_cells -filter "ref_name =~ fakeram_256x128*"]
   set bank_data [get_cells {u_cache.g_bank*.u_bank.data[*}]
   foreach {label arguments} [list \
-    stall_to_gates [list -from $flags -to $gate_enables] \
+    miss_flag_to_gates [list -from [get_cells u_cache.miss_flag*] -to $gate_enables] \
+    conflict_flag_to_gates [list -from [get_cells u_cache.u_arbiter.conflict_flag*] -to $gate_enables] \
+    output_flags_to_gates [list -from [get_cells {u_output_left.output_flag* u_output_right.output_flag*}] -to $gate_enables] \
     sram_to_bank_data [list -from $banks -to $bank_data] \
     bank_data_to_eyes [list -from $bank_data] \
     west_inputs [list -from [get_ports {m_axi_*}]] \
