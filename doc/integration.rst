@@ -72,8 +72,12 @@ How the views are made and checked
    * - Liberty SS and FF
      - The layout tool's timing model writer, one corner loaded per session,
        from the functional constraints without driving cells
-     - Not compared with the block's own timing at the ports. The top should
-       check the arcs of the first ports it closes against flat timing.
+     - ``make views_compare`` times each view in a wrapper and the block
+       flat with the same plain port constraints. In run r06 neither view
+       reads more slack than the block at any of the 335 ports of the west,
+       east and south edges. The slow view reads up to 25.8 ps less setup
+       and 19.1 ps less hold slack, the fast view up to 13.4 and 11.5 ps
+       less. The scan ports and the resets are not compared.
    * - SPEF
      - Extraction with the kit's rules, once per corner
      - The sign-off command extracts its own parasitics, and every net has
@@ -108,7 +112,7 @@ Stock DRC markers
 
 The sign-off command runs the kit's DRC deck on a sample of windows of the GDS
 and reports no error beyond the classes that stock ASAP7 blocks break too. Those
-markers stay in the GDS. In run r05 the sample held 93,869 of them, counted by
+markers stay in the GDS. In run r06 the sample held 93,869 of them, counted by
 ``make drc_markers``.
 
 .. list-table::
@@ -144,7 +148,7 @@ Clocks and resets
 ``core_clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz) are asynchronous and enter
 near the middle of the south edge. In scan shift both run at 100 MHz. The
 latest clock arrival inside the block is 281.6 ps at SS, and the mean arrival
-at the port registers is about 249 ps (run r05). The port budgets of the
+at the port registers is about 249 ps (run r06). The port budgets of the
 constraints count from that mean arrival, so the top must balance its own
 launching and capturing flops to it.
 
@@ -178,27 +182,44 @@ The block's supplies are VDD and VSS on the M9 straps. The grid assumes the
 SoC's bumps as 16 um pads on a 50 um pitch per rail, VDD pads at
 (12.5 + 50i, 12.5 + 50j) um from the block's origin and VSS pads 25 um further
 in both directions. At those pads the static drop is 1.56% on VDD and 1.61% on
-VSS (run r05), within the 3% per rail of the specification. A different bump
+VSS (run r06), within the 3% per rail of the specification. A different bump
 map at the top must be checked again, and any drop of the top's own grid adds
 to the block's.
 
-.. list-table::
+.. list-table:: Power in run r06, typical corner (TT)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 26 22 26 26
 
-   * - Power (run r05)
+   * - Figure
      - Value
+     - Window
      - Activity
-   * - Whole block, throughput workload
-     - 115.0 mW, of which macros 98.4 mW
-     - the sign-off command's workload run on the routed netlist, typical corner
-   * - Standard cells, full load
-     - 18.39 mW
-     - ``idle_power`` check, workload cycles 8,000 to 10,000
-   * - Standard cells, idle
-     - 0.667 mW (3.6% of full load)
-     - ``idle_power`` check, 2,000 cycles enabled with no frame
+   * - Whole block, sign-off power check
+     - 115.0 mW: macros 98.4 mW, standard cells 16.7 mW
+     - The whole workload run, 64.9 us
+     - The sign-off command's simulation of the routed netlist in
+       ``+test=workload``
+   * - Whole block, full load
+     - 47.3 mW: standard cells 18.5 mW, macros 28.8 mW
+     - Cycles 8,000 to 10,000 of the workload frame
+     - ``hamilton_wrp_activity_load.vcd.gz``, report
+       ``hamilton_wrp_power_load.rpt``
+   * - Whole block, idle
+     - 1.96 mW: standard cells 0.67 mW, macros 1.29 mW
+     - 2,000 cycles enabled with no frame
+     - ``hamilton_wrp_activity_idle.vcd.gz``, report
+       ``hamilton_wrp_power_idle.rpt``
+   * - Standard cells, full load and idle (``idle_power`` check)
+     - 18.39 mW and 0.667 mW, so idle is 3.6% of full load
+     - The same two windows
+     - The same two files
 
-The macro figures include the specification's assumed 8 mW per 256x128 macro
-and 3 mW per 256x64 macro. ``make own_idle_power`` rebuilds the activity of
-both windows from the committed files.
+The sign-off command counts each macro at its Liberty power plus the
+specification's assumed 8 mW per 256x128 macro and 3 mW per 256x64 macro,
+while the two window reports take the macros' Liberty power alone, which is
+why the macro figures differ. The standard-cell figures of the two window
+reports come from the layout tool and those of the ``idle_power`` check from
+OpenROAD on the same activity and parasitics, and they agree within 0.5%.
+Simulation has no cell delays, so glitch power is left out of every figure.
+``make views`` rebuilds the activity of both windows from the committed
+files.

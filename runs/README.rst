@@ -3,8 +3,8 @@ Runs
 
 One row per layout run that decided something. WNS and TNS are setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold is at FF, both as
-the sign-off command reads them where it ran (r03, r04) and as the flow reads
-them otherwise; a positive WNS is the worst slack. Cells and area are the
+the sign-off command reads them where it ran (r03 to r06) and as the flow
+reads them otherwise; a positive WNS is the worst slack. Cells and area are the
 sign-off command's placed cells and standard-cell area, without macros, taps
 or fill. A dash means the stage was not reached.
 
@@ -77,3 +77,14 @@ or fill. A dash means the stage was not reached.
      - 54,678
      - 10,243
      - ``r05_signoff_pass.rst``
+   * - r06
+     - 0782ddf
+     - whole sign-off, release bars, PASS
+     - +86.6
+     - 0.0
+     - +5.4
+     - 0
+     - 0
+     - 54,681
+     - 10,243
+     - ``r06_closing.rst``
