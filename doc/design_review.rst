@@ -67,7 +67,8 @@ sign-off of run r05.
        Storing every quad in both banks of its parity was not taken, because it
        drops the broadcast and rotating priority and forces 64 lines.
      - ``+test=workload`` (fails below 841; 967.6), ``+test=disparity_40``
-       (954.4) and ``+test=disparity_44`` (961.1). Passes.
+       (955.4) and ``+test=disparity_44`` (961.9), figures of run r06.
+       Passes.
    * - R5
      - 7,004,160 pixels per eye at 840 Mpx/s take 8,338 us against a frame
        period of 8,333 us. The next frame start arrives during the frame, is

@@ -1,0 +1,149 @@
+==========================
+Hamilton-WRP release 1.0
+==========================
+
+Release 1.0 hands Hamilton-WRP to SoC integration as a signed-off hard block.
+The figures below come from the closing run r06 on commit 0782ddf, which
+passed the sign-off command under its release bars and every own check of the
+project. The release commit differs from it only in documents and in the
+path report, so it builds the same block.
+
+Delivered
+---------
+
+``make signoff`` builds every view into ``build/hamilton_wrp/views``, where
+``MANIFEST.txt`` names the commit, the run and the source of each file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - View
+     - Files
+   * - Layout
+     - ``hamilton_wrp.gds`` (SRAM macros as black boxes), ``hamilton_wrp.lef``
+   * - Netlist and constraints
+     - ``hamilton_wrp.v``, ``hamilton_wrp_func.sdc``, ``hamilton_wrp_shift.sdc``
+   * - Timing
+     - ``hamilton_wrp_slow.lib`` and ``hamilton_wrp_fast.lib``, each with its
+       SPEF
+   * - Power
+     - Activity of the full-load and idle windows, and the power report of
+       each
+
+The repository holds the RTL and its testbench, the reference model and its
+cases, the constraints of both modes, the flow from synthesis through the ECO
+stage to the views, the sign-off configuration and the project's own checks.
+The integration notes say how to place, power, route around and time the
+block.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Item
+     - Target
+     - Release figure (run r06)
+   * - Clock
+     - 1.0 GHz at SS, 0.63 V, 100 C
+     - Setup +86.6 ps at SS, hold +5.4 ps at FF, both modes
+   * - Throughput
+     - ``eye_mpix_per_s`` at least 841
+     - 967.6
+   * - Latency
+     - 20 cycles from issue, without stalls
+     - 15 in every bench run
+   * - Cells
+     - About 50,000
+     - 47,613 synthesized, 54,681 routed
+   * - Outline
+     - 1.6:1, frozen at RTL freeze
+     - Die 270.00 x 170.64 um, 46,072.8 um2, core 1.597:1
+   * - Starting utilization
+     - 50%
+     - 50.4%
+   * - Layers
+     - Signals M1 to M7, M8 and M9 supply
+     - Signals M2 to M7, supply straps on M8 and M9
+   * - Static IR drop
+     - 3% per rail
+     - 1.56% VDD, 1.61% VSS
+   * - Vt mix
+     - SLVT at most 35% of cells
+     - 5.2%
+   * - Clock insertion delay
+     - 350 ps
+     - 281.6 ps at SS
+   * - Idle power
+     - At most 15% of full load
+     - 3.6% (0.667 mW against 18.39 mW)
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS under the release bars, 29 checks, own checks 6 of 6
+
+Estimates
+---------
+
+Some figures rest on models that are not those of silicon:
+
+- The SRAM macros have typical-only timing and power views. Their timing arcs
+  carry a 10% derate at SS and FF, and their power in the sign-off figures is
+  Liberty's plus the specification's assumed 8 mW per 256x128 macro and 3 mW
+  per 256x64 macro. Setup and hold through the macros, the block's power and
+  the IR drop are therefore estimates.
+- The drop analysis feeds the grid from an assumed bump map, 16 um pads on a
+  50 um pitch per rail. A different map at the top must be checked again.
+- Power comes from simulation without cell delays, so glitch power is left
+  out.
+
+What was run
+------------
+
+The closing run ran every check of the sign-off command: lock, design, bench,
+coverage, mutants, gate-level simulation of the synthesized and routed
+netlists, size, equivalence with the RTL, structure, crossings, placement,
+macros, grid, routing, power, static IR drop, DRC, LVS, corners, parasitics,
+setup and hold in both modes at SS, TT and FF, clocks, electrical limits,
+constraints, exceptions, goals and the record. Frozen views, antennas,
+rebuilt views, levels and planted faults have nothing to judge in this block.
+The project's own checks (utilization, SLVT share, clock insertion delay,
+idle power, scan shift through every chain, and the four-state reset check)
+and the comparison of the timing views with the block at the ports ran too.
+
+Not run, or not complete:
+
+- The DRC deck ran on 98 of the die's 486 windows. The remaining markers are
+  of the 15 rules that stock ASAP7 blocks break too (integration notes).
+- ASAP7 has no LVS deck, so the layout check traces metal and vias to the
+  cells' pins and extracts no device.
+- The equivalence of the routed netlist with the RTL is proved for every
+  compare point but 647 of 49,049, the tile queues' multiplier products,
+  which rest on 20,000 random cycles.
+- No test pattern generation or fault coverage, no crosstalk analysis, and
+  no electromigration check (the kit's LEF has no current limits).
+- The scan ports and the resets are left out of the comparison of the timing
+  views.
+
+Open items
+----------
+
+The pending list is empty. The weaknesses that remain are listed where they
+belong: what the testbench cannot see (the testbench notes, section Not
+checked), one mutant that changes nothing at the ports, with the argument
+there, and the estimates above.
+
+Rebuilding and signing off
+--------------------------
+
+From a clean checkout, with the tools of ``tools/README.rst`` installed::
+
+    make signoff SIGNOFF_RELEASE=1 RUN=name
+
+This rebuilds the block from the RTL into ``build/hamilton_wrp``, writes the
+views, runs the sign-off command with ``--release`` and the own checks, and
+fails if any of them fails. It takes about half an hour on eight threads, with
+up to about 36 GB of memory during the sign-off command's checks. The record
+check compares the run's figures with ``runs/signoff.csv``.
