@@ -1394,9 +1394,11 @@ count), not by the ceiling. The outline frozen at RTL freeze, a die of
 46,074 um2).
 
 ``make signoff`` rebuilds the block from a clean checkout to the GDS and the
-hand-off views, runs the sign-off command (``signoff run
-signoff/hamilton_wrp.toml``) and then the own checks, and fails if any of them
-fails. Open items stand in ``signoff/pending``, one row each with its figure
+hand-off views, compares the timing views with the block at the ports, runs
+the sign-off command (``signoff run signoff/hamilton_wrp.toml``), counts its
+stock DRC markers by rule and then runs the own checks, and fails if any of
+them fails. It also writes the report of the worst paths by mode and corner
+(``reports/6_paths.txt``). Open items stand in ``signoff/pending``, one row each with its figure
 and cause, and a release run (``make signoff SIGNOFF_RELEASE=1``) needs that
 list empty. CI runs the sign-off command's lock, design, bench and mutant checks,
 the flow through placement with the floorplan check, equivalence of the placed
