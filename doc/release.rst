@@ -3,10 +3,12 @@ Hamilton-WRP release 1.0
 ==========================
 
 Release 1.0 hands Hamilton-WRP to SoC integration as a signed-off hard block.
-The figures below come from the closing run r06 on commit 0782ddf, which
-passed the sign-off command under its release bars and every own check of the
-project. The release commit differs from it only in documents and in the
-path report, so it builds the same block.
+The release run r07 rebuilt it from a clean checkout of the release commit
+84f3a3e into an empty build folder, and passed the sign-off command under its
+release bars and every own check of the project. The figures below are
+r07's. They equal those of the closing run r06 on commit 0782ddf, because the
+release commit differs from it only in documents and in the path report, and
+r07 rebuilt the same netlists, layout and views.
 
 Delivered
 ---------
@@ -46,7 +48,7 @@ Targets
 
    * - Item
      - Target
-     - Release figure (run r06)
+     - Release figure (run r07)
    * - Clock
      - 1.0 GHz at SS, 0.63 V, 100 C
      - Setup +86.6 ps at SS, hold +5.4 ps at FF, both modes
@@ -102,7 +104,7 @@ Some figures rest on models that are not those of silicon:
 What was run
 ------------
 
-The closing run ran every check of the sign-off command: lock, design, bench,
+The release run ran every check of the sign-off command: lock, design, bench,
 coverage, mutants, gate-level simulation of the synthesized and routed
 netlists, size, equivalence with the RTL, structure, crossings, placement,
 macros, grid, routing, power, static IR drop, DRC, LVS, corners, parasitics,
@@ -147,3 +149,13 @@ views, runs the sign-off command with ``--release`` and the own checks, and
 fails if any of them fails. It takes about half an hour on eight threads, with
 up to about 36 GB of memory during the sign-off command's checks. The record
 check compares the run's figures with ``runs/signoff.csv``.
+
+Release run
+-----------
+
+Run r07 (``runs/r07_release.rst``) gave SIGNOFF PASS with 29 checks passed
+and five with nothing to judge, and all six own checks passed. Its record
+check compared the figures with ``runs/signoff.csv``, and none moved. The
+synthesized netlist, routed DEF, routed netlist, SPEF and every view but the
+GDS are byte for byte those of r06, and the GDS differs only in its date
+records.
