@@ -73,7 +73,7 @@ How the views are made and checked
      - The layout tool's timing model writer, one corner loaded per session,
        from the functional constraints without driving cells
      - ``make views_compare`` times each view in a wrapper and the block
-       flat with the same plain port constraints. In run r06 neither view
+       flat with the same plain port constraints. In run r07 neither view
        reads more slack than the block at any of the 335 ports of the west,
        east and south edges. The slow view reads up to 25.8 ps less setup
        and 19.1 ps less hold slack, the fast view up to 13.4 and 11.5 ps
@@ -112,7 +112,7 @@ Stock DRC markers
 
 The sign-off command runs the kit's DRC deck on a sample of windows of the GDS
 and reports no error beyond the classes that stock ASAP7 blocks break too. Those
-markers stay in the GDS. In run r06 the sample held 93,869 of them, counted by
+markers stay in the GDS. In run r07 the sample held 93,869 of them, counted by
 ``make drc_markers``.
 
 .. list-table::
@@ -148,7 +148,7 @@ Clocks and resets
 ``core_clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz) are asynchronous and enter
 near the middle of the south edge. In scan shift both run at 100 MHz. The
 latest clock arrival inside the block is 281.6 ps at SS, and the mean arrival
-at the port registers is about 249 ps (run r06). The port budgets of the
+at the port registers is about 249 ps (run r07). The port budgets of the
 constraints count from that mean arrival, so the top must balance its own
 launching and capturing flops to it.
 
@@ -182,11 +182,11 @@ The block's supplies are VDD and VSS on the M9 straps. The grid assumes the
 SoC's bumps as 16 um pads on a 50 um pitch per rail, VDD pads at
 (12.5 + 50i, 12.5 + 50j) um from the block's origin and VSS pads 25 um further
 in both directions. At those pads the static drop is 1.56% on VDD and 1.61% on
-VSS (run r06), within the 3% per rail of the specification. A different bump
+VSS (run r07), within the 3% per rail of the specification. A different bump
 map at the top must be checked again, and any drop of the top's own grid adds
 to the block's.
 
-.. list-table:: Power in run r06, typical corner (TT)
+.. list-table:: Power in run r07, typical corner (TT)
    :header-rows: 1
    :widths: 26 22 26 26
 
