@@ -112,7 +112,7 @@ check_floorplan: $(BUILD)/2_3_power_grid.odb $(BUILD)/3_3_place.odb flow/check_f
 	CHECK_DB=$(BUILD)/2_3_power_grid.odb $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	CHECK_DB=$(BUILD)/3_3_place.odb $(PNR) flow/check_floorplan.tcl 2>&1 | tee -a $(LOGS)/check_floorplan.log
 
-ci: signoff_bench report check_floorplan equiv early
+ci: signoff_bench eco_bench report check_floorplan equiv early
 
 # Clock tree and repair at both corners
 cts: $(BUILD)/4_1_cts.odb
@@ -128,8 +128,11 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/4_1_cts.odb flow/global_route.tcl $(FLOW
 
 route: $(BUILD)/5_2_route.odb
 
+# A functional ECO's make (ECO_BASE set) routes its change in eco/eco.mk
+ifndef ECO_BASE
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(FLOW)
 	$(PNR) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+endif
 
 # Repair on extracted parasitics, placed and routed incrementally
 eco: $(BUILD)/5_3_eco.odb
@@ -213,14 +216,18 @@ SIGNOFF_RELEASE ?=
 SIGNOFF_RECORD ?=
 SIGNOFF_ARGS ?= -D build=$(BUILD) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record)
 
+# Release 1.0 is built first and the 1.1 ECO on it, then both are signed off.
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) BUILD=$(BUILD) finish paths gds picture
 	$(MAKE) BUILD=$(BUILD) views views_compare
+	$(MAKE) BUILD=$(BUILD) eco_views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) BUILD=$(BUILD) drc_markers || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) BUILD=$(BUILD) $$check || status=1; done; \
+	$(MAKE) BUILD=$(BUILD) eco_signoff || status=1; \
+	$(MAKE) BUILD=$(BUILD) eco_own_checks || status=1; \
 	exit $$status
 
 # Stock DRC markers of the sign-off run by rule, for the integration notes
@@ -260,7 +267,7 @@ own_checks:
 UTILIZATION_START ?= $(BUILD)/2_3_power_grid.odb
 UTILIZATION_STAGES ?= $(BUILD)/3_3_place.odb $(wildcard $(BUILD)/4_1_cts.odb $(BUILD)/5_2_route.odb $(BUILD)/6_final.odb)
 
-own_utilization: $(UTILIZATION_START) $(BUILD)/3_3_place.odb
+own_utilization: $(UTILIZATION_START) $(firstword $(UTILIZATION_STAGES))
 	$(PYTHON) signoff/checks/utilization.py --start $(UTILIZATION_START) --stages $(UTILIZATION_STAGES) \
 	  --target-pct 50 --tolerance-pct 2 --tool '$(PNR)' --work $(OWN)/utilization
 
@@ -297,9 +304,10 @@ own_idle_power: $(POWER)_idle.vcd $(POWER)_load.vcd $(CHECK_DEF)
 	  --idle-vcd $(POWER)_idle.vcd --load-vcd $(POWER)_load.vcd --limit-pct 15 --tool '$(OPENROAD_RUN)' --work $(OWN)/power
 
 # Scan shift through every chain of the layout netlist
+SCAN_STITCHED ?= $(BUILD)/3_2_scan_stitch.odb
 SCAN_CHAINS ?= $(BUILD)/reports/3_2_scan_chains.txt
 
-own_scan_shift: $(CHECK_NETLIST) $(BUILD)/3_2_scan_stitch.odb $(CELL_MODELS) tests/scan/scan_tb.sv
+own_scan_shift: $(CHECK_NETLIST) $(SCAN_STITCHED) $(CELL_MODELS) tests/scan/scan_tb.sv
 	$(PYTHON) signoff/checks/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --bench tests/scan/scan_tb.sv \
 	  --models $(CELL_MODELS) $(MACRO_MODELS) --simulator '$(GATE_SIM_RUN)' --work $(OWN)/scan
 
@@ -343,3 +351,5 @@ $(VIEWS)/$(TOP)_activity_%.vcd.gz: $(OWN)/power/6_final_%.vcd | $(VIEWS)
 
 $(VIEWS)/$(TOP)_power_%.rpt: $(OWN)/power/6_final_%.vcd $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views_power.tcl $(FLOW) | $(VIEWS)
 	WINDOW=$* POWER_VCD=$< POWER_SCOPE=power_tb/dut REPORT=$@ $(PNR) flow/views_power.tcl 2>&1 | tee $(LOGS)/7_views_power_$*.log
+
+include eco/eco.mk
