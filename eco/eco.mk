@@ -27,7 +27,7 @@ ECO_SIGNOFF_ARGS = -D build=$(ECO_BUILD) -D base=$(BUILD) $(if $(SIGNOFF_RELEASE
 # Patched copy
 eco_source: $(ECO_SRC)/design.json
 
-$(ECO_SRC)/design.json: design.json $(ECO_PATCHES) eco/copy_design.py $(RTL_FILES) $(wildcard tb/* model/*.py) \
+$(ECO_SRC)/design.json: design.json eco/eco.mk $(ECO_PATCHES) eco/copy_design.py $(RTL_FILES) $(wildcard tb/* model/*.py) \
     $(shell find tests/cases -type f 2>/dev/null)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests

@@ -49,3 +49,9 @@ max = 0
 figure = "nets_rerouted"
 min = 259
 max = 275
+
+# The 1.1 bench must fail on the 1.0 RTL
+[[fault]]
+patch = "tests/faults/eco_without_rtl_patch.patch"
+build = "make eco_source"
+fails = "bench"
