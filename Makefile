@@ -102,6 +102,19 @@ picture: $(BUILD)/reports/6_final.png
 signoff_bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
+# FRAME_COUNT and AXI_ERROR_COUNT at saturation, in a bench of the frame
+# control alone, since the testbench cannot run 65,536 frames
+COUNTERS_RTL ?= rtl/wrp_frame_control.sv rtl/wrp_synchronizer.sv
+COUNTERS_BENCH := tests/counters/frame_counters_tb.sv
+COUNTERS := $(BUILD)/counters
+
+.PHONY: counters
+counters: $(COUNTERS_RTL) $(COUNTERS_BENCH)
+	mkdir -p $(COUNTERS)
+	printf '%s\n' $(COUNTERS_RTL) $(COUNTERS_BENCH) > $(COUNTERS)/files.f
+	$(subst {files},$(COUNTERS)/files.f,$(subst {top},frame_counters_tb,$(subst {plusargs},,$(SIM_RUN)))) 2>&1 | tee $(COUNTERS)/counters.log
+	grep -qx 'COUNTERS PASS' $(COUNTERS)/counters.log
+
 early: $(BUILD)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
@@ -112,7 +125,7 @@ check_floorplan: $(BUILD)/2_3_power_grid.odb $(BUILD)/3_3_place.odb flow/check_f
 	CHECK_DB=$(BUILD)/2_3_power_grid.odb $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	CHECK_DB=$(BUILD)/3_3_place.odb $(PNR) flow/check_floorplan.tcl 2>&1 | tee -a $(LOGS)/check_floorplan.log
 
-ci: signoff_bench eco_bench report check_floorplan equiv early
+ci: signoff_bench eco_bench counters report check_floorplan equiv early
 
 # Clock tree and repair at both corners
 cts: $(BUILD)/4_1_cts.odb
