@@ -1,8 +1,6 @@
-diff --git a/model/hamilton_wrp_model.py b/model/hamilton_wrp_model.py
-index 093a9f4..e942c59 100644
 --- a/model/hamilton_wrp_model.py
 +++ b/model/hamilton_wrp_model.py
-@@ -149,11 +149,17 @@ def decode_registers(writes):
+@@ -149,11 +149,17 @@
  # Memory image
  
  class Memory:
@@ -21,7 +19,7 @@ index 093a9f4..e942c59 100644
  
      @staticmethod
      def word_index(address):
-@@ -174,19 +180,19 @@ class Memory:
+@@ -174,19 +180,19 @@
          self.words[index] = values
          self.defined[beats] = True
  
@@ -44,8 +42,6 @@ index 093a9f4..e942c59 100644
  
      def read_word(self, address):
          return int(self.read_words(np.array([address]))[0])
-diff --git a/model/make_cases.py b/model/make_cases.py
-index 664de68..92107fd 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -2,6 +2,7 @@
@@ -56,7 +52,7 @@ index 664de68..92107fd 100644
  import filecmp
  import random
  import sys
-@@ -283,17 +284,50 @@ def fovea_full_case():
+@@ -283,17 +284,50 @@
  def mesh_error_case():
      config = small_config()
      errors = model.mesh_row_beat_addresses(config, "left", 1)
@@ -109,7 +105,7 @@ index 664de68..92107fd 100644
  def stride_case():
      config = frame(view=(64, 64), source=(300, 64), stride=1312, source_offset=0xFE0,
                     mesh_offsets=(0x80000, 0x81000),
-@@ -422,6 +456,8 @@ def all_cases():
+@@ -422,6 +456,8 @@
          fovea_full_case(),
          mesh_error_case(),
          tile_error_case(),
@@ -118,7 +114,7 @@ index 664de68..92107fd 100644
          stride_case(),
          one_set_tall_case(),
          one_set_wide_case(),
-@@ -441,10 +477,72 @@ def build_memory(case, config, with_errors=True):
+@@ -441,10 +477,72 @@
          model.place_mesh(memory, config, eye, case.meshes[eye])
      if with_errors:
          for address in case.error_beats:
@@ -192,7 +188,7 @@ index 664de68..92107fd 100644
  def check_bursts(config):
      """No tile row or mesh row burst may cross a 4 KB boundary."""
      assert config.source_base % 32 == 0 and config.source_stride % 32 == 0
-@@ -657,7 +755,7 @@ def write_lines(path, lines):
+@@ -657,7 +755,7 @@
      path.write_text("".join(line + "\n" for line in lines))
  
  
@@ -201,7 +197,7 @@ index 664de68..92107fd 100644
      writes = case.writes or model.register_writes(case.config)
      config = model.decode_registers(writes)
      if config != case.config:
-@@ -674,11 +772,13 @@ def write_case(case, directory):
+@@ -674,11 +772,13 @@
      spot_check(case, config, memory, streams)
  
      changed = None
@@ -215,7 +211,7 @@ index 664de68..92107fd 100644
  
      if case.one_set:
          check_one_set(case, config, memory)
-@@ -693,18 +793,21 @@ def write_case(case, directory):
+@@ -693,18 +793,21 @@
          check_row_clamp(case, config, memory)
      if case.name == "full_sets":
          check_full_sets(case, config, memory)
@@ -231,8 +227,6 @@ index 664de68..92107fd 100644
 -    write_lines(directory / "expect_l.hex", ["%08x" % word for word in streams["left"]])
 -    write_lines(directory / "expect_r.hex", ["%08x" % word for word in streams["right"]])
 -    write_lines(directory / "errors.hex", ["%010x" % address for address in case.error_beats])
--
--    summary = dict(figures, tiles=tiles, bound=bound, changed=changed)
 +    if write:
 +        directory.mkdir(parents=True, exist_ok=True)
 +        write_lines(directory / "regs.hex", ["%02x%08x" % (address, value) for address, value in writes])
@@ -242,12 +236,13 @@ index 664de68..92107fd 100644
 +        write_lines(directory / "expect_l.hex", ["%08x" % word for word in streams["left"]])
 +        write_lines(directory / "expect_r.hex", ["%08x" % word for word in streams["right"]])
 +        write_lines(directory / "errors.hex", ["%010x" % address for address in case.error_beats])
-+
+ 
+-    summary = dict(figures, tiles=tiles, bound=bound, changed=changed)
 +    summary = dict(figures, tiles=tiles, bound=bound, changed=changed, error_bits=error_bits)
      if case.workload:
          summary["budget"] = min(figures["pixels_left"], figures["pixels_right"]) * 1000 // GOAL_MPIX_PER_S
      return summary
-@@ -755,9 +858,11 @@ without a prefix, one per line.
+@@ -755,9 +858,11 @@
       - The output pixel words of each eye in stream order, 8 digits each
         (bit 31 first pixel, bit 30 periphery, R, G, B in bits 29:0).
     * - ``errors.hex``
@@ -262,7 +257,7 @@ index 664de68..92107fd 100644
  
  The cycle ceiling is there to catch a hung frame, not to measure speed. It is
  2 x slots + 256 x T + 256 x (mesh rows) + 4096, where T is the number of
-@@ -769,9 +874,35 @@ cannot hold a cell's tiles, so there T counts, for every valid slot of an eye,
+@@ -769,9 +874,35 @@
  the tiles that its footprint touches and the eye's previous slot did not.
  
  Each listed error beat is read at least once in the frame. The block fetches
@@ -301,7 +296,7 @@ index 664de68..92107fd 100644
  
  Register writes
  ---------------
-@@ -935,20 +1066,24 @@ def readme_text(cases, summaries):
+@@ -935,20 +1066,24 @@
      return text
  
  
@@ -330,7 +325,7 @@ index 664de68..92107fd 100644
          print(line)
      (directory / "README.rst").write_text(readme_text(cases, summaries))
  
-@@ -966,10 +1101,14 @@ def main():
+@@ -966,10 +1101,14 @@
      parser.add_argument("--output", type=Path, default=CASES_DIR)
      parser.add_argument("--check", action="store_true",
                          help="generate into a scratch folder and compare with --output")
@@ -346,11 +341,9 @@ index 664de68..92107fd 100644
          return 0
  
      with tempfile.TemporaryDirectory() as scratch:
-diff --git a/model/test_model.py b/model/test_model.py
-index ae9cb75..6a07e0d 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -105,6 +105,50 @@ class HandComputedPixels(unittest.TestCase):
+@@ -105,6 +105,50 @@
          self.assertEqual(model.pixel_direct(config, memory, "left", 5, 9), rgb(1, 2, 3))
  
  
@@ -401,7 +394,7 @@ index ae9cb75..6a07e0d 100644
  class WalkOrder(unittest.TestCase):
  
      def test_fovea_blocks(self):
-@@ -190,9 +234,8 @@ class Identities(unittest.TestCase):
+@@ -190,9 +234,8 @@
  
  class VectorizedAgainstDirect(unittest.TestCase):
  
@@ -412,7 +405,7 @@ index ae9cb75..6a07e0d 100644
          memory = make_cases.build_memory(case, case.config)
          streams = model.frame_streams(case.config, memory)
          frame = model.walk(case.config)
-@@ -202,6 +245,17 @@ class VectorizedAgainstDirect(unittest.TestCase):
+@@ -202,6 +245,17 @@
                  self.assertEqual(int(streams[eye][index]) & model.RGB_MASK,
                                   model.pixel_direct(case.config, memory, eye, x, y))
  
@@ -430,11 +423,9 @@ index ae9cb75..6a07e0d 100644
  
  if __name__ == "__main__":
      unittest.main(verbosity=2)
-diff --git a/tb/README.rst b/tb/README.rst
-index 311d307..2f08958 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -7,8 +7,10 @@ and checks what comes out against the reference model's cases in
+@@ -7,8 +7,10 @@
  neighbours around it:
  
  - ``axi_read_memory`` (west) serves the AR and R channels from a case's
@@ -447,7 +438,7 @@ index 311d307..2f08958 100644
  - Two ``pixel_sink`` instances (east) stand for the compositor. Each compares
    every pixel it takes, in order, with ``expect_l.hex`` or ``expect_r.hex``.
  - The top drives the register port, ``frame_start`` and both resets.
-@@ -100,11 +102,17 @@ Runs
+@@ -100,11 +102,17 @@
         so that output stalls begin at every phase after a conflict, then both
         eyes reading the same words.
     * - ``+test=axi +seed=3``
@@ -467,11 +458,9 @@ index 311d307..2f08958 100644
     * - ``+test=frame_starts +seed=4``
       - ``small``, ``fovea_full``, ``drain``
       - x2
-diff --git a/tb/axi_read_memory.sv b/tb/axi_read_memory.sv
-index fb2e377..f4e1916 100644
 --- a/tb/axi_read_memory.sv
 +++ b/tb/axi_read_memory.sv
-@@ -55,6 +55,10 @@ module axi_read_memory (
+@@ -55,6 +55,10 @@
    int rready_bound;
    logic [31:0] random_state;
  
@@ -482,7 +471,7 @@ index fb2e377..f4e1916 100644
    // bursts that start in [late_low, late_high) wait late_latency cycles
    logic [39:0] late_low;
    logic [39:0] late_high;
-@@ -81,6 +85,8 @@ module axi_read_memory (
+@@ -81,6 +85,8 @@
    int     bursts_returned [0:3];
    int     beats_returned;
    int     error_beats_returned;
@@ -491,7 +480,7 @@ index fb2e377..f4e1916 100644
    int     late_accepted;
    longint late_returned_cycle;
    int     tile_rows_read [logic [39:0]];   // mask of the IDs that read each tile row
-@@ -102,6 +108,7 @@ module axi_read_memory (
+@@ -102,6 +108,7 @@
      rlast = 1'b0;
      layout_count = 0;
      random_state = 32'h1234_5678;
@@ -499,7 +488,7 @@ index fb2e377..f4e1916 100644
      for (int id = 0; id < 4; id++) begin
        latency_min[id] = 100;
        latency_max[id] = 100;
-@@ -129,6 +136,17 @@ module axi_read_memory (
+@@ -129,6 +136,17 @@
      return random_state;
    endfunction
  
@@ -517,7 +506,7 @@ index fb2e377..f4e1916 100644
    function automatic int random_range(input int low, input int high);
      if (high <= low)
        return low;
-@@ -152,6 +170,8 @@ module axi_read_memory (
+@@ -152,6 +170,8 @@
      current_index = -1;
      beats_returned = 0;
      error_beats_returned = 0;
@@ -526,7 +515,7 @@ index fb2e377..f4e1916 100644
      late_accepted = 0;
      late_returned_cycle = 0;
      tile_rows_read.delete();
-@@ -161,11 +181,14 @@ module axi_read_memory (
+@@ -161,11 +181,14 @@
      end
    endfunction
  
@@ -542,7 +531,7 @@ index fb2e377..f4e1916 100644
    endfunction
  
    function automatic int outstanding();
-@@ -275,6 +298,7 @@ module axi_read_memory (
+@@ -275,6 +298,7 @@
        memory[index] = listed[index] ? incoming[index] : '0;
      end
      error_beat.delete();
@@ -550,7 +539,7 @@ index fb2e377..f4e1916 100644
      tile_rows_read.delete();
      layout_count = 0;
      read_error_beats({directory, "/errors.hex"}, beats_listed, 0);
-@@ -465,9 +489,17 @@ module axi_read_memory (
+@@ -465,9 +489,17 @@
      rvalid = 1'b1;
      rid = pending[index].id;
      rlast = pending[index].beat == pending[index].length;
@@ -570,7 +559,7 @@ index fb2e377..f4e1916 100644
      end else begin
        rresp = 2'b00;
        rdata = memory[address[19:4]];
-@@ -479,8 +511,10 @@ module axi_read_memory (
+@@ -479,8 +511,10 @@
  
      index = presented_index;
      beats_returned++;
@@ -581,11 +570,9 @@ index fb2e377..f4e1916 100644
        error_beat[pending[index].address + 40'(int'(pending[index].beat) * 16)]++;
      end
      presenting = 1'b0;
-diff --git a/tb/hamilton_wrp_tb.sv b/tb/hamilton_wrp_tb.sv
-index 3a4f3d6..0a1f5f5 100644
 --- a/tb/hamilton_wrp_tb.sv
 +++ b/tb/hamilton_wrp_tb.sv
-@@ -738,13 +738,15 @@ module hamilton_wrp_tb;
+@@ -746,13 +746,15 @@
    endtask
  
    task automatic run_axi();
@@ -603,7 +590,7 @@ index 3a4f3d6..0a1f5f5 100644
        write_case_registers();
        start_frame();
        frames++;
-@@ -752,9 +754,13 @@ module hamilton_wrp_tb;
+@@ -760,9 +762,13 @@
        wait_idle();
        u_memory.check_error_beats_read();
        if (u_memory.error_beats_returned == 0)
@@ -618,7 +605,7 @@ index 3a4f3d6..0a1f5f5 100644
    endtask
  
    task automatic run_frame_starts();
-@@ -1359,6 +1365,7 @@ module hamilton_wrp_tb;
+@@ -1436,6 +1442,7 @@
      // start-up would overwrite the seeds.
      repeat (40) @(posedge core_clk);
      u_memory.random_state = 32'h2545_F491 ^ (32'(seed) * 32'h0001_0DCD);
