@@ -6,8 +6,9 @@ The architecture was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R9 come from that
 review. The implementation then changed the memory path, the cache rules, the
 frame handling, the pixel port and the register alignment, and the changed
-design was reviewed the same way, which gave S1 to S6. No requirement was
-eased. The fixes are in the specification and the interface specification.
+design was reviewed the same way, which gave S1 to S6. Release 1.1 adds T1,
+the case behind its change. No requirement was eased. The fixes are in the
+specification and the interface specification.
 The testbench runs named below pass on commit b1f1864 and again in the whole
 sign-off of run r05.
 
@@ -180,6 +181,20 @@ sign-off of run r05.
      - ``+test=stride`` (a frame starting 32 bytes below a 4 KB boundary, and
        the ``fovea_full`` case's ignored low bits read back as zero), and the
        testbench's memory checks every burst in every run. Passes.
+   * - T1
+     - The NoC bridge answers a tile row with SLVERR and all-ones data. Release
+       1.0 uses the data as returned, so both eyes show a full-brightness block
+       where that tile is read, and a mesh row of such data moves its cells
+       anywhere in the source. AXI4 leaves that data undefined.
+     - medium
+     - Release 1.1, as an ECO: the data of every beat with a response other
+       than OKAY is queued as zeros, so such pixels are black and such a
+       vertex is (0, 0).
+     - The 1.1 bench (``eco/tests.patch``), whose memory returns all ones or
+       random data with every error beat: ``+test=axi`` with ``mesh_error``,
+       ``tile_error``, ``fovea_periphery_error`` and ``mesh_beat_error``,
+       bit-exact. The same bench fails on the 1.0 RTL (a fault of the ECO's
+       sign-off configuration). Passes.
 
 The first review also corrected the stage count (15 with the lookahead stage
 Q), moved the held-quad compare to a shadow at A because the quad registers

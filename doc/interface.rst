@@ -498,10 +498,15 @@ then mesh rows, then prefetch tile rows. While a demand tile still has rows to
 request, including the few cycles in which its first address is computed, no
 mesh or prefetch burst is issued.
 
-A beat with ``m_axi_rresp`` other than OKAY increments AXI_ERROR_COUNT, and its
-data is used as returned. The frame goes on. A mesh row with an error can give
-cells with wild corners, which the block survives at the cost of cycles and
-wrong pixels in those cells.
+A beat with ``m_axi_rresp`` other than OKAY (SLVERR, DECERR, and also EXOKAY,
+which a read without a lock never gets) increments AXI_ERROR_COUNT, and its
+data is taken as all zeros, because AXI4 leaves the data of an error beat
+undefined. The frame goes on. Pixels filtered from such a tile row read black
+source pixels, and a mesh vertex from such a beat is (0, 0). A mesh row with
+an error can therefore give cells with corners far from their neighbours,
+which the block survives at the cost of cycles and wrong pixels in those
+cells. Release 1.0 used the data of an error beat as returned. Release 1.1
+takes it as zeros, and is otherwise the same at every port.
 
 No burst crosses a 4 KB boundary. A tile row is 32 bytes at an address that is a
 multiple of 32, because the source base and stride registers hold their bits

@@ -872,7 +872,10 @@ captures the three values at the request's rising edge. Read values are thus up
 to about 10 cfg_clk cycles old. The shadow reads 0 while the core is seen in
 reset, and for about 5 cfg_clk cycles after a configuration reset.
 
-AXI read errors are counted, and the frame goes on with the returned data. The
+AXI read errors are counted, and the frame goes on with zeros in place of the
+data of each error beat. Release 1.0 used that data as returned, and release
+1.1 brought in the zeros (section Release 1.1). The R queue's write data is the registered beat ANDed with a decode of its
+registered response, so tile rows and mesh rows both get the zeros. The
 counter runs on the always-on clock and takes the cache's one-cycle error pulse
 only when a flop records that the gated clock had an edge, so each pulse counts
 once.
@@ -1398,8 +1401,54 @@ hand-off views, compares the timing views with the block at the ports, runs
 the sign-off command (``signoff run signoff/hamilton_wrp.toml``), counts its
 stock DRC markers by rule and then runs the own checks, and fails if any of
 them fails. It also writes the report of the worst paths by mode and corner
-(``reports/6_paths.txt``). Open items stand in ``signoff/pending``, one row each with its figure
-and cause, and a release run (``make signoff SIGNOFF_RELEASE=1``) needs that
-list empty. CI runs the sign-off command's lock, design, bench and mutant checks,
-the flow through placement with the floorplan check, equivalence of the placed
-netlist with the RTL, and the sign-off command's early run on the placed DEF.
+(``reports/6_paths.txt``). It then does the same for the release 1.1 ECO
+(section Release 1.1). Open items stand in ``signoff/pending``, one row each
+with its figure and cause, and a release run (``make signoff
+SIGNOFF_RELEASE=1``) needs that list empty. CI runs the sign-off command's
+lock, design, bench and mutant checks, the lock, design and bench checks of
+the 1.1 copy, the flow through placement with the floorplan check,
+equivalence of the placed netlist with the RTL, and the sign-off command's
+early run on the placed DEF.
+
+Release 1.1
+-----------
+
+Release 1.1 takes the data of every AXI error beat as zeros (interface
+specification, section AXI read master). It is made as an ECO on the routed
+and signed-off 1.0 block, so that the RTL, tests and flow scripts of 1.0 stay
+as they are and ``make`` still rebuilds 1.0 exactly. The RTL change and the
+matching changes of the model and testbench are patches in ``eco/``, which
+make applies to a copy of the sources in ``build/hamilton_wrp_eco/src``. The
+copy is synthesized as 1.0 was, and that netlist is what the ECO's layout is
+proved equal to.
+
+The layout change is a script on 1.0's routed database
+(``eco/error_data.tcl``). One AND gate decodes OKAY from the QN outputs of the
+two registered response flops, and one AND gate per data bit sits between the
+registered data bit and the four R queue entries that it feeds, so 129 gates
+in all. The script finds these points by name and by tracing each queue
+entry's D pin back through buffers, and stops if the netlist is not as
+expected. The new gates go into free sites with every other cell locked, and
+only the changed nets lose their wires and are routed again. The repair stage
+of the base flow then extracts the block and repairs only what misses a margin
+or limit, which is the decode's fan-out of 128, and finish, GDS and views
+follow as for 1.0.
+
+The paths through the new gates have wide margins. The data bit now passes
+one more gate on its way to the queue, and the response reaches the queue
+through the decode and its fan-out in place of reaching nothing. The queue's
+write enables, the error counter and everything else are untouched.
+
+The ECO has its own configuration, ``signoff/hamilton_wrp_eco.toml``, which
+includes the same locked limits and the settings that both releases share. Its
+frozen table starts from 1.0's routed DEF and keeps the ports, pins, pin
+order, outline, placement and clock tree. The netlist and logic are left out
+because the function changes, and the base layers because new cells and wires
+are the change. Its goals hold the change to its plan: 129 to 137 cells added
+(129 gates and at most one repair buffer for each 16 loads of the decode),
+none removed, resized or moved, and 259 to 275 nets routed again (the 128
+fan-out nets, the 128 new ones, the decode's output and its two inputs, and
+two for each repair buffer). A fault in that configuration builds the copy
+without the RTL patch, and the bench must then fail. The own checks run on
+the ECO's layout as on 1.0's, with the patched RTL for the reset check and the
+ECO's netlist for the idle power and the scan shift.
