@@ -67,7 +67,11 @@ $(BUILD)/5_2_route.odb: $(BUILD)/eco_start.odb eco/error_data.tcl $(FLOW)
 
 # Paths through the new gates, before and after
 .PHONY: eco_report
-eco_report: $(BUILD)/reports/eco_paths.rpt
+eco_report: $(BUILD)/reports/eco_paths.rpt $(BUILD)/reports/eco_gates.png
+
+# The new gates highlighted, which needs the viewer's selection
+$(BUILD)/reports/eco_gates.png: $(BUILD)/6_final.def eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash eco/picture.tcl 2>&1 | tee $(LOGS)/eco_picture.log
 
 $(BUILD)/reports/eco_paths.rpt: $(ECO_BASE)/6_final.odb $(BUILD)/6_final.odb eco/error_data_paths.tcl $(FLOW)
 	BUILD=$(ECO_BASE) PATHS_LABEL=1.0 PATHS_OUT=$@.base $(PNR) eco/error_data_paths.tcl > $(LOGS)/eco_paths_base.log 2>&1
