@@ -67,7 +67,13 @@ $(BUILD)/5_2_route.odb: $(BUILD)/eco_start.odb eco/error_data.tcl $(FLOW)
 
 # Paths through the new gates, before and after
 .PHONY: eco_report
-eco_report: $(BUILD)/reports/eco_paths.rpt $(BUILD)/reports/eco_gates.png
+eco_report: $(BUILD)/reports/eco_paths.rpt $(BUILD)/reports/eco_gates.png $(BUILD)/reports/eco_change_list.txt
+
+# Every cell and net that differs from 1.0's routed DEF
+$(BUILD)/reports/eco_change_list.txt: $(ECO_BASE)/6_final.def $(BUILD)/6_final.def eco/change_list.py
+	$(PYTHON) eco/change_list.py --before $(ECO_BASE)/6_final.def --after $(BUILD)/6_final.def > $@.tmp
+	mv $@.tmp $@
+	head -3 $@
 
 # The new gates highlighted, which needs the viewer's selection
 $(BUILD)/reports/eco_gates.png: $(BUILD)/6_final.def eco/picture.tcl
