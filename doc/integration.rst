@@ -11,7 +11,14 @@ Views
 -----
 
 ``make signoff`` builds every view from a clean checkout into
-``build/hamilton_wrp/views``. Nothing built is committed.
+``build/hamilton_wrp/views`` for release 1.0 and into
+``build/hamilton_wrp_eco/views`` for release 1.1, with the same file names.
+Nothing built is committed. Release 1.1 has the same pins, LEF outline,
+supply and ports as 1.0, and its 130 added cells (129 gates and a repair
+buffer) sit in free sites near the west edge, so the top's floorplan, grid and
+routing need no change. Its
+netlist, Liberty, SPEF and GDS replace 1.0's. The figures below are 1.0's
+unless a 1.1 figure is given.
 
 .. list-table::
    :header-rows: 1

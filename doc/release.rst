@@ -1,6 +1,62 @@
 ==========================
-Hamilton-WRP release 1.0
+Hamilton-WRP release notes
 ==========================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO: the data of an AXI read
+beat whose response is not OKAY is taken as zeros, in tile rows and mesh
+rows, where 1.0 used it as returned (interface specification, section AXI
+read master). Nothing else changes at the ports, and the pins, outline,
+placement and clock tree are 1.0's. The change is 129 gates and one repair
+buffer added to 1.0's routed block by a script (``eco/README.rst``).
+
+Run r08 (``runs/r08_eco_closing.rst``) built 1.0 and 1.1 from a clean checkout
+of commit aa4bc48 and gave SIGNOFF PASS for both, with every own check passing
+on both layouts. For 1.1 the frozen check found no port, pin, outline,
+placement or clock tree change, and the goals of the change held: 130 cells
+added, none removed, resized or moved, 264 nets routed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - 1.0
+     - 1.1 (run r08)
+   * - Setup at SS, hold at FF
+     - +86.6 ps, +5.4 ps
+     - +86.7 ps, +5.4 ps
+   * - Routed cells, cell area
+     - 54,681, 10,243 um2
+     - 54,811, 10,255 um2
+   * - Power, workload, TT
+     - 115.04 mW
+     - 115.06 mW
+   * - IR drop VDD, VSS
+     - 1.56%, 1.61%
+     - 1.56%, 1.61%
+   * - Idle power
+     - 3.6%
+     - 3.6%
+   * - Throughput
+     - 967.6 Mpx/s per eye
+     - 967.6 Mpx/s per eye
+
+``make signoff`` writes 1.1's views into ``build/hamilton_wrp_eco/views``,
+with the same names as 1.0's. The 1.1 testbench is the 1.0 one with
+``eco/tests.patch``: its memory returns non-zero data with every error beat,
+and the ``axi`` run loads four error cases, two of them new (testbench notes,
+section Release 1.1). It fails on the 1.0 RTL, which the ECO's sign-off holds
+as a fault. The counters of the register port are now driven to saturation
+by both testbenches and by a bench of the frame control alone.
+
+``make signoff SIGNOFF_RELEASE=1`` from a clean checkout now builds and signs
+off both levels, in about 65 minutes on eight threads (run r08).
+
+Release 1.0
+-----------
 
 Release 1.0 hands Hamilton-WRP to SoC integration as a signed-off hard block.
 The release run r07 rebuilt it from a clean checkout of the release commit
@@ -11,7 +67,7 @@ release commit differs from it only in documents and in the path report, and
 r07 rebuilt the same netlists, layout and views.
 
 Delivered
----------
+~~~~~~~~~
 
 ``make signoff`` builds every view into ``build/hamilton_wrp/views``, where
 ``MANIFEST.txt`` names the commit, the run and the source of each file.
@@ -40,7 +96,7 @@ The integration notes say how to place, power, route around and time the
 block.
 
 Targets
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +143,7 @@ Targets
      - SIGNOFF PASS under the release bars, 29 checks, own checks 6 of 6
 
 Estimates
----------
+~~~~~~~~~
 
 Some figures rest on models that are not those of silicon:
 
@@ -102,7 +158,7 @@ Some figures rest on models that are not those of silicon:
   out.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 The release run ran every check of the sign-off command: lock, design, bench,
 coverage, mutants, gate-level simulation of the synthesized and routed
@@ -130,7 +186,7 @@ Not run, or not complete:
   views.
 
 Open items
-----------
+~~~~~~~~~~
 
 The pending list is empty. The weaknesses that remain are listed where they
 belong: what the testbench cannot see (the testbench notes, section Not
@@ -138,7 +194,7 @@ checked), one mutant that changes nothing at the ports, with the argument
 there, and the estimates above.
 
 Rebuilding and signing off
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From a clean checkout, with the tools of ``tools/README.rst`` installed::
 
@@ -151,7 +207,7 @@ up to about 36 GB of memory during the sign-off command's checks. The record
 check compares the run's figures with ``runs/signoff.csv``.
 
 Release run
------------
+~~~~~~~~~~~
 
 Run r07 (``runs/r07_release.rst``) gave SIGNOFF PASS with 29 checks passed
 and five with nothing to judge, and all six own checks passed. Its record

@@ -1435,9 +1435,11 @@ or limit, which is the decode's fan-out of 128, and finish, GDS and views
 follow as for 1.0.
 
 The paths through the new gates have wide margins. The data bit now passes
-one more gate on its way to the queue, and the response reaches the queue
-through the decode and its fan-out in place of reaching nothing. The queue's
-write enables, the error counter and everything else are untouched.
+one more gate on its way to the queue (worst setup at SS +725 ps, hold at FF
++25 ps, against +742 and +20 in 1.0), and the response reaches the queue
+through the decode and its fan-out in place of reaching nothing (+461 ps and
++82 ps), all in run r08. The queue's write enables, the error counter and
+everything else are untouched.
 
 The ECO has its own configuration, ``signoff/hamilton_wrp_eco.toml``, which
 includes the same locked limits and the settings that both releases share. Its

@@ -85,3 +85,27 @@ wires. No name is excepted. Its goals bound the change to what the plan above
 justifies: 129 to 137 cells added (a repair buffer for each 16 loads of the
 decode at most), none removed, resized or moved, and 259 to 275 nets routed
 again.
+
+What was run
+------------
+
+Run r08 (``runs/r08_eco_closing.rst``) ran every check of the sign-off
+command on the ECO's configuration: the lock, design and bench of the patched
+copy, coverage and mutants on the patched RTL, gate-level simulation of the
+patched synthesis and the ECO's netlist, equivalence of the ECO's netlist
+with the patched synthesis register by register and with the patched RTL,
+structure, crossings, the frozen check against 1.0's routed DEF, placement,
+macros, grid, routing, power, IR drop, DRC, LVS, timing in both modes at SS,
+TT and FF, goals and the fault. All passed. The own checks ran on the ECO's
+layout: utilization, SLVT share, clock insertion, idle power with the patched
+netlist's activity, the scan shift through all eight chains and the
+four-state reset check of the patched RTL. The timing views of 1.1 were
+compared with its block.
+
+Not run, or not complete, as for 1.0: the DRC deck samples 98 of 486
+windows, 645 of 49,049 equivalence compare points rest on random cycles, the
+SRAM figures are estimates, and there is no test pattern generation. The
+patched bench returns EXOKAY as one of its error responses, which a slave
+gives only to an exclusive read; it is there because the rule is any
+response but OKAY. Bits 31:30 of a source pixel are dropped by the block, so a
+leak of those bits of an error beat cannot be seen at the ports.
