@@ -14,7 +14,10 @@ buffer added to 1.0's routed block by a script (``eco/README.rst``).
 
 Run r08 (``runs/r08_eco_closing.rst``) built 1.0 and 1.1 from a clean checkout
 of commit aa4bc48 and gave SIGNOFF PASS for both, with every own check passing
-on both layouts. For 1.1 the frozen check found no port, pin, outline,
+on both layouts, and wrote both records. The release run r09
+(``runs/r09_release.rst``) repeated it under the release bars from a clean
+checkout of the release commit 787bc81: SIGNOFF PASS for both, every own
+check passing, and the same netlists, layouts and views. For 1.1 the frozen check found no port, pin, outline,
 placement or clock tree change, and the goals of the change held: 130 cells
 added, none removed, resized or moved, 264 nets routed again.
 

@@ -3,7 +3,7 @@ Runs
 
 One row per layout run that decided something. WNS and TNS are setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold is at FF, both as
-the sign-off command reads them where it ran (r03 to r08) and as the flow
+the sign-off command reads them where it ran (r03 to r09) and as the flow
 reads them otherwise; a positive WNS is the worst slack. Cells and area are the
 sign-off command's placed cells and standard-cell area, without macros, taps
 or fill. A dash means the stage was not reached.
@@ -110,3 +110,14 @@ or fill. A dash means the stage was not reached.
      - 54,811 (1.1)
      - 10,255 (1.1)
      - ``r08_eco_closing.rst``
+   * - r09
+     - 787bc81
+     - release run of 1.0 and 1.1 from a clean checkout, both PASS
+     - +86.7 (1.1)
+     - 0.0
+     - +5.4
+     - 0
+     - 0
+     - 54,811 (1.1)
+     - 10,255 (1.1)
+     - ``r09_release.rst``
