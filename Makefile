@@ -102,6 +102,11 @@ picture: $(BUILD)/reports/6_final.png
 signoff_bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
+# The committed cases against the reference model
+.PHONY: cases
+cases:
+	$(PYTHON) model/make_cases.py --check --output tests/cases
+
 # FRAME_COUNT and AXI_ERROR_COUNT at saturation, in a bench of the frame
 # control alone, since the testbench cannot run 65,536 frames
 COUNTERS_RTL ?= rtl/wrp_frame_control.sv rtl/wrp_synchronizer.sv
@@ -125,7 +130,7 @@ check_floorplan: $(BUILD)/2_3_power_grid.odb $(BUILD)/3_3_place.odb flow/check_f
 	CHECK_DB=$(BUILD)/2_3_power_grid.odb $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	CHECK_DB=$(BUILD)/3_3_place.odb $(PNR) flow/check_floorplan.tcl 2>&1 | tee -a $(LOGS)/check_floorplan.log
 
-ci: signoff_bench eco_bench counters report check_floorplan equiv early
+ci: signoff_bench cases counters report check_floorplan equiv early
 
 # Clock tree and repair at both corners
 cts: $(BUILD)/4_1_cts.odb
@@ -141,11 +146,8 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/4_1_cts.odb flow/global_route.tcl $(FLOW
 
 route: $(BUILD)/5_2_route.odb
 
-# A functional ECO's make (ECO_BASE set) routes its change in eco/eco.mk
-ifndef ECO_BASE
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(FLOW)
 	$(PNR) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
-endif
 
 # Repair on extracted parasitics, placed and routed incrementally
 eco: $(BUILD)/5_3_eco.odb
@@ -229,18 +231,14 @@ SIGNOFF_RELEASE ?=
 SIGNOFF_RECORD ?=
 SIGNOFF_ARGS ?= -D build=$(BUILD) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record)
 
-# Release 1.0 is built first and the 1.1 ECO on it, then both are signed off.
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD)
 	$(MAKE) BUILD=$(BUILD) finish paths gds picture
 	$(MAKE) BUILD=$(BUILD) views views_compare
-	$(MAKE) BUILD=$(BUILD) eco_views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) BUILD=$(BUILD) drc_markers || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) BUILD=$(BUILD) $$check || status=1; done; \
-	$(MAKE) BUILD=$(BUILD) eco_signoff || status=1; \
-	$(MAKE) BUILD=$(BUILD) eco_own_checks || status=1; \
 	exit $$status
 
 # Stock DRC markers of the sign-off run by rule, for the integration notes

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""List what the ECO changed against 1.0: cells added, removed, resized and moved, and nets routed again."""
+"""List what a change did to a routed block: cells added, removed, resized and moved, and nets routed again."""
 
 import argparse
 import hashlib

@@ -149,11 +149,17 @@ def decode_registers(writes):
 # Memory image
 
 class Memory:
-    """The 1 MB test window as 32-bit words, with a defined flag per 16-byte beat."""
+    """The 1 MB test window as 32-bit words, with a defined flag and an error flag per 16-byte beat.
+
+    A beat with the error flag is returned with a response other than OKAY.
+    The block takes its data as zeros, so it reads as zeros here, whatever
+    the words hold.
+    """
 
     def __init__(self):
         self.words = np.zeros(WINDOW_BYTES // 4, dtype=np.uint32)
         self.defined = np.zeros(WINDOW_BYTES // BEAT_BYTES, dtype=bool)
+        self.error = np.zeros(WINDOW_BYTES // BEAT_BYTES, dtype=bool)
 
     @staticmethod
     def word_index(address):
@@ -174,19 +180,19 @@ class Memory:
         self.words[index] = values
         self.defined[beats] = True
 
-    def zero_beat(self, address):
+    def set_error(self, address, error=True):
         if address % BEAT_BYTES:
             raise ValueError("unaligned beat address")
         index = int(self.word_index(address))
         if not self.defined[index >> 2]:
             raise ValueError("beat %#x holds nothing" % address)
-        self.words[index:index + 4] = 0
+        self.error[index >> 2] = error
 
     def read_words(self, addresses):
         index = self.word_index(addresses)
         if not np.all(self.defined[index >> 2]):
             raise ValueError("read of an undefined beat")
-        return self.words[index].astype(np.int64)
+        return np.where(self.error[index >> 2], 0, self.words[index]).astype(np.int64)
 
     def read_word(self, address):
         return int(self.read_words(np.array([address]))[0])

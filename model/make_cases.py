@@ -2,6 +2,7 @@
 """Write the testbench's cases into tests/cases from the reference model."""
 
 import argparse
+import dataclasses
 import filecmp
 import random
 import sys
@@ -283,15 +284,48 @@ def fovea_full_case():
 def mesh_error_case():
     config = small_config()
     errors = model.mesh_row_beat_addresses(config, "left", 1)
-    return Case("mesh_error", "as small, with left mesh row 1 returning SLVERR and zeros",
+    return Case("mesh_error", "as small, with left mesh row 1 returned with an error",
                 config, small_meshes(config), image_seed=2, error_beats=errors)
 
 
 def tile_error_case():
     config = small_config()
     errors = model.tile_row_beats(config, tile_x=16, tile_y=11, row=3)
-    return Case("tile_error", "as small, with row 3 of source tile (16, 11) returning SLVERR and zeros",
+    return Case("tile_error", "as small, with row 3 of source tile (16, 11) returned with an error",
                 config, small_meshes(config), image_seed=2, error_beats=errors)
+
+
+# Error beats as (tile, row, beat of the row)
+FOVEA_ERROR_BEAT = ((15, 12), 6, 1)
+PERIPHERY_ERROR_BEAT = ((18, 11), 5, 0)
+
+
+def fovea_periphery_error_case():
+    """The frame of small with both foveas over the same source region, so that some tiles are read by
+    fovea pixels alone and others by periphery pixels alone, in both eyes."""
+    config = dataclasses.replace(small_config(),
+                                 fovea_left=Fovea(16, 48, 16, 48), fovea_right=Fovea(0, 32, 16, 48))
+    errors = [model.tile_row_beats(config, tile[0], tile[1], row)[beat]
+              for tile, row, beat in (FOVEA_ERROR_BEAT, PERIPHERY_ERROR_BEAT)]
+    return Case("fovea_periphery_error",
+                "as small with the foveas moved, one beat returned with an error in a tile of fovea pixels "
+                "and one in a tile of periphery pixels",
+                config, small_meshes(config), image_seed=2, error_beats=errors)
+
+
+def mesh_beat_error_case():
+    """Mesh rows of five vertices in two beats, of which only the first of one row has an error, so that
+    the fourth vertex of an error beat is in use."""
+    config = frame(view=(128, 32), source=(198, 150), stride=800, source_offset=0x10000,
+                   mesh_offsets=(0x80000, 0x81000),
+                   fovea_left=(32, 64, 0, 32), fovea_right=(64, 96, 0, 32))
+    meshes = {
+        "left": affine_mesh(config, ("40.3", "70.55"), ("0.78", "-0.11"), ("0.13", "0.81"), 61),
+        "right": affine_mesh(config, ("52.8", "70.8"), ("0.78", "-0.11"), ("0.13", "0.81"), 62),
+    }
+    errors = model.mesh_row_beat_addresses(config, "right", 1)[:1]
+    return Case("mesh_beat_error", "rows of five vertices, with beat 0 of right mesh row 1 returned with an error",
+                config, meshes, image_seed=2, error_beats=errors)
 
 
 def stride_case():
@@ -422,6 +456,8 @@ def all_cases():
         fovea_full_case(),
         mesh_error_case(),
         tile_error_case(),
+        fovea_periphery_error_case(),
+        mesh_beat_error_case(),
         stride_case(),
         one_set_tall_case(),
         one_set_wide_case(),
@@ -441,8 +477,70 @@ def build_memory(case, config, with_errors=True):
         model.place_mesh(memory, config, eye, case.meshes[eye])
     if with_errors:
         for address in case.error_beats:
-            memory.zero_beat(address)
+            memory.set_error(address)
     return memory
+
+
+def used_beat_bits(config, address):
+    """Bits of a beat that the block can use: every vertex of a mesh row, bits 29:0 of each source pixel."""
+    for eye in EYES:
+        for row in range(config.mesh_rows):
+            beats = model.mesh_row_beat_addresses(config, eye, row)
+            if address in beats:
+                lanes = min(4, config.mesh_columns - 4 * beats.index(address))
+                return (1 << 32 * lanes) - 1
+    return sum(model.RGB_MASK << 32 * lane for lane in range(4))
+
+
+def check_error_bits(case, config, memory, streams):
+    """A single data bit let through at any error beat, in place of zeros, changes the streams, for every
+    bit that the block uses in some error beat of the case. Returns how many bits of the bus that is."""
+    seen = 0
+    used = 0
+    for address in case.error_beats:
+        index = int(model.Memory.word_index(address))
+        used |= used_beat_bits(config, address)
+        memory.set_error(address, False)
+        kept = memory.words[index:index + 4].copy()
+        try:
+            for bit in range(128):
+                memory.words[index:index + 4] = [(1 << bit) >> 32 * lane & 0xFFFFFFFF for lane in range(4)]
+                leaked = model.frame_streams(config, memory)
+                if any(np.any(leaked[eye] != streams[eye]) for eye in EYES):
+                    seen |= 1 << bit
+        finally:
+            memory.words[index:index + 4] = kept
+            memory.set_error(address)
+    if seen != used:
+        raise AssertionError("%s: a leak of data bits %#x of the error beats changes no pixel"
+                             % (case.name, used & ~seen))
+    return bin(seen).count("1")
+
+
+def check_fovea_periphery_error(case, config, memory, clean):
+    """The fovea error beat lies in a tile that only fovea pixels read and changes fovea pixels alone, and the
+    periphery error beat the same for periphery pixels, each in both eyes."""
+    frame_slots = model.walk(config)
+    for periphery, ((tile_x, tile_y), row, beat) in ((False, FOVEA_ERROR_BEAT), (True, PERIPHERY_ERROR_BEAT)):
+        kind = "periphery" if periphery else "fovea"
+        key = tile_y << 9 | tile_x
+        for eye in EYES:
+            flags = frame_slots.periphery[eye][frame_slots.valid[eye]]
+            _, keys = footprint_tiles(config, memory, eye)
+            readers = np.any(keys == key, axis=1)
+            if not np.any(readers) or np.any(flags[readers] != periphery):
+                raise AssertionError("%s: tile (%d, %d) is not read by %s pixels of the %s eye alone"
+                                     % (case.name, tile_x, tile_y, kind, eye))
+
+        single = build_memory(case, config, with_errors=False)
+        single.set_error(model.tile_row_beats(config, tile_x, tile_y, row)[beat])
+        streams = model.frame_streams(config, single)
+        for eye in EYES:
+            flags = frame_slots.periphery[eye][frame_slots.valid[eye]]
+            changed = streams[eye] != clean[eye]
+            if not np.any(changed) or np.any(flags[changed] != periphery):
+                raise AssertionError("%s: the error beat of tile (%d, %d) does not change %s pixels of the %s eye alone"
+                                     % (case.name, tile_x, tile_y, kind, eye))
 
 
 def check_bursts(config):
@@ -657,7 +755,7 @@ def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
 
-def write_case(case, directory):
+def write_case(case, directory, write=True):
     writes = case.writes or model.register_writes(case.config)
     config = model.decode_registers(writes)
     if config != case.config:
@@ -674,11 +772,13 @@ def write_case(case, directory):
     spot_check(case, config, memory, streams)
 
     changed = None
+    error_bits = None
     if case.error_beats:
         clean = model.frame_streams(config, build_memory(case, config, with_errors=False))
         changed = sum(int(np.count_nonzero(clean[eye] != streams[eye])) for eye in EYES)
         if changed == 0:
             raise AssertionError("%s: the error beats change no pixel" % case.name)
+        error_bits = check_error_bits(case, config, memory, streams)
 
     if case.one_set:
         check_one_set(case, config, memory)
@@ -693,18 +793,21 @@ def write_case(case, directory):
         check_row_clamp(case, config, memory)
     if case.name == "full_sets":
         check_full_sets(case, config, memory)
+    if case.name == "fovea_periphery_error":
+        check_fovea_periphery_error(case, config, memory, clean)
     bound = cycle_bound(config, figures, tiles)
 
-    directory.mkdir(parents=True, exist_ok=True)
-    write_lines(directory / "regs.hex", ["%02x%08x" % (address, value) for address, value in writes])
-    write_lines(directory / "mem.hex", memory.hex_lines())
-    write_lines(directory / "counts.hex", ["%08x" % value for value in (
-        figures["pixels_left"], figures["pixels_right"], len(case.error_beats), bound)])
-    write_lines(directory / "expect_l.hex", ["%08x" % word for word in streams["left"]])
-    write_lines(directory / "expect_r.hex", ["%08x" % word for word in streams["right"]])
-    write_lines(directory / "errors.hex", ["%010x" % address for address in case.error_beats])
+    if write:
+        directory.mkdir(parents=True, exist_ok=True)
+        write_lines(directory / "regs.hex", ["%02x%08x" % (address, value) for address, value in writes])
+        write_lines(directory / "mem.hex", memory.hex_lines())
+        write_lines(directory / "counts.hex", ["%08x" % value for value in (
+            figures["pixels_left"], figures["pixels_right"], len(case.error_beats), bound)])
+        write_lines(directory / "expect_l.hex", ["%08x" % word for word in streams["left"]])
+        write_lines(directory / "expect_r.hex", ["%08x" % word for word in streams["right"]])
+        write_lines(directory / "errors.hex", ["%010x" % address for address in case.error_beats])
 
-    summary = dict(figures, tiles=tiles, bound=bound, changed=changed)
+    summary = dict(figures, tiles=tiles, bound=bound, changed=changed, error_bits=error_bits)
     if case.workload:
         summary["budget"] = min(figures["pixels_left"], figures["pixels_right"]) * 1000 // GOAL_MPIX_PER_S
     return summary
@@ -755,9 +858,11 @@ without a prefix, one per line.
      - The output pixel words of each eye in stream order, 8 digits each
        (bit 31 first pixel, bit 30 periphery, R, G, B in bits 29:0).
    * - ``errors.hex``
-     - Beat addresses, 10 digits each, whose reads must return SLVERR with zero
-       data. ``mem.hex`` holds zeros at those beats too. The file is empty when
-       the count is zero.
+     - Beat addresses, 10 digits each, whose reads must return a response other
+       than OKAY. The block takes the data of such a beat as zeros, and the
+       expected streams are computed that way, whatever data the memory
+       returns with it. ``mem.hex`` holds the image's own data at those beats.
+       The file is empty when the count is zero.
 
 The cycle ceiling is there to catch a hung frame, not to measure speed. It is
 2 x slots + 256 x T + 256 x (mesh rows) + 4096, where T is the number of
@@ -769,9 +874,35 @@ cannot hold a cell's tiles, so there T counts, for every valid slot of an eye,
 the tiles that its footprint touches and the eye's previous slot did not.
 
 Each listed error beat is read at least once in the frame. The block fetches
-each mesh row once per frame, so ``mesh_error`` adds exactly one to
-AXI_ERROR_COUNT per frame. A tile row is read once per fill of its tile,
-which depends on the cache, so ``tile_error`` adds at least two.
+each mesh row once per frame, so ``mesh_error`` and ``mesh_beat_error`` add
+exactly one to AXI_ERROR_COUNT per frame. A tile row is read once per fill of
+its tile, which depends on the cache, so ``tile_error`` and
+``fovea_periphery_error`` add at least two.
+
+For each error case the generator lets one data bit through at one error beat
+at a time, in place of zeros, and checks that the streams change for every
+bit that the block uses in some error beat of the case. Those are bits 29:0
+of each source pixel in a tile row, and every bit of a vertex in a mesh row.
+A leak of such a bit alone is therefore seen when the memory returns ones
+there. ``mesh_error`` covers bits 95:0 of the bus, because its row holds three
+vertices, and the tile cases cover bits 29:0 of each 32-bit lane. In
+``mesh_beat_error`` each mesh row has five vertices in two beats. Beat 0 of
+right mesh row 1, which holds vertices 0 to 3, is returned with an error and
+beat 1 with OKAY, so that case covers all 128 bits.
+
+Errors in the fovea and the periphery
+-------------------------------------
+
+``fovea_periphery_error`` is the frame of ``small`` with the left fovea at x
+and y in [16, 48) and the right one at x in [0, 32) and y in [16, 48). The
+right mesh lies 12.5 source pixels to the right of the left one, so both
+foveas cover about the same source region. Tile (15, 12) is read by fovea
+pixels of both eyes and by no periphery pixel, and beat 1 of its row 6 is
+returned with an error. Tile (18, 11) is read by periphery pixels of both
+eyes and by no fovea pixel, and beat 0 of its row 5 is returned with an
+error. The other beat of each of those bursts is OKAY. The generator checks
+these facts, and that each error beat alone changes pixels of its own kind in
+both eyes and no other pixel.
 
 Register writes
 ---------------
@@ -935,20 +1066,24 @@ def readme_text(cases, summaries):
     return text
 
 
-def generate(directory):
+def generate(directory, only=None):
+    """Check every case and write the README; write the files of the cases named in only, or of all."""
     cases = all_cases()
+    unknown = set(only or ()) - {case.name for case in cases}
+    if unknown:
+        raise SystemExit("no such case: %s" % ", ".join(sorted(unknown)))
     summaries = {}
     for case in cases:
-        summary = write_case(case, directory / case.name)
+        summary = write_case(case, directory / case.name, write=only is None or case.name in only)
         summaries[case.name] = summary
-        line = "%-13s pixels %6d / %6d  slots %6d  tiles %5d  ceiling %8d" % (
+        line = "%-21s pixels %6d / %6d  slots %6d  tiles %5d  ceiling %8d" % (
             case.name, summary["pixels_left"], summary["pixels_right"], summary["slots"],
             summary["tiles"], summary["bound"])
         if case.workload:
             line += "  min cycles %d  budget at %d Mpx/s %d" % (
                 summary["slots"], GOAL_MPIX_PER_S, summary["budget"])
         if summary["changed"] is not None:
-            line += "  pixels changed by errors %d" % summary["changed"]
+            line += "  pixels changed by errors %d, data bits seen %d" % (summary["changed"], summary["error_bits"])
         print(line)
     (directory / "README.rst").write_text(readme_text(cases, summaries))
 
@@ -966,10 +1101,14 @@ def main():
     parser.add_argument("--output", type=Path, default=CASES_DIR)
     parser.add_argument("--check", action="store_true",
                         help="generate into a scratch folder and compare with --output")
+    parser.add_argument("--only", type=lambda names: names.split(","),
+                        help="write only these cases (comma-separated) and the README; every case is still checked")
     arguments = parser.parse_args()
+    if arguments.check and arguments.only:
+        parser.error("--check compares every case, so it takes no --only")
 
     if not arguments.check:
-        generate(arguments.output)
+        generate(arguments.output, arguments.only)
         return 0
 
     with tempfile.TemporaryDirectory() as scratch:

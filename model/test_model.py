@@ -105,6 +105,50 @@ class HandComputedPixels(unittest.TestCase):
         self.assertEqual(model.pixel_direct(config, memory, "left", 5, 9), rgb(1, 2, 3))
 
 
+class ErrorBeats(unittest.TestCase):
+
+    def test_source_beat_reads_zero(self):
+        # Every vertex (1, 2) puts every output pixel on source pixel (1, 2) exactly.
+        # Beat 0 of line 2 holds pixels 0..3 of that line, beat 1 the padding 4..7.
+        pixels = {(1, 2): rgb(100, 200, 300)}
+        vertex = (16, 32)
+        config, memory = tiny_frame([[vertex, vertex], [vertex, vertex]], pixels)
+        line = config.source_base + 2 * config.source_stride
+
+        memory.set_error(line + model.BEAT_BYTES)
+        self.assertEqual(memory.read_word(line + model.BEAT_BYTES), 0)
+        self.assertEqual(model.pixel_direct(config, memory, "left", 7, 3), rgb(100, 200, 300))
+
+        memory.set_error(line)
+        self.assertEqual(memory.read_word(line + 4), 0)
+        self.assertEqual(memory.beat(line), rgb(100, 200, 300) << 32)
+        self.assertEqual(model.pixel_direct(config, memory, "left", 7, 3), 0)
+        self.assertTrue(np.all(model.eye_stream(config, memory, "right") & model.RGB_MASK == 0))
+
+        memory.set_error(line, False)
+        self.assertEqual(model.pixel_direct(config, memory, "left", 7, 3), rgb(100, 200, 300))
+
+    def test_mesh_beat_gives_origin(self):
+        # An error on mesh row 0 makes V(0, 0) and V(1, 0) zero. Output (0, 0) then takes
+        # V(0, 0) alone, P = (0, 0), source pixel (0, 0). Output (0, 16) is halfway down:
+        # V(0, 1) = (1, 2) gives S = 16 * 32 * (16, 32), P = (32, 64), x0 = 0, fx = 32, y0 = 1, fy = 0,
+        # so R = lerp(0, 64, 32) = 32 from pixels (0, 1) and (1, 1).
+        pixels = {(0, 0): rgb(7, 8, 9), (1, 1): rgb(64, 0, 0), (1, 2): rgb(100, 200, 300)}
+        vertex = (16, 32)
+        config, memory = tiny_frame([[vertex, vertex], [vertex, vertex]], pixels)
+        self.assertEqual(model.pixel_direct(config, memory, "left", 0, 0), rgb(100, 200, 300))
+
+        memory.set_error(config.mesh_left_base)
+        vertex_x, vertex_y = model.read_mesh(config, memory, "left")
+        self.assertEqual(vertex_x.tolist(), [[0, 0], [16, 16]])
+        self.assertEqual(vertex_y.tolist(), [[0, 0], [32, 32]])
+        self.assertEqual(model.pixel_direct(config, memory, "left", 0, 0), rgb(7, 8, 9))
+        self.assertEqual(model.pixel_direct(config, memory, "left", 0, 16), rgb(32, 0, 0))
+        self.assertEqual(model.pixel_direct(config, memory, "right", 0, 0), rgb(100, 200, 300))
+        stream = model.eye_stream(config, memory, "left")
+        self.assertEqual(int(stream[0]) & model.RGB_MASK, rgb(7, 8, 9))
+
+
 class WalkOrder(unittest.TestCase):
 
     def test_fovea_blocks(self):
@@ -190,9 +234,8 @@ class Identities(unittest.TestCase):
 
 class VectorizedAgainstDirect(unittest.TestCase):
 
-    def test_small_case(self):
+    def check_case(self, case):
         import make_cases
-        case = make_cases.small_case()
         memory = make_cases.build_memory(case, case.config)
         streams = model.frame_streams(case.config, memory)
         frame = model.walk(case.config)
@@ -201,6 +244,17 @@ class VectorizedAgainstDirect(unittest.TestCase):
             for index, (x, y) in enumerate(zip(frame.x[valid].tolist(), frame.y[valid].tolist())):
                 self.assertEqual(int(streams[eye][index]) & model.RGB_MASK,
                                  model.pixel_direct(case.config, memory, eye, x, y))
+
+    def test_small_case(self):
+        import make_cases
+        self.check_case(make_cases.small_case())
+
+    def test_error_cases(self):
+        import make_cases
+        for case in (make_cases.mesh_error_case(), make_cases.tile_error_case(),
+                     make_cases.fovea_periphery_error_case(), make_cases.mesh_beat_error_case()):
+            with self.subTest(case=case.name):
+                self.check_case(case)
 
 
 if __name__ == "__main__":

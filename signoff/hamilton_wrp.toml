@@ -11,3 +11,8 @@ build = "build/hamilton_wrp"
 synth = "$build/1_synth.v"
 def = "$build/6_final.def"
 gds = "$build/6_final.gds"
+
+# The bench must tell zero data of an AXI error beat from the data as returned
+[[fault]]
+patch = "tests/faults/error_data_leak.patch"
+fails = "bench"

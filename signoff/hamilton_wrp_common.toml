@@ -1,5 +1,5 @@
-# Hamilton-WRP, what releases 1.0 and 1.1 share: modes, macros, scan, supply
-# pads, constant outputs and crossings
+# Hamilton-WRP, what every sign-off configuration of the block shares: modes,
+# macros, scan, supply pads, constant outputs and crossings
 
 # Modes
 [[mode]]
