@@ -51,6 +51,7 @@ FLOW := flow/settings.tcl flow/load.tcl $(PNR_HOOKS)
 
 .PHONY: all synth floorplan place report signoff_bench early equiv check_floorplan ci clean picture
 .PHONY: cts global_route route eco finish paths gds views views_compare signoff drc_markers
+.PHONY: hold_report hold_trial
 
 all: report
 
@@ -98,6 +99,12 @@ $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl | $(BUILD)/reports
 
 picture: $(BUILD)/reports/6_final.png
 
+# Hold buffers of the routed block by the pins they serve
+hold_report: $(BUILD)/reports/hold_buffers.txt
+
+$(BUILD)/reports/hold_buffers.txt: $(BUILD)/6_final.odb flow/hold_buffers.tcl flow/settings.tcl | $(BUILD)/reports
+	CHECK_DB=$< REPORT=$@ $(PNR) flow/hold_buffers.tcl 2>&1 | tee $(LOGS)/hold_buffers.log
+
 # Checks
 signoff_bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
@@ -133,10 +140,22 @@ check_floorplan: $(BUILD)/2_3_power_grid.odb $(BUILD)/3_3_place.odb flow/check_f
 ci: signoff_bench cases counters report check_floorplan equiv early
 
 # Clock tree and repair at both corners
+# The tree is saved also before its hold repair, as the start of hold trials.
 cts: $(BUILD)/4_1_cts.odb
 
-$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb flow/cts.tcl $(FLOW)
+$(BUILD)/4_1_cts.odb $(BUILD)/4_1_cts_tree.odb &: $(BUILD)/3_3_place.odb flow/cts.tcl $(FLOW)
 	$(PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+
+# Hold repair of the tree as the flow runs it and with the kit's hold buffers
+HOLD_TRIALS := flow hb
+
+hold_trial: $(BUILD)/reports/hold_trial.txt
+
+$(BUILD)/reports/hold_trial_%.txt: $(BUILD)/4_1_cts_tree.odb flow/hold_trial.tcl $(FLOW) | $(BUILD)/reports
+	HOLD_TRIAL=$* $(PNR) flow/hold_trial.tcl 2>&1 | tee $(LOGS)/hold_trial_$*.log
+
+$(BUILD)/reports/hold_trial.txt: $(foreach trial,$(HOLD_TRIALS),$(BUILD)/reports/hold_trial_$(trial).txt)
+	awk 'FNR > 1 || NR == 1' $^ | tee $@
 
 # Routing
 global_route: $(BUILD)/5_1_global_route.odb

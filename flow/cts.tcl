@@ -241,17 +241,10 @@ write_stage_report 4_1_cts_tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
-# Hold, functional paths first
-# The shift links are repaired to a smaller margin than the functional paths,
-# because a scan flop shifts into a neighbour behind the same clock gate,
-# mostly on the same leaf, and routing moves the slack of such a short link by
-# a few picoseconds. The first pass leaves out the scan flops' SI pins, whose
-# hold check stands whatever scan_en is, and the second takes them in.
-set shift_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ [lindex $scan_swap 1]*"] -filter "name == SI"]
-set_false_path -hold -to $shift_inputs
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-unset_path_exceptions -hold -to $shift_inputs
-repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_percent
+# Start of a hold trial
+write_db $env(BUILD)/4_1_cts_tree.odb
+
+repair_hold
 global_connect
 detailed_placement
 check_placement -verbose

@@ -141,13 +141,13 @@ while {$round < $eco_rounds && [llength [set misses [margin_misses]]] > 0} {
   if {"hold" in [margin_misses]} {
     set_false_path -hold -to $shift_inputs
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
-      {*}$eco_hold_repair_options
+      {*}$hold_repair_options
     unset_path_exceptions -hold -to $shift_inputs
     note_changes "hold $round"
   }
   if {"shift_hold" in [margin_misses]} {
     repair_timing -hold -hold_margin $eco_shift_hold_margin -max_buffer_percent $hold_buffer_percent \
-      {*}$eco_hold_repair_options
+      {*}$hold_repair_options
     note_changes "shift $round"
   }
 

@@ -21,13 +21,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
-# Hold, functional paths first and the shift links to their own margin, as
-# after the clock tree
-set shift_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ [lindex $scan_swap 1]*"] -filter "name == SI"]
-set_false_path -hold -to $shift_inputs
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-unset_path_exceptions -hold -to $shift_inputs
-repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 global_connect
 detailed_placement
 check_placement -verbose

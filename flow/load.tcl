@@ -46,6 +46,21 @@ proc read_clocked_constraints {} {
   unset_case_analysis [get_ports $::scan_enable_port]
 }
 
+# Hold, functional paths first
+# The shift links are repaired to a smaller margin than the functional paths,
+# because a scan flop shifts into a neighbour behind the same clock gate,
+# mostly on the same leaf, and routing moves the slack of such a short link by
+# a few picoseconds. The first pass leaves out the scan flops' SI pins, whose
+# hold check stands whatever scan_en is, and the second takes them in.
+proc repair_hold {} {
+  set shift_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ [lindex $::scan_swap 1]*"] -filter "name == SI"]
+  set_false_path -hold -to $shift_inputs
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent {*}$::hold_repair_options
+  unset_path_exceptions -hold -to $shift_inputs
+  repair_timing -hold -hold_margin $::shift_hold_margin -max_buffer_percent $::hold_buffer_percent \
+    {*}$::hold_repair_options
+}
+
 # The platform gives M8 and M9 no resistance, which the drop analysis needs
 proc set_supply_layer_rc {} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1

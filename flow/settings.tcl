@@ -62,6 +62,9 @@ set setup_margin 10
 set hold_margin 15
 set shift_hold_margin 5
 set hold_buffer_percent 40
+# The layout tool's hooks may add options that keep every hold repair to the
+# endpoints that miss.
+set hold_repair_options {}
 
 # Clock tree
 # Clock wires are estimated as M5, where the tree is routed, in place of the
@@ -104,6 +107,3 @@ set eco_shift_hold_margin $shift_hold_margin
 set eco_rounds 2
 set eco_route_threads $route_threads
 set eco_route_attempts 3
-# The layout tool's hooks may add options that keep hold repair to the
-# endpoints that miss.
-set eco_hold_repair_options {}
