@@ -76,8 +76,8 @@ $(BUILD)/2_2_scan_swap.odb: $(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW
 $(BUILD)/2_3_power_grid.odb: $(BUILD)/2_2_scan_swap.odb flow/power_grid.tcl $(FLOW) $(LIMITS) | $(BUILD)/reports
 	$(PNR) flow/power_grid.tcl 2>&1 | tee $(LOGS)/2_3_power_grid.log
 
-# Placement and scan chains
-place: $(BUILD)/3_3_place.odb
+# Placement, scan chains and spare cells
+place: $(BUILD)/3_4_place.odb
 
 $(BUILD)/3_1_global_place.odb: $(BUILD)/2_3_power_grid.odb flow/global_place.tcl $(FLOW)
 	$(PNR) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
@@ -85,19 +85,26 @@ $(BUILD)/3_1_global_place.odb: $(BUILD)/2_3_power_grid.odb flow/global_place.tcl
 $(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW)
 	$(PNR) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/3_2_scan_stitch.log
 
-$(BUILD)/3_3_place.odb: $(BUILD)/3_2_scan_stitch.odb flow/detail_place.tcl $(FLOW)
-	$(PNR) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_3_place.log
+$(BUILD)/3_3_spare_cells.odb: $(BUILD)/3_2_scan_stitch.odb flow/spare_cells.tcl $(FLOW) | $(BUILD)/reports
+	$(PNR) flow/spare_cells.tcl 2>&1 | tee $(LOGS)/3_3_spare_cells.log
+
+$(BUILD)/3_4_place.odb: $(BUILD)/3_3_spare_cells.odb flow/detail_place.tcl $(FLOW)
+	$(PNR) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_4_place.log
 
 # Reports and the layout picture
 report: $(BUILD)/reports/3_place.rpt $(BUILD)/reports/3_place.png
 
-$(BUILD)/reports/3_place.rpt $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/3_3_place.odb flow/report.tcl $(FLOW) | $(BUILD)/reports
+$(BUILD)/reports/3_place.rpt $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/3_4_place.odb flow/report.tcl $(FLOW) | $(BUILD)/reports
 	$(PNR) flow/report.tcl 2>&1 | tee $(LOGS)/3_report.log
 
 $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl | $(BUILD)/reports
 	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/$*_picture.log
 
-picture: $(BUILD)/reports/6_final.png
+picture: $(BUILD)/reports/6_final.png $(BUILD)/reports/6_spare_cells.png
+
+# The spare cells highlighted, which needs the viewer's selection
+$(BUILD)/reports/6_spare_cells.png: $(BUILD)/6_final.def flow/spare_picture.tcl flow/settings.tcl | $(BUILD)/reports
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash flow/spare_picture.tcl 2>&1 | tee $(LOGS)/6_spare_picture.log
 
 # Hold buffers of the routed block by the pins they serve
 hold_report: $(BUILD)/reports/hold_buffers.txt
@@ -133,9 +140,9 @@ early: $(BUILD)/3_place.def
 equiv: $(BUILD)/3_place.v
 	$(EQUIV) $(BUILD)/3_place.v $(BUILD)/equiv 2>&1 | tee $(LOGS)/equiv.log
 
-check_floorplan: $(BUILD)/2_3_power_grid.odb $(BUILD)/3_3_place.odb flow/check_floorplan.tcl
+check_floorplan: $(BUILD)/2_3_power_grid.odb $(BUILD)/3_4_place.odb flow/check_floorplan.tcl
 	CHECK_DB=$(BUILD)/2_3_power_grid.odb $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
-	CHECK_DB=$(BUILD)/3_3_place.odb $(PNR) flow/check_floorplan.tcl 2>&1 | tee -a $(LOGS)/check_floorplan.log
+	CHECK_DB=$(BUILD)/3_4_place.odb $(PNR) flow/check_floorplan.tcl 2>&1 | tee -a $(LOGS)/check_floorplan.log
 
 ci: signoff_bench cases counters report check_floorplan equiv early
 
@@ -143,7 +150,7 @@ ci: signoff_bench cases counters report check_floorplan equiv early
 # The tree is saved also before its hold repair, as the start of hold trials.
 cts: $(BUILD)/4_1_cts.odb
 
-$(BUILD)/4_1_cts.odb $(BUILD)/4_1_cts_tree.odb &: $(BUILD)/3_3_place.odb flow/cts.tcl $(FLOW)
+$(BUILD)/4_1_cts.odb $(BUILD)/4_1_cts_tree.odb &: $(BUILD)/3_4_place.odb flow/cts.tcl $(FLOW)
 	$(PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
 
 # Hold repair of the tree as the flow runs it and with the kit's hold buffers
@@ -295,7 +302,7 @@ own_checks:
 
 # Utilization at the start of placement, and at every later stage built
 UTILIZATION_START ?= $(BUILD)/2_3_power_grid.odb
-UTILIZATION_STAGES ?= $(BUILD)/3_3_place.odb $(wildcard $(BUILD)/4_1_cts.odb $(BUILD)/5_2_route.odb $(BUILD)/6_final.odb)
+UTILIZATION_STAGES ?= $(BUILD)/3_4_place.odb $(wildcard $(BUILD)/4_1_cts.odb $(BUILD)/5_2_route.odb $(BUILD)/6_final.odb)
 
 own_utilization: $(UTILIZATION_START) $(firstword $(UTILIZATION_STAGES))
 	$(PYTHON) signoff/checks/utilization.py --start $(UTILIZATION_START) --stages $(UTILIZATION_STAGES) \

@@ -1,7 +1,7 @@
 # Clock tree, then setup and hold repair at the slow and fast corners
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage 3_3_place $timing_corners
+load_stage 3_4_place $timing_corners
 
 set block [ord::get_db_block]
 set root_gate [$block findInst $root_clock_gate]

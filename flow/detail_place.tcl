@@ -1,7 +1,7 @@
 # Port buffers, electrical repair and detailed placement
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage 3_2_scan_stitch
+load_stage 3_3_spare_cells
 
 estimate_parasitics -placement
 
@@ -24,4 +24,4 @@ check_supply_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $env(BUILD)/3_3_place.odb
+write_db $env(BUILD)/3_4_place.odb

@@ -1,7 +1,7 @@
 # Timing, area and views of the placed block
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage 3_3_place
+load_stage 3_4_place
 
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -59,9 +59,29 @@ close $file
 # Resets are left out of the input delay check, as a bound alone times them.
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
   > $env(BUILD)/reports/3_place_setup.rpt
-if {[file size $env(BUILD)/reports/3_place_setup.rpt] > 0} {
+# Spare flops have their clock pins tied and show as unclocked; their heading
+# and pins are the only lines left out.
+set gaps {}
+set file [open $env(BUILD)/reports/3_place_setup.rpt]
+set lines [split [string trim [read $file]] "\n"]
+close $file
+set spare_clocks [llength [lsearch -all -glob $lines "  ${spare_prefix}*/CLK"]]
+foreach line $lines {
+  if {[string match "  ${spare_prefix}*/CLK" $line]} {
+    continue
+  }
+  if {$spare_clocks > 0 && $line eq "Warning: There are $spare_clocks unclocked register/latch pins."} {
+    continue
+  }
+  if {$line ne ""} {
+    lappend gaps $line
+  }
+}
+if {[llength $gaps] > 0} {
   error "report: check_setup finds gaps, see reports/3_place_setup.rpt"
 }
+puts "report: check_setup finds no gap; $spare_clocks spare flop clock pins are tied"
+
 
 write_def $env(BUILD)/3_place.def
 write_verilog $env(BUILD)/3_place.v

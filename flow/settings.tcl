@@ -50,6 +50,35 @@ set synchronizer_second_stage sync_stage2
 set scan_swap {DFFHQN SDFH}
 set scan_group_size 16
 
+# Spare cells
+# The mix of one group and its reach are derived in the specification's
+# section on spare cells. Every spare and its tie cells are named under
+# spare_prefix.
+set spare_prefix spare_
+set spare_group_mix {
+  SDFHx1_ASAP7_75t_L 2
+  ICGx2_ASAP7_75t_L 1
+  INVx2_ASAP7_75t_L 2
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  AND2x2_ASAP7_75t_L 2
+  OR2x2_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  XNOR2x1_ASAP7_75t_L 1
+  AO21x1_ASAP7_75t_L 1
+  OA21x2_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1
+  BUFx4_ASAP7_75t_L 2
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 12
+set spare_reach 30.0
+set spare_design_reach 24.0
+set spare_bin 3.0
+set spare_group_rows 4
+
 # Placement
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL*}
