@@ -297,6 +297,13 @@ CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE).v
 CHECK_DEF ?= $(BUILD)/$(CHECK_STAGE).def
 CHECK_SPEF ?= $(wildcard $(BUILD)/$(CHECK_STAGE).spef)
 
+# The layout settings hold the spare cells' name prefix, and the Python checks
+# take it from there
+SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix \([A-Za-z0-9_]*\)$$/\1/p' flow/settings.tcl)
+ifeq ($(SPARE_PREFIX),)
+$(error no spare_prefix in flow/settings.tcl)
+endif
+
 own_checks:
 	$(PYTHON) signoff/checks/run_checks.py --make '$(MAKE) --no-print-directory' --logs $(OWN)/logs $(OWN_CHECKS)
 
@@ -346,7 +353,7 @@ SCAN_CHAINS ?= $(BUILD)/reports/3_2_scan_chains.txt
 
 own_scan_shift: $(CHECK_NETLIST) $(SCAN_STITCHED) $(CELL_MODELS) tests/scan/scan_tb.sv
 	$(PYTHON) signoff/checks/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --bench tests/scan/scan_tb.sv \
-	  --models $(CELL_MODELS) $(MACRO_MODELS) --simulator '$(GATE_SIM_RUN)' --work $(OWN)/scan
+	  --models $(CELL_MODELS) $(MACRO_MODELS) --simulator '$(GATE_SIM_RUN)' --spare-prefix $(SPARE_PREFIX) --work $(OWN)/scan
 
 # Four-state reset check of the RTL
 RESET_RTL ?= $(RTL_FILES)

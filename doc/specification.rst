@@ -1382,6 +1382,13 @@ control output (``m_axi_arvalid``, ``m_axi_rready``, both pixel valids and
 a make target (``make own_utilization`` and so on), ``make own_checks`` runs
 all six, and a check that cannot run fails.
 
+Spare cells are named with ``spare_prefix`` of the layout settings, which the
+Makefile reads for the Python checks. They come in after the chains are
+stitched, so the floorplan check, ``scan_shift`` and ``clock_insertion`` leave
+them out of their flop counts. The report of the placed block counts them
+apart from its sequential cells and leaves their tied clock pins out of its
+constraint coverage check.
+
 Sign-off
 --------
 

@@ -341,10 +341,17 @@ proc clock_port {inst} {
 }
 
 if {$is_placed} {
+  # Spare flops are scan flops too, but they come in after stitching, stay
+  # off every chain and have their clock tied, so they are not counted.
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
     if {[string match "[lindex $scan_swap 1]*" [[$inst getMaster] getName]]} {
-      incr scan_flops
+      if {[string match "$spare_prefix*" [$inst getName]]} {
+        incr spare_flops
+      } else {
+        incr scan_flops
+      }
     }
   }
   set expected [list]
@@ -399,7 +406,8 @@ if {$is_placed} {
     check {$problem eq "" && $end eq "$scan_out_port\[$index\]" && [dict keys $clocks] eq [list $clock]} \
       "chain $index: $length flops on [dict keys $clocks] (expected $clock) to $end $problem"
   }
-  check {[dict size $on_chains] == $scan_flops} "[dict size $on_chains] of $scan_flops scan flops on chains"
+  check {[dict size $on_chains] == $scan_flops} \
+    "[dict size $on_chains] of $scan_flops scan flops on chains, $spare_flops spare flops left out"
 }
 
 puts "check_floorplan: $checks passed, $faults failed on $env(CHECK_DB)"

@@ -7,6 +7,8 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # Area
+# Spare cells count as placed cells, but their flops are on no chain and never
+# clocked, so they are kept out of the sequential count.
 proc area_of {inst} {
   set master [$inst getMaster]
   expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
@@ -16,6 +18,7 @@ set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -25,7 +28,9 @@ foreach inst [$block getInsts] {
   } else {
     incr cells
     set cell_area [expr {$cell_area + [area_of $inst]}]
-    if {[$master isSequential]} {
+    if {[string match "$spare_prefix*" [$inst getName]]} {
+      incr spares
+    } elseif {[$master isSequential]} {
       incr flops
     }
   }
@@ -37,7 +42,7 @@ set report [open $env(BUILD)/reports/3_place.rpt w]
 puts $report "Placed block, slow corner, ideal clocks, wires estimated from placement"
 puts $report ""
 puts $report [format "Core             %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]]]
-puts $report [format "Cells            %d (%d sequential), %.1f um2" $cells $flops $cell_area]
+puts $report [format "Cells            %d (%d sequential, %d spare), %.1f um2" $cells $flops $spares $cell_area]
 puts $report [format "Taps and caps    %.1f um2" $tap_area]
 puts $report [format "Macros           %.1f um2" $macro_area]
 puts $report [format "Utilization      %.1f%%" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]

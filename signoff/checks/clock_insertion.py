@@ -10,6 +10,7 @@ import common
 
 CHECK = "clock_insertion"
 LINE = re.compile(r"^clock (\S+) pins (\d+) latest ([-0-9.e+]+) at (\S*) earliest ([-0-9.e+]+) at (\S*)$")
+SPARES = re.compile(r"^clock (\S+) spare pins left out (\d+)$")
 
 
 def main():
@@ -31,19 +32,25 @@ def main():
     status = common.run(CHECK, f"{arguments.tool} {script}", log)
 
     clocks = {}
+    spares = {}
     for line in log.read_text(errors="replace").splitlines():
         match = LINE.match(line.strip())
         if match:
             name, pins, latest, latest_pin, earliest, earliest_pin = match.groups()
             clocks[name] = (int(pins), float(latest), latest_pin, float(earliest))
-    if status != 0 or not clocks:
-        common.verdict(CHECK, False, f"cannot run: exit {status}, {len(clocks)} clocks read; log {log}")
+        match = SPARES.match(line.strip())
+        if match:
+            spares[match.group(1)] = int(match.group(2))
+    if status != 0 or not clocks or set(spares) != set(clocks):
+        common.verdict(CHECK, False, f"cannot run: exit {status}, {len(clocks)} clocks and {len(spares)} spare counts read; "
+                                     f"log {log}")
     empty = [name for name, (pins, *_) in clocks.items() if pins == 0]
     if empty:
         common.verdict(CHECK, False, f"no register clock pins found on {', '.join(empty)}; log {log}")
 
     for name, (pins, latest, latest_pin, earliest) in sorted(clocks.items()):
-        print(f"{CHECK}: {name}: {pins} pins, latest {latest:.1f} ps at {latest_pin}, skew {latest - earliest:.1f} ps")
+        print(f"{CHECK}: {name}: {pins} pins, latest {latest:.1f} ps at {latest_pin}, skew {latest - earliest:.1f} ps, "
+              f"{spares[name]} spare flop pins left out")
     name, (pins, latest, latest_pin, earliest) = max(clocks.items(), key=lambda item: item[1][1])
     skews = ", ".join(f"{clock} {values[1] - values[3]:.1f} ps" for clock, values in sorted(clocks.items()))
     parasitics = f"SPEF {arguments.spef}" if arguments.spef else "parasitics estimated from placement"

@@ -1,5 +1,6 @@
 # Clock arrival at every flop and macro clock pin, slow corner, propagated clocks
 
+source [file join [file dirname [info script]] .. .. flow settings.tcl]
 read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
   read_lef $lef
@@ -20,7 +21,6 @@ if {$env(CHECK_SPEF) ne ""} {
   read_spef $env(CHECK_SPEF)
   puts "parasitics $env(CHECK_SPEF)"
 } else {
-  source [file join [file dirname [info script]] .. .. flow settings.tcl]
   source $env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
@@ -29,13 +29,23 @@ if {$env(CHECK_SPEF) ne ""} {
 
 # Arrivals by clock
 # Every register and macro is clocked on the rising edge. The skew is the
-# spread of the late arrivals, so the derates do not widen it.
+# spread of the late arrivals, so the derates do not widen it. Spare flops
+# have their clock pin tied and no arrival, so any that a clock reaches are
+# left out and counted.
 foreach clock [all_clocks] {
   set latest -1e30
   set earliest 1e30
   set latest_pin ""
   set earliest_pin ""
-  set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+  set pins {}
+  set spare_pins 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[string match "$spare_prefix*" [get_full_name $pin]]} {
+      incr spare_pins
+    } else {
+      lappend pins $pin
+    }
+  }
   foreach pin $pins {
     set late [get_property $pin arrival_max_rise]
     if {$late > $latest} {
@@ -49,5 +59,6 @@ foreach clock [all_clocks] {
   }
   puts [format "clock %s pins %d latest %.1f at %s earliest %.1f at %s" \
     [get_name $clock] [llength $pins] $latest $latest_pin $earliest $earliest_pin]
+  puts [format "clock %s spare pins left out %d" [get_name $clock] $spare_pins]
 }
 report_clock_skew -setup -digits 1

@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--simulator", required=True, help="command with {files}, {top} and {plusargs}")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of spare cells, which are on no chain")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
 
@@ -71,7 +72,11 @@ def main():
         for pin, net in connections.items():
             if pin not in ("Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"):
                 loads[net].append((name, pin))
+    # Spare flops come in after stitching and have every input tied, so they
+    # are on no chain and stay out of the count.
     scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
+    spare_flops = {name for name in scan_flops if name.startswith(arguments.spare_prefix)}
+    scan_flops -= spare_flops
     listed = [name for chain in chains.values() for name in chain]
     missing = [name for name in listed if name not in scan_flops]
     if missing:
@@ -100,7 +105,8 @@ def main():
         errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("ERROR chain")]
         first = f", first: {errors[0]}" if errors else ""
         common.verdict(CHECK, False, f"{result or 'no result'} (exit {status}) on {netlist}, chains of {lengths} flops{first}; log {log}")
-    common.verdict(CHECK, True, f"8 chains of {lengths} flops ({len(listed)} in all) shift a 128-bit pattern through on {netlist}")
+    common.verdict(CHECK, True, f"8 chains of {lengths} flops ({len(listed)} in all) shift a 128-bit pattern through on {netlist}; "
+                                f"{len(spare_flops)} spare flops on no chain")
 
 
 if __name__ == "__main__":
