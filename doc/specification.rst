@@ -1373,7 +1373,9 @@ the gate-level runs do without it.
 
 The project's own checks in ``signoff/checks`` cover what the sign-off command
 does not measure. ``utilization``, ``slvt_share``, ``clock_insertion`` and
-``idle_power`` measure the targets above. ``scan_shift`` simulates the layout
+``idle_power`` measure the targets above. ``utilization`` also reports every
+later stage that was built, with fill and decap cells left out, since they
+only close the gaps after placement. ``scan_shift`` simulates the layout
 netlist in shift mode and sends a 128-bit pattern through all eight chains, in
 the order that the stitching wrote, with each chain's inversions counted from
 the netlist. ``reset_xcheck`` is a four-state simulation of the RTL in which no
