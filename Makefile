@@ -285,9 +285,10 @@ clean:
 # once it exists, else the placed one.
 
 .PHONY: own_checks own_utilization own_slvt_share own_clock_insertion own_idle_power own_scan_shift own_reset_xcheck
+.PHONY: own_spare_cells own_spare_cells_fault
 
 OWN := $(BUILD)/own
-OWN_CHECKS := utilization slvt_share clock_insertion idle_power scan_shift reset_xcheck
+OWN_CHECKS := utilization slvt_share clock_insertion idle_power scan_shift reset_xcheck spare_cells
 PROJECT_CHECKS += own_checks
 PYTHON ?= python3
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
@@ -361,6 +362,25 @@ RESET_RTL ?= $(RTL_FILES)
 own_reset_xcheck: $(RESET_RTL) tests/reset/reset_tb.sv
 	$(PYTHON) signoff/checks/reset_xcheck.py --rtl $(RESET_RTL) --models $(wildcard sim/*.sv) \
 	  --bench tests/reset/reset_tb.sv --simulator '$(SIM_RUN)' --work $(OWN)/reset
+
+# Spare cell groups: full, tied low, and within reach of every cell of the
+# function. The fault target removes one group and passes only if the check
+# then fails on it.
+SPARE_REPORT ?= $(BUILD)/reports/3_3_spare_cells.txt
+SPARE_SYNTH ?= $(BUILD)/1_synth.v
+SPARE_FAULT_GROUP ?= spare_g05
+SPARE_CHECK = $(PYTHON) signoff/checks/spare_cells.py --report $(SPARE_REPORT) --def $(CHECK_DEF) \
+  --synthesized $(SPARE_SYNTH) --lef $(CELL_LEFS) $(MACRO_LEFS) --prefix $(SPARE_PREFIX) --limit-um 30
+
+own_spare_cells:
+	$(SPARE_CHECK)
+
+own_spare_cells_fault:
+	mkdir -p $(OWN)
+	$(SPARE_CHECK) --drop-group $(SPARE_FAULT_GROUP) > $(OWN)/spare_cells_fault.log || true
+	cat $(OWN)/spare_cells_fault.log
+	grep -q '^spare_cells: $(SPARE_FAULT_GROUP) .*not full' $(OWN)/spare_cells_fault.log
+	grep -q '^spare_cells: FAIL [0-9]* faults' $(OWN)/spare_cells_fault.log
 
 # Timing views against the block
 # Each view is timed in a wrapper, and the block flat, with the same plain port

@@ -1337,6 +1337,11 @@ Targets
    * - Latency
      - A pixel leaves at most 20 cycles after its issue when nothing stalls
      - Pipeline checks in every bench run, which print the largest figure
+   * - Spare cells
+     - Every spare group full, its inputs tied low by its own tie cells and
+       its outputs open, and every cell of the function within 30 um
+       (Manhattan, cell centre to group centre) of a full group
+     - ``spare_cells``
 
 Verification
 ============
@@ -1372,17 +1377,27 @@ a demand row waited. The module has inputs only, so synthesis removes it and
 the gate-level runs do without it.
 
 The project's own checks in ``signoff/checks`` cover what the sign-off command
-does not measure. ``utilization``, ``slvt_share``, ``clock_insertion`` and
-``idle_power`` measure the targets above. ``utilization`` also reports every
-later stage that was built, with fill and decap cells left out, since they
-only close the gaps after placement. ``scan_shift`` simulates the layout
-netlist in shift mode and sends a 128-bit pattern through all eight chains, in
+does not measure. ``utilization``, ``slvt_share``, ``clock_insertion``,
+``idle_power`` and ``spare_cells`` measure the targets above. ``utilization``
+also reports every later stage that was built, with fill and decap cells left
+out, since they only close the gaps after placement. ``scan_shift`` simulates
+the layout netlist in shift mode and sends a 128-bit pattern through all eight chains, in
 the order that the stitching wrote, with each chain's inversions counted from
 the netlist. ``reset_xcheck`` is a four-state simulation of the RTL in which no
 control output (``m_axi_arvalid``, ``m_axi_rready``, both pixel valids and
 ``cfg_ack``) may be unknown from the third edge of each reset on. Each check is
 a make target (``make own_utilization`` and so on), ``make own_checks`` runs
-all six, and a check that cannot run fails.
+all seven, and a check that cannot run fails.
+
+``spare_cells`` reads the spare stage's list of groups, the layout's DEF and
+the synthesized netlist. The cells of the function are the layout's standard
+cells that keep a synthesized instance name, so repair and clock tree buffers,
+port buffers, macros, taps, fill and decaps are left out. A group's centre is
+the mean of its spare cells' centres in the layout. Placement and repair
+remove some synthesized buffers and inverters, and the scan stitching removes
+the buffers that held the scan outputs, so only buffers and inverters may be
+missing from the layout. ``make own_spare_cells_fault`` runs the check with
+one group removed and passes only if the check then fails.
 
 Spare cells are named with ``spare_prefix`` of the layout settings, which the
 Makefile reads for the Python checks. They come in after the chains are
