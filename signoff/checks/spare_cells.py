@@ -323,22 +323,24 @@ def main():
           f"{len(unused)} tie cells drive nothing{(' (' + ', '.join(unused[:5]) + ')') if unused else ''}")
 
     # Cells of the function
-    # Synthesis names survive scan swap and resizing. Repair may remove a
-    # synthesized buffer or inverter, and the stitching removes the buffers that
-    # held the scan outputs, so only those may be missing from the layout.
-    function = {name: components[name] for name in synthesized
-                if name in components and is_standard(masters, components[name][0])}
-    macros = sum(1 for name in synthesized if name in components and not is_standard(masters, components[name][0]))
+    # Every placed standard cell but the spares, their ties, taps, fill and
+    # decap, and the buffers and inverters that layout added (repair, ports and
+    # the clock tree), which are those whose names synthesis did not give.
+    # Setup repair may rebuild a synthesized gate under a new name, so a
+    # layout cell of another kind counts whatever its name. At least 95% of
+    # the synthesized instances must be found, or the netlist is not this
+    # layout's.
+    function = {name: components[name] for name in components
+                if is_standard(masters, components[name][0]) and name not in every_spare and name not in ties
+                and not (REMOVABLE.match(components[name][0]) and name not in synthesized)}
+    found = sum(1 for name in synthesized if name in components)
     missing = collections.Counter(synthesized[name][0] for name in synthesized if name not in components)
-    kept_out = {master: count for master, count in missing.items() if not REMOVABLE.match(master)}
-    print(f"{CHECK}: cells of the function: {len(function)} standard cells of the layout match the {len(synthesized)} "
-          f"synthesized instances, {macros} macros left out; {sum(missing.values())} synthesized instances are not "
-          f"in the layout"
+    print(f"{CHECK}: cells of the function: {len(function)} standard cells of the layout; {found} of the "
+          f"{len(synthesized)} synthesized instances are in the layout, {sum(missing.values())} are not"
           + (f" ({', '.join(f'{count} {master}' for master, count in missing.most_common(6))}"
              + (", ..." if len(missing) > 6 else "") + ")" if missing else ""))
-    if kept_out:
-        fault(f"{sum(kept_out.values())} synthesized cells other than buffers and inverters are not in the layout "
-              f"({', '.join(f'{count} {master}' for master, count in sorted(kept_out.items())[:6])})")
+    if found < 0.95 * len(synthesized):
+        fault(f"only {found} of {len(synthesized)} synthesized instances are in the layout")
     if not function:
         common.verdict(CHECK, False, f"cannot run: no instance of {arguments.synthesized} found in {arguments.layout}")
     unplaced = [name for name, (_, location) in function.items() if location is None]
