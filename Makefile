@@ -288,7 +288,7 @@ clean:
 .PHONY: own_spare_cells own_spare_cells_fault
 
 OWN := $(BUILD)/own
-OWN_CHECKS := utilization slvt_share clock_insertion idle_power scan_shift reset_xcheck spare_cells
+OWN_CHECKS := utilization slvt_share clock_insertion idle_power scan_shift reset_xcheck spare_cells spare_reach
 PROJECT_CHECKS += own_checks
 PYTHON ?= python3
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
@@ -374,6 +374,17 @@ SPARE_CHECK = $(PYTHON) signoff/checks/spare_cells.py --report $(SPARE_REPORT) -
 
 own_spare_cells:
 	$(SPARE_CHECK)
+
+# Trial metal-only change that wires every spare pin, routed on a copy of
+# the final block in memory
+own_spare_reach: $(BUILD)/6_final.odb flow/spare_reach.tcl $(FLOW)
+	$(PNR) flow/spare_reach.tcl 2>&1 | tee $(LOGS)/6_spare_reach.log
+
+own_spare_reach_fault: $(BUILD)/6_final.odb flow/spare_reach.tcl $(FLOW)
+	mkdir -p $(OWN)
+	SPARE_REACH_BLOCK=$(SPARE_FAULT_GROUP)_inv_0 $(PNR) flow/spare_reach.tcl > $(OWN)/spare_reach_fault.log 2>&1 || true
+	tail -3 $(OWN)/spare_reach_fault.log
+	grep -q '^spare_reach: FAIL ' $(OWN)/spare_reach_fault.log
 
 own_spare_cells_fault:
 	mkdir -p $(OWN)

@@ -182,7 +182,8 @@ puts "spare cells: [llength $groups] groups for $cell_count cells"
 
 # Group contents
 # Every input is tied low, a tie cell feeding at most spare_tie_fanout pins,
-# and every output is left open. Each tie cell is placed ahead of the cells
+# and every output is left open. A tie net is named apart from its cell,
+# since a netlist keeps nets and cells in one name space. Each tie cell is placed ahead of the cells
 # it feeds, so its net stays short. The cells are set in a block a few rows
 # tall around the group's centre, and detailed placement legalizes them.
 proc kind_of {master_name} {
@@ -251,10 +252,9 @@ foreach bin $groups {
     set inst [odb::dbInst_create $block $master $name]
     foreach pin $pins {
       if {$tie_loads >= $spare_tie_fanout} {
-        set tie_name ${group}_tie_$tie_index
+        set tie [odb::dbInst_create $block $tie_master ${group}_tie_$tie_index]
+        set tie_net [odb::dbNet_create $block ${group}_low_$tie_index]
         incr tie_index
-        set tie [odb::dbInst_create $block $tie_master $tie_name]
-        set tie_net [odb::dbNet_create $block $tie_name]
         [$tie findITerm $tie_output] connect $tie_net
         lappend placed $tie
         set tie_loads 0
