@@ -84,7 +84,8 @@ proc cover {bin} {
 # Groups at the port registers
 # Each edge's port registers get a group at their mean location, in the
 # nearest bin that holds logic, so that a fix at an interface finds spares
-# beside it.
+# beside it. A port register is a flop within three cells of logic of the
+# port. Scan and reset ports reach nearly every flop, and are left out.
 proc edge_of {bterm} {
   global core
   set box [$bterm getBBox]
@@ -103,7 +104,41 @@ proc edge_of {bterm} {
   }
   return $best
 }
-# Scan and reset ports reach nearly every flop, and are left out.
+proc registers_near {net direction} {
+  set registers {}
+  set nets [list $net]
+  set seen [dict create]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        if {[[$inst getMaster] isSequential]} {
+          lappend registers $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {$direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend next $other_net
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $registers
+}
 array set port_registers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -113,23 +148,23 @@ foreach bterm [$block getBTerms] {
   if {[string match scan_* [$bterm getName]] || [string match reset_* [$bterm getName]]} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential]} {
-      lappend port_registers([edge_of $bterm]) {*}[centre $inst]
-    }
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+  foreach inst [registers_near $net $direction] {
+    set port_registers([edge_of $bterm],[$inst getName]) [centre $inst]
   }
 }
 
 set groups {}
 foreach edge {west south east north} {
-  if {![info exists port_registers($edge)]} {
+  set names [array names port_registers $edge,*]
+  if {[llength $names] == 0} {
     continue
   }
   set sum_x 0.0
   set sum_y 0.0
-  set registers [expr {[llength $port_registers($edge)] / 2}]
-  foreach {x y} $port_registers($edge) {
+  set registers [llength $names]
+  foreach name $names {
+    lassign $port_registers($name) x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
