@@ -67,7 +67,7 @@ $(BUILD)/1_synth.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(LOGS)
 # Floorplan, scan flops and power grid
 floorplan: $(BUILD)/2_3_power_grid.odb
 
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW) | $(LOGS)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/pins_release_1_1.tcl $(FLOW) | $(LOGS)
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
 
 $(BUILD)/2_2_scan_swap.odb: $(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW)
@@ -75,6 +75,13 @@ $(BUILD)/2_2_scan_swap.odb: $(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW
 
 $(BUILD)/2_3_power_grid.odb: $(BUILD)/2_2_scan_swap.odb flow/power_grid.tcl $(FLOW) $(LIMITS) | $(BUILD)/reports
 	$(PNR) flow/power_grid.tcl 2>&1 | tee $(LOGS)/2_3_power_grid.log
+
+# Pins of release 1.1, written again only by hand from a build of its
+# release commit: make frozen_pins PINS_DEF=<that build>/hamilton_wrp_eco/6_final.def
+.PHONY: frozen_pins
+frozen_pins:
+	test -n "$(PINS_DEF)" || { echo "frozen_pins: give PINS_DEF, release 1.1's routed DEF"; exit 1; }
+	$(PYTHON) flow/frozen_pins.py --def $(PINS_DEF) --release "1.1 (commit 787bc81)" --output flow/pins_release_1_1.tcl
 
 # Placement, scan chains and spare cells
 place: $(BUILD)/3_4_place.odb

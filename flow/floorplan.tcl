@@ -99,52 +99,36 @@ foreach {west east} $banks {
 foreach inst [concat $meshes $banks] {
   $inst setPlacementStatus FIRM
 }
-set row_bottom [expr {$core_top - $bank_height}]
 
 # Pins
-# AXI on the west edge below the macro row, pixels on the east edge, and the
-# rest on the south edge: register port to the west, clocks in the middle,
-# resets and scan to the east, with each chain's pins side by side.
-proc port_names {ports} {
-  lmap port $ports {get_full_name $port}
-}
-set die_width [expr {$core_width + 2 * $core_margin}]
-set middle [expr {$die_width / 2}]
-set clock_ports {}
-foreach clock [all_clocks] {
-  lappend clock_ports {*}[port_names [get_property $clock sources]]
-}
-set west_ports [port_names [get_ports m_axi_*]]
-set east_ports [port_names [get_ports pix_*]]
-set register_ports {}
-foreach name [port_names [get_ports {cfg_* frame_start}]] {
-  if {$name ni $clock_ports} {
-    lappend register_ports $name
+# The top level is built against release 1.1's pins, so every signal pin
+# keeps 1.1's layer, shape and place. 1.0 placed them by edge: AXI on the west
+# edge below the macro row, pixels on the east edge, and the rest on the south
+# edge (register port to the west, clocks in the middle, resets and scan to
+# the east, each chain's pins side by side).
+source [file join [file dirname [info script]] pins_release_1_1.tcl]
+set units [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set pinned 0
+foreach pin $frozen_pins {
+  lassign $pin name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: release 1.1 has a pin $name, which is no port here"
   }
-}
-set scan_ports {}
-for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
-  lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set placed [concat $clock_ports $west_ports $east_ports $register_ports $scan_ports]
-set other_ports {}
-foreach name [port_names [get_ports *]] {
-  if {$name ni $placed} {
-    lappend other_ports $name
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
   }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+    [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]
+  $bpin setPlacementStatus PLACED
+  incr pinned
 }
-
-set_io_pin_constraint -pin_names $west_ports -region [format "left:%.2f-%.2f" $core_margin [expr {$row_bottom - $macro_halo}]]
-set_io_pin_constraint -pin_names $east_ports -region right:*
-set_io_pin_constraint -pin_names $clock_ports \
-  -region [format "bottom:%.2f-%.2f" [expr {$middle - $clock_pin_span / 2}] [expr {$middle + $clock_pin_span / 2}]]
-set_io_pin_constraint -pin_names $register_ports \
-  -region [format "bottom:%.2f-%.2f" $core_margin [expr {$middle - $clock_pin_span}]]
-set_io_pin_constraint -pin_names $other_ports \
-  -region [format "bottom:%.2f-%.2f" [expr {$middle + $clock_pin_span}] [expr {$die_width - $core_margin}]]
-set_io_pin_constraint -pin_names $scan_ports -group -order \
-  -region [format "bottom:%.2f-%.2f" [expr {$middle + $clock_pin_span}] [expr {$die_width - $core_margin}]]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $core_margin
+set ports [llength [get_ports *]]
+if {$pinned != $ports} {
+  error "floorplan: $pinned frozen pins for $ports ports"
+}
 
 # Taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
