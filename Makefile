@@ -76,6 +76,14 @@ $(BUILD)/2_2_scan_swap.odb: $(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW
 $(BUILD)/2_3_power_grid.odb: $(BUILD)/2_2_scan_swap.odb flow/power_grid.tcl $(FLOW) $(LIMITS) | $(BUILD)/reports
 	$(PNR) flow/power_grid.tcl 2>&1 | tee $(LOGS)/2_3_power_grid.log
 
+# Ports, pins, pin order and outline against release 1.1's routed DEF, once
+# for each new implementation: make pins_1_1 PINS_BASE=<1.1 build>/hamilton_wrp_eco
+.PHONY: pins_1_1
+pins_1_1:
+	test -n "$(PINS_BASE)" || { echo "pins_1_1: give PINS_BASE, the build folder of release 1.1's ECO"; exit 1; }
+	$(SIGNOFF) run signoff/hamilton_wrp_pins.toml --only frozen -D build=$(BUILD) -D base=$(PINS_BASE) \
+	  --out build/signoff/hamilton_wrp_pins
+
 # Pins of release 1.1, written again only by hand from a build of its
 # release commit: make frozen_pins PINS_DEF=<that build>/hamilton_wrp_eco/6_final.def
 .PHONY: frozen_pins
@@ -161,7 +169,7 @@ $(BUILD)/4_1_cts.odb $(BUILD)/4_1_cts_tree.odb &: $(BUILD)/3_4_place.odb flow/ct
 	$(PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
 
 # Hold repair of the tree as the flow runs it and with the kit's hold buffers
-HOLD_TRIALS := flow hb
+HOLD_TRIALS := flow barred
 
 hold_trial: $(BUILD)/reports/hold_trial.txt
 

@@ -138,6 +138,7 @@ while {$round < $eco_rounds && [llength [set misses [margin_misses]]] > 0} {
 
   # Hold, functional paths first and the shift links to their own margin, as
   # after the clock tree
+  unset_dont_use $hold_cells
   if {"hold" in [margin_misses]} {
     set_false_path -hold -to $shift_inputs
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
@@ -150,6 +151,7 @@ while {$round < $eco_rounds && [llength [set misses [margin_misses]]] > 0} {
       {*}$hold_repair_options
     note_changes "shift $round"
   }
+  set_dont_use $hold_cells
 
   # Changed cells and nets
   # A cell is changed if it is new, has another master or was moved, and a

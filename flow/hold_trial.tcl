@@ -8,24 +8,19 @@ estimate_parasitics -placement
 read_clocked_constraints
 
 # Cells of the trial
-# The kit's hold buffers are delay cells of both flavours, which the flow
-# keeps out with the other fractional sizes.
+# The flow frees the kit's hold buffers (hold_cells) for its hold repairs; the
+# barred trial keeps them out with the other fractional sizes, as the stock
+# don't-use list does.
 switch $trial {
   flow {
-    set freed none
-  }
-  hb {
-    set hold_cells {}
-    foreach flavour {L SL} {
-      foreach size {1 2 3 4} {
-        lappend hold_cells HB${size}xp67_ASAP7_75t_$flavour
-      }
-    }
-    unset_dont_use $hold_cells
     set freed "HB1xp67 to HB4xp67, L and SL"
   }
+  barred {
+    set hold_cells {}
+    set freed none
+  }
   default {
-    error "hold_trial: HOLD_TRIAL is flow or hb, not $trial"
+    error "hold_trial: HOLD_TRIAL is flow or barred, not $trial"
   }
 }
 

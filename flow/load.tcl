@@ -53,12 +53,18 @@ proc read_clocked_constraints {} {
 # a few picoseconds. The first pass leaves out the scan flops' SI pins, whose
 # hold check stands whatever scan_en is, and the second takes them in.
 proc repair_hold {} {
+  if {[llength $::hold_cells] > 0} {
+    unset_dont_use $::hold_cells
+  }
   set shift_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ [lindex $::scan_swap 1]*"] -filter "name == SI"]
   set_false_path -hold -to $shift_inputs
   repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent {*}$::hold_repair_options
   unset_path_exceptions -hold -to $shift_inputs
   repair_timing -hold -hold_margin $::shift_hold_margin -max_buffer_percent $::hold_buffer_percent \
     {*}$::hold_repair_options
+  if {[llength $::hold_cells] > 0} {
+    set_dont_use $::hold_cells
+  }
 }
 
 # The platform gives M8 and M9 no resistance, which the drop analysis needs

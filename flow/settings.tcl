@@ -91,6 +91,15 @@ set setup_margin 10
 set hold_margin 15
 set shift_hold_margin 5
 set hold_buffer_percent 40
+# The kit's hold buffers (HB1xp67 to HB4xp67) are barred by the don't-use
+# list's *xp* pattern and freed for the hold repairs alone, where they
+# take fewer cells than buffers for the same delay (make hold_trial).
+set hold_cells {}
+foreach size {1 2 3 4} {
+  foreach flavour {L SL} {
+    lappend hold_cells HB${size}xp67_ASAP7_75t_$flavour
+  }
+}
 # The layout tool's hooks may add options that keep every hold repair to the
 # endpoints that miss.
 set hold_repair_options {}
