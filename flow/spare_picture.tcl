@@ -1,4 +1,5 @@
-# Picture of the routed block with the spare cells highlighted
+# Picture of the routed block with the spare cells highlighted, at
+# PICTURE_RESOLUTION um a pixel (0.25 by default)
 
 source [file join [file dirname [info script]] settings.tcl]
 read_lef $env(TECH_LEF)
@@ -12,7 +13,8 @@ set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
 }]
 
 select -type Inst -name "${spare_prefix}*" -highlight 0
-save_image -area $area -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 0.25}]
+save_image -area $area -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   $env(BUILD)/reports/6_spare_cells.png
 exit
