@@ -3,7 +3,7 @@ Runs
 
 One row per layout run that decided something. WNS and TNS are setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold is at FF, both as
-the sign-off command reads them where it ran (r03 to r09) and as the flow
+the sign-off command reads them where it ran (r03 to r09, r11) and as the flow
 reads them otherwise; a positive WNS is the worst slack. Cells and area are the
 sign-off command's placed cells and standard-cell area, without macros, taps
 or fill. A dash means the stage was not reached.
@@ -121,3 +121,25 @@ or fill. A dash means the stage was not reached.
      - 54,811 (1.1)
      - 10,255 (1.1)
      - ``r09_release.rst``
+   * - r10
+     - 8179e77
+     - 1.2, frozen check of the pins against 1.1, FAIL (347 pins moved)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - \-
+     - ``r10_pins_moved.rst``
+   * - r11
+     - 01176aa
+     - 1.2 with spare cells, whole sign-off with ``--record``, PASS; pins as 1.1's
+     - +66.1
+     - 0.0
+     - +4.2
+     - 0
+     - 0
+     - 53,421
+     - 10,505
+     - ``r11_spares_closing.rst``
