@@ -7,7 +7,9 @@ through it and recomputing its budgets. Findings R1 to R9 come from that
 review. The implementation then changed the memory path, the cache rules, the
 frame handling, the pixel port and the register alignment, and the changed
 design was reviewed the same way, which gave S1 to S6. Release 1.1 adds T1,
-the case behind its change. No requirement was eased. The fixes are in the
+the case behind its change. The plan of release 1.2, a re-implementation with
+spare cells, was reviewed too, which gave U1 and U2. No requirement was
+eased. The fixes are in the
 specification and the interface specification.
 The testbench runs named below pass on commit b1f1864 and again in the whole
 sign-off of run r05.
@@ -190,11 +192,49 @@ sign-off of run r05.
      - Release 1.1, as an ECO: the data of every beat with a response other
        than OKAY is queued as zeros, so such pixels are black and such a
        vertex is (0, 0).
-     - The 1.1 bench (``eco/tests.patch``), whose memory returns all ones or
-       random data with every error beat: ``+test=axi`` with ``mesh_error``,
-       ``tile_error``, ``fovea_periphery_error`` and ``mesh_beat_error``,
-       bit-exact. The same bench fails on the 1.0 RTL (a fault of the ECO's
-       sign-off configuration). Passes.
+     - The bench's memory returns all ones or random data with every error
+       beat: ``+test=axi`` with ``mesh_error``, ``tile_error``,
+       ``fovea_periphery_error`` and ``mesh_beat_error``, bit-exact. The bench
+       fails on the R queue of 1.0 (the fault
+       ``tests/faults/error_data_leak.patch`` of the sign-off configuration).
+       Passes in r09 (as the ECO's bench) and r11.
+   * - U1
+     - Every easy choice for spare flops fails a check that exists today. A
+       scan flop with a tied clock stops scan stitching (a scan flop clocked
+       from no port) and shows as an unclocked pin in the placement report's
+       constraint check, which fails on any such line. A scan flop off the
+       chains fails the floorplan check in CI and the scan shift check, which
+       count every scan flop. A spare on a chain toggles in shift mode. And
+       the scan swap would convert a spare plain flop and move a spare clock
+       gate's enable.
+     - serious
+     - Spare flops are SDFH scan flops with every input tied, added after the
+       chains are stitched, and the project's own scripts that count scan
+       flops or unclocked pins leave the prefix ``spare_`` out, each with its
+       reason.
+     - The floorplan check in CI, ``scan_shift``, ``clock_insertion`` and
+       ``spare_cells`` on the final layout, and the whole sign-off of r11
+       (structure, equivalence, gate simulation, timing, LVS and DRC with the
+       spares in). Passes.
+   * - U2
+     - The first plan let a spare that the sign-off command cannot judge stand
+       as a row of the pending list marked as the command's fault, and also
+       asked for SIGNOFF PASS under the release bars, which fail every
+       pending item.
+     - serious
+     - Such a spare is reworked or left out before release. If that cannot be
+       done, 1.2 is released as not signed off and the README says so.
+     - The sign-off of r11 needed no entry for the spares and no pending row,
+       and the release run of 1.2 applies the release bars.
+
+The review of 1.2 also noted that the kit's only flop with a reset is not
+scannable, so the spare mix holds gates for a synchronous reset term; that the
+kit's HB hold buffers cannot be judged at placement, where clocks are ideal,
+so a trial repair on the tree stage's database judges them; that a
+metal-only change cannot add repair buffers, so the mix holds buffers; and
+that the flow's repair stage places fill, which a metal-only change may not
+touch, so such a change needs a repair of its own. The specification's
+sections Spare cells and Clocking take these up.
 
 The first review also corrected the stage count (15 with the lookahead stage
 Q), moved the held-quad compare to a shadow at A because the quad registers

@@ -11,14 +11,24 @@ Views
 -----
 
 ``make signoff`` builds every view from a clean checkout into
-``build/hamilton_wrp/views`` for release 1.0 and into
-``build/hamilton_wrp_eco/views`` for release 1.1, with the same file names.
-Nothing built is committed. Release 1.1 has the same pins, LEF outline,
-supply and ports as 1.0, and its 130 added cells (129 gates and a repair
-buffer) sit in free sites near the west edge, so the top's floorplan, grid and
-routing need no change. Its
-netlist, Liberty, SPEF and GDS replace 1.0's. The figures below are 1.0's
-unless a 1.1 figure is given.
+``build/hamilton_wrp/views``. Nothing built is committed. Release 1.2 is
+re-issued in full: GDS, LEF, netlist, Liberty, SPEF, SDC and the power views
+all replace 1.1's. Nothing changes at the ports. The ports, every pin's layer,
+shape and place, the pin order and the outline are 1.1's, which the sign-off
+command's frozen check confirmed against 1.1's routed DEF (run r11), and the
+supply straps and bump map are the same, so the top's floorplan, grid and
+routing need no change. The timing views do change: the mean clock arrival
+at the port registers is 32 ps later than in 1.1 (section Clocks and
+resets), so the top's clock balance to the block is checked again with the
+new Liberty views. The figures below are from run r11.
+
+The block now holds 50 groups of spare cells (1,050 spares and 250 tie cells,
+all named ``spare_*``) for a later change in metal only. They are tied low,
+never toggle, are on no scan chain and have no clock, so the top sees them
+only as cells in the netlist and the GDS. A tool at the top should keep them:
+they carry the don't-touch flag in the block's database, and the netlist has
+no load on their outputs. The specification's section Spare cells says how a
+change uses them.
 
 .. list-table::
    :header-rows: 1
@@ -80,10 +90,10 @@ How the views are made and checked
      - The layout tool's timing model writer, one corner loaded per session,
        from the functional constraints without driving cells
      - ``make views_compare`` times each view in a wrapper and the block
-       flat with the same plain port constraints. In run r07 neither view
+       flat with the same plain port constraints. In run r11 neither view
        reads more slack than the block at any of the 335 ports of the west,
-       east and south edges. The slow view reads up to 25.8 ps less setup
-       and 19.1 ps less hold slack, the fast view up to 13.4 and 11.5 ps
+       east and south edges. The slow view reads up to 24.2 ps less setup
+       and 20.1 ps less hold slack, the fast view up to 14.5 and 11.9 ps
        less. The scan ports and the resets are not compared.
    * - SPEF
      - Extraction with the kit's rules, once per corner
@@ -119,7 +129,7 @@ Stock DRC markers
 
 The sign-off command runs the kit's DRC deck on a sample of windows of the GDS
 and reports no error beyond the classes that stock ASAP7 blocks break too. Those
-markers stay in the GDS. In run r07 the sample held 93,869 of them, counted by
+markers stay in the GDS. In run r11 the sample held 94,145 of them, counted by
 ``make drc_markers``.
 
 .. list-table::
@@ -130,19 +140,19 @@ markers stay in the GDS. In run r07 the sample held 93,869 of them, counted by
      - Markers
      - Where
    * - V7.M8.AUX.2, V6.M7.AUX.2, V4.M5.AUX.2
-     - 58,293
+     - 58,200
      - Every one on the vias of the supply straps (M8, M7 and M5)
    * - V5.M6.AUX.2
-     - 12,443
-     - 1,810 on the vias under the M6 supply straps, the rest on signal vias
+     - 12,402
+     - 1,729 on the vias under the M6 supply straps, the rest on signal vias
    * - V2.M3.AUX.2
-     - 5,534
+     - 5,502
      - Every one in the supply via stacks that rise from the M2 rails
    * - M1.S.2, LIG.S.4-5, V0.S.1, LIG.LISD.S.7, LIG.SDT.S.8, V1.S.4
-     - 14,459
+     - 15,339
      - M1 and below, which only the cells and the row rails draw
    * - M4.S.5, M5.S.5, M4.S.3, M4.S.4
-     - 3,140
+     - 2,702
      - Spacing on the signal layers M4 and M5
 
 The deck ran on 98 of the die's 486 windows, so a full run at the top will
@@ -154,8 +164,8 @@ Clocks and resets
 
 ``core_clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz) are asynchronous and enter
 near the middle of the south edge. In scan shift both run at 100 MHz. The
-latest clock arrival inside the block is 281.6 ps at SS, and the mean arrival
-at the port registers is about 249 ps (run r07). The port budgets of the
+latest clock arrival inside the block is 319.8 ps at SS, and the mean arrival
+at the port registers is about 281 ps (run r11), 32 ps later than in 1.1. The port budgets of the
 constraints count from that mean arrival, so the top must balance its own
 launching and capturing flops to it.
 
@@ -178,7 +188,8 @@ constant (16-byte INCR bursts).
 
 Scan has eight chains: ``scan_in[6:0]`` and ``scan_out[6:0]`` shift on
 core_clk, and ``scan_in[7]`` and ``scan_out[7]`` on cfg_clk, with ``scan_en``
-high. The chains hold 2,177 to 2,180 flops on core_clk and 627 on cfg_clk. Each
+high. The chains hold 2,177 to 2,180 flops on core_clk and 627 on cfg_clk, as
+in 1.1, and no spare flop is on a chain. Each
 scan flop has only an inverting output, so a chain inverts the pattern when
 its length plus its inverters is odd.
 
@@ -188,12 +199,12 @@ Power
 The block's supplies are VDD and VSS on the M9 straps. The grid assumes the
 SoC's bumps as 16 um pads on a 50 um pitch per rail, VDD pads at
 (12.5 + 50i, 12.5 + 50j) um from the block's origin and VSS pads 25 um further
-in both directions. At those pads the static drop is 1.56% on VDD and 1.61% on
-VSS (run r07), within the 3% per rail of the specification. A different bump
+in both directions. At those pads the static drop is 1.34% on VDD and 1.61%
+on VSS (run r11), within the 3% per rail of the specification. A different bump
 map at the top must be checked again, and any drop of the top's own grid adds
 to the block's.
 
-.. list-table:: Power in run r07, typical corner (TT)
+.. list-table:: Power in run r11, typical corner (TT)
    :header-rows: 1
    :widths: 26 22 26 26
 
@@ -202,22 +213,22 @@ to the block's.
      - Window
      - Activity
    * - Whole block, sign-off power check
-     - 115.0 mW: macros 98.4 mW, standard cells 16.7 mW
+     - 117.5 mW: macros 98.4 mW, standard cells 19.1 mW
      - The whole workload run, 64.9 us
      - The sign-off command's simulation of the routed netlist in
        ``+test=workload``
    * - Whole block, full load
-     - 47.3 mW: standard cells 18.5 mW, macros 28.8 mW
+     - 49.8 mW: standard cells 21.0 mW, macros 28.8 mW
      - Cycles 8,000 to 10,000 of the workload frame
      - ``hamilton_wrp_activity_load.vcd.gz``, report
        ``hamilton_wrp_power_load.rpt``
    * - Whole block, idle
-     - 1.96 mW: standard cells 0.67 mW, macros 1.29 mW
+     - 1.99 mW: standard cells 0.70 mW, macros 1.29 mW
      - 2,000 cycles enabled with no frame
      - ``hamilton_wrp_activity_idle.vcd.gz``, report
        ``hamilton_wrp_power_idle.rpt``
    * - Standard cells, full load and idle (``idle_power`` check)
-     - 18.39 mW and 0.667 mW, so idle is 3.6% of full load
+     - 20.86 mW and 0.697 mW, so idle is 3.3% of full load
      - The same two windows
      - The same two files
 

@@ -874,8 +874,8 @@ reset, and for about 5 cfg_clk cycles after a configuration reset.
 
 AXI read errors are counted, and the frame goes on with zeros in place of the
 data of each error beat. Release 1.0 used that data as returned, and release
-1.1 brought in the zeros (section Release 1.1). The R queue's write data is the registered beat ANDed with a decode of its
-registered response, so tile rows and mesh rows both get the zeros. The
+1.1 brought in the zeros (section Releases). The R queue's write data is the
+registered beat ANDed with a decode of its registered response, so tile rows and mesh rows both get the zeros. The
 counter runs on the always-on clock and takes the cache's one-cycle error pulse
 only when a flop records that the gated clock had an edge, so each pulse counts
 once.
@@ -957,7 +957,160 @@ so that every chain starts and ends by its pins on the south edge, and chains
 0 to 6 share the core_clk flops in equal counts. Linked flops then share a
 clock branch, so a shift link sees little skew. Chain 7 holds the cfg_clk flops. A synchronizer's first stage shifts
 straight into its second stage, so no chain ends on a first stage. In run r01
-the core chains held about 2,180 flops each and the cfg_clk chain 627.
+the core chains held about 2,180 flops each and the cfg_clk chain 627. The
+spare flops (section Spare cells) are added after stitching and are on no
+chain.
+
+Spare cells
+===========
+
+From release 1.2 the block carries groups of spare cells, so that a later
+functional change can be made in metal only, on the base layers of the routed
+block. A change then needs new masks for the wires and vias it touches, and
+none for the devices.
+
+The mix
+-------
+
+We sized the mix from the changes this block is likely to need. Release 1.1
+gated each of the 128 R data bits with an AND gate and decoded OKAY with one
+more, and its decode needed a repair buffer for 128 loads. A fix to a counter
+or a register field needs a flop or two, an XOR or XNOR for the carry, an
+AO/OA gate for a select, and an AND or NOR for the reset term, since every
+flop of the design resets synchronously. A wrong polarity or enable needs an
+inverter, NAND or NOR. A small new register behind its own clock gate needs
+the gate and its flops. And since a metal-only change cannot place a repair
+buffer, the group holds buffers for a long or heavily loaded new net.
+
+.. list-table:: One group
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - For
+   * - SDFHx1
+     - 2
+     - A counter or register bit, or a small new register. The design's own
+       scan flop, so a used spare can join a chain
+   * - ICGx2
+     - 1
+     - A clock gate for a small new register
+   * - INVx2
+     - 2
+     - Polarity, and the select of a mux built from AO22
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - Enables, polarity, and the reset term of a new register (a NOR with
+       the active-low reset inverted)
+   * - AND2x2
+     - 2
+     - Gating a data bit, as 1.1 did, or a reset term
+   * - OR2x2
+     - 1
+     - Merging two conditions
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - A counter's carry or a compare
+   * - AO21x1, OA21x2, AOI21x1, OAI21x1
+     - 1 each
+     - Register-field and next-state fixes in one cell
+   * - AO22x1
+     - 1
+     - A 2:1 mux, with an inverter for its select
+   * - BUFx4
+     - 2
+     - Driving a new net of up to about 16 loads or a long wire
+   * - TIELOx1
+     - 5
+     - Tie cells, at most 12 spare inputs each
+
+A group thus holds 21 spares and 5 tie cells. The AND gates show the limit of
+this approach. One group gives two, and the nearest few groups to the AXI
+registers a handful, so a gating of a few data bits can be made in metal, but
+not 1.1's 128. A change of that width still needs new base layers. In run r11
+the block holds 50 groups, 1,050 spares and 250 tie cells, 2.4% of its
+53,421 standard cells.
+
+Where the groups sit
+--------------------
+
+The spare stage (``flow/spare_cells.tcl``) runs after the chains are
+stitched, on the globally placed block. It counts the cells in 3 um bins over
+the core and places one group at the mean location of each edge's port
+registers, the flops within three cells of logic of a port on that edge. The
+scan and reset ports are left out, since they reach nearly every flop. It then adds groups one at a time, each where it reaches the most bins
+of logic not yet within 24 um of a group, until every bin is reached. The
+24 um leaves room inside the limit of 30 um (Manhattan, from a cell's centre
+to a group's centre) for the bin's size, the group's size and legalization.
+A group is set down as a block of four rows around its centre, each tie cell
+ahead of the cells it feeds, and detailed placement legalizes it with the
+rest. In run r11 the farthest cell of the function lay 26.5 um from a full
+group, and no cell had to be listed for the macro channels.
+
+Ties, names and flags
+---------------------
+
+Every spare input is tied low through a tie cell of its group, and every
+output is left open, so no spare toggles in either mode. The spare flops have
+D, SI, SE and CLK tied, so ``scan_en`` does not reach them and they are never
+clocked. Every spare cell is named ``spare_gNN_KIND_K`` (for example
+``spare_g07_nand2_1``), its tie cells ``spare_gNN_tie_K`` and the tie nets
+``spare_gNN_low_K``, under the prefix ``spare_`` that the layout settings
+keep as ``spare_prefix``. The spares other than the flops and their tie nets
+carry the don't-touch flag, so that repair neither sizes, buffers nor removes
+them. The flops stay free of it because the clock tree builder stops on a
+flagged flop. They are on no clock net, so it leaves them alone.
+
+Spare flops are added after the chains are stitched, so they are on no chain
+and have no clock. The project's own scripts that count scan flops or
+unclocked pins leave the prefix out, each with its reason in the script: the
+floorplan check and ``scan_shift`` (every scan flop on a chain),
+``clock_insertion`` (the latest arrival at any flop) and the placement
+report's constraint check (a tied clock pin shows as unclocked). The sign-off
+command sees the spares in every check with no entry of its own, since a tied
+spare with open outputs is neither a constant output nor an unread input.
+
+A metal-only change
+-------------------
+
+A change is made on 1.2's routed database by a script of its own, as 1.1's
+was, with the following steps.
+
+#. Choose the spares from the nearest full groups, and take the don't-touch
+   flag off the spares and tie nets that the change uses, since the flag also
+   refuses any change of their pins.
+#. Disconnect each used input from its tie net and connect it to the
+   function's net, and connect each used output to its loads. A tie cell
+   whose last load is taken stays in place, driving nothing.
+#. For a spare flop, connect CLK to a clock leaf nearby, the clock net of the
+   nearest flop behind the same clock gate (or a spare clock gate's GCLK), and
+   D to its next state. To keep full scan, stitch it into that flop's chain:
+   SI takes the QN of the flop ahead of it and its QN goes to the SI that
+   flop fed, and SE goes onto the ``scan_en`` net. Each spare flop adds one
+   inversion to its chain, which ``scan_shift`` counts from the netlist, and
+   the chain order file is edited to match.
+#. Route the changed nets incrementally: ``global_route -start_incremental``,
+   the edits, ``odb::dbWire_destroy`` on the wire of every net whose pins
+   changed, ``global_route -end_incremental``, then ``detailed_route``. No
+   cell is placed, moved or removed, and fill stays as it is.
+#. Repair with the spares alone. The base flow's repair stage
+   (``flow/eco.tcl``) removes fill, places new buffers and resizes cells, and
+   the frozen check below forbids all three, so a metal-only change needs a
+   repair of its own that only rewires, using spare buffers for slew or hold.
+
+The sign-off configuration of the change then keeps ``base_layers`` (the same
+cells in the same places, fill too), ``ports``, ``pins``, ``pin_order`` and
+``outline`` from 1.2's routed DEF. ``placement`` is kept too, and
+``clock_tree`` only if no spare flop joins a leaf. The netlist and logic are
+left out, since the function changes.
+
+``make own_spare_reach`` runs such a change as a trial on the final block in
+memory: every spare output is wired to the next spare's data input in its
+group, every spare flop's CLK to the nearest leaf, and the 324 changed nets
+are routed. In run r11 the router finished with no violation and no unrouted
+net, so every pin of every spare can be reached through the fill, decap and
+grid as built.
 
 Throughput budget
 =================
@@ -1184,7 +1337,9 @@ use of it.
 
 On the south edge the clocks lie within 6 um of the middle, the register port
 and ``frame_start`` to the west of them, and the resets, ``scan_en`` and the
-scan pins to the east, the scan pins in chain order.
+scan pins to the east, the scan pins in chain order. The pins were placed so
+by edge regions up to release 1.1 and are frozen since, because the top level
+is built against them (section Releases).
 
 Clocking
 --------
@@ -1196,6 +1351,14 @@ insertion delay at SS against LVT, for a few hundred cells. In run r03 the
 core_clk tree had 338 buffers over 15,247 sinks, six to seven levels deep, and
 cfg_clk had 37. After routing, the latest core_clk arrival was 271.9 ps at SS
 against the budget of 350 ps, and sign-off measured a skew of 22.1 ps.
+In release 1.2 (run r11) the tree builder made 612 core_clk buffers on the
+new placement, against 344 in 1.0, with 506 leaf buffers where 1.0 had 343,
+and the latest arrival is 319.8 ps at SS. The count follows how the tree
+builder clusters the flops behind each stage gate, not the spares, which are
+no sinks. A trial build with the spares' don't-touch flag left off gave 272
+buffers on a slightly different placement, and taking the flag off during
+the tree alone changed nothing, so no setting was changed for it. The larger
+tree costs 2.4 mW of clock power in the workload (8.3 mW against 5.9 mW).
 
 The macros' clock pins skip the stage gates. Once the tree stands, each SRAM
 clock pin is hung through two buffers on the tree net, behind the root gate and
@@ -1214,9 +1377,78 @@ whatever ``scan_en`` is, so the first pass leaves the SI pins out by a hold
 exception that is removed before the second. With chains stitched by
 location alone (run r03), 12,879 of 15,864 links crossed from one clock gate
 to another and repair added 13,382 hold buffers, about a fifth of the cells.
-Stitched by clock gate, 1,061 links cross and the routed block holds about
-4,900 hold buffers, most of them ahead of the SRAMs' inputs, whose model asks
-for 50 ps of hold.
+Stitched by clock gate, 1,061 links cross.
+
+Every hold repair works only on the endpoints that miss their margin. The
+layout tool's hold repair also pads endpoints that already meet it, unless
+it is told not to (``hold_repair_options`` of the layout settings, which the
+tool's hooks fill in), and until release 1.1 only the repair after routing
+was told. ``make hold_report`` counts the routed block's hold buffers by where
+their chains end:
+
+.. list-table:: Hold buffers by class
+   :header-rows: 1
+
+   * - Class
+     - 1.1 (r09)
+     - 1.2 (r11)
+   * - Into the SRAMs
+     - 2,332
+     - 705
+   * - Shift links
+     - 416
+     - 145
+   * - Other functional paths
+     - 1,339
+     - 720
+   * - Total
+     - 4,087
+     - 1,570
+
+The SRAM inputs need the most. The macro's model asks for 50 ps of hold at
+every corner, while the path from the registers that drive its inputs shrinks
+from about 88 ps at SS to 54 ps at FF, so the inputs miss at FF and take about
+two buffers a pin. The macro clock's lead over those registers does not cover
+this, since under the hold derates the macro clock arrives 13 to 28 ps after
+them. The shift links miss only where the capturing flop's clock is late, by
+up to about 26 ps at FF, and take about one buffer a link. The other
+functional paths are mainly the inputs from the ports, whose minimum input
+delay of 0 ps counts from the mean clock arrival and so misses by 25 to 27 ps
+at every corner. Paths between registers meet the hold margin nearly
+everywhere, since their launch and capture share the tree's lower branches.
+
+The kit's hold buffers (HB1xp67 to HB4xp67) are barred by the don't-use
+list's ``*xp*`` pattern. Hold misses only appear once the tree is built, so
+``make hold_trial`` judges them on the tree stage's database before its hold
+repair (``4_1_cts_tree.odb``), running the stage's repair once with the HB
+cells barred and once with them freed:
+
+.. list-table:: Hold repair after the tree, run r11
+   :header-rows: 1
+
+   * - HB cells
+     - Cells added
+     - Area
+     - Setup at SS after
+     - Hold at FF after
+   * - Barred
+     - 2,217 (BUFx2 and BUFx4)
+     - 178.9 um2
+     - +15.7 ps
+     - +5.1 ps
+   * - Freed
+     - 1,382 (1,378 HB)
+     - 98.1 um2
+     - +26.0 ps
+     - +5.1 ps
+
+An HB cell gives a hold buffer's delay in a smaller cell with less input
+load, so the repair needs fewer and smaller cells for the same hold slack, at
+no cost in setup. The flow therefore frees them for every hold repair
+(``hold_cells`` of the layout settings) and keeps them out of every other
+repair. The router reached their pins with no violation. With the HB cells
+and the repairs kept to missing endpoints, the routed block holds 1,570 hold
+cells, against 4,087 hold buffers in 1.1.
 
 After detailed routing, the ECO stage extracts the routed block and repairs
 only what misses these margins on the extracted parasitics, slew, capacitance
@@ -1339,9 +1571,10 @@ Targets
      - Pipeline checks in every bench run, which print the largest figure
    * - Spare cells
      - Every spare group full, its inputs tied low by its own tie cells and
-       its outputs open, and every cell of the function within 30 um
-       (Manhattan, cell centre to group centre) of a full group
-     - ``spare_cells``
+       its outputs open, every cell of the function within 30 um
+       (Manhattan, cell centre to group centre) of a full group, and every
+       spare pin reachable by the router on the final layout
+     - ``spare_cells``, ``spare_reach``
 
 Verification
 ============
@@ -1381,30 +1614,27 @@ does not measure. ``utilization``, ``slvt_share``, ``clock_insertion``,
 ``idle_power`` and ``spare_cells`` measure the targets above. ``utilization``
 also reports every later stage that was built, with fill and decap cells left
 out, since they only close the gaps after placement. ``scan_shift`` simulates
-the layout netlist in shift mode and sends a 128-bit pattern through all eight chains, in
-the order that the stitching wrote, with each chain's inversions counted from
-the netlist. ``reset_xcheck`` is a four-state simulation of the RTL in which no
-control output (``m_axi_arvalid``, ``m_axi_rready``, both pixel valids and
-``cfg_ack``) may be unknown from the third edge of each reset on. Each check is
+the layout netlist in shift mode and sends a 128-bit pattern through all eight
+chains, in the order that the stitching wrote, with each chain's inversions
+counted from the netlist. ``reset_xcheck`` is a four-state simulation of the
+RTL in which no control output (``m_axi_arvalid``, ``m_axi_rready``, both
+pixel valids and ``cfg_ack``) may be unknown from the third edge of each reset
+on. ``spare_reach`` is the routed trial of section Spare cells. Each check is
 a make target (``make own_utilization`` and so on), ``make own_checks`` runs
-all seven, and a check that cannot run fails.
+all eight, and a check that cannot run fails.
 
 ``spare_cells`` reads the spare stage's list of groups, the layout's DEF and
 the synthesized netlist. The cells of the function are the layout's standard
-cells that keep a synthesized instance name, so repair and clock tree buffers,
-port buffers, macros, taps, fill and decaps are left out. A group's centre is
-the mean of its spare cells' centres in the layout. Placement and repair
-remove some synthesized buffers and inverters, and the scan stitching removes
-the buffers that held the scan outputs, so only buffers and inverters may be
-missing from the layout. ``make own_spare_cells_fault`` runs the check with
-one group removed and passes only if the check then fails.
-
-Spare cells are named with ``spare_prefix`` of the layout settings, which the
-Makefile reads for the Python checks. They come in after the chains are
-stitched, so the floorplan check, ``scan_shift`` and ``clock_insertion`` leave
-them out of their flop counts. The report of the placed block counts them
-apart from its sequential cells and leaves their tied clock pins out of its
-constraint coverage check.
+cells but the spares and their tie cells, taps, fill and decap, and the
+buffers and inverters that layout added (repair, port and clock tree buffers),
+which are those without a synthesized instance name. Setup repair rebuilds a
+few dozen synthesized gates under new names, so a cell of another kind counts
+whatever its name, and at least 95% of the synthesized instances must be
+found in the layout. A group's centre is the mean of its spare cells' centres
+in the layout. ``make own_spare_cells_fault`` runs the check with one group
+removed and passes only if the check then fails, and ``make
+own_spare_reach_fault`` covers one spare with a routing blockage and passes
+only if the trial then fails.
 
 Sign-off
 --------
@@ -1425,56 +1655,39 @@ hand-off views, compares the timing views with the block at the ports, runs
 the sign-off command (``signoff run signoff/hamilton_wrp.toml``), counts its
 stock DRC markers by rule and then runs the own checks, and fails if any of
 them fails. It also writes the report of the worst paths by mode and corner
-(``reports/6_paths.txt``). It then does the same for the release 1.1 ECO
-(section Release 1.1). Open items stand in ``signoff/pending``, one row each
-with its figure and cause, and a release run (``make signoff
-SIGNOFF_RELEASE=1``) needs that list empty. CI runs the sign-off command's
-lock, design, bench and mutant checks, the lock, design and bench checks of
-the 1.1 copy, the flow through placement with the floorplan check,
-equivalence of the placed netlist with the RTL, and the sign-off command's
-early run on the placed DEF.
+(``reports/6_paths.txt``). Open items stand in ``signoff/pending``, one row
+each with its figure and cause, and a release run (``make signoff
+SIGNOFF_RELEASE=1``) needs that list empty. The configuration holds one fault,
+a copy of the R queue that takes an error beat's data as returned, which the
+bench must fail. CI runs the sign-off command's lock, design, bench and mutant
+checks, the check of the committed cases against the model, the counter
+bench, the flow through placement with the floorplan check, equivalence of
+the placed netlist with the RTL, and the sign-off command's early run on the
+placed DEF.
 
-Release 1.1
------------
+``signoff/hamilton_wrp_pins.toml`` compares the final layout's ports, pin
+shapes, pin order and outline with release 1.1's routed DEF by the sign-off
+command's frozen check (``make pins_1_1 PINS_BASE=FOLDER``, with the ECO build
+folder of a build of the 1.1 release commit). It is run once for each new
+implementation, since ``make signoff`` does not rebuild 1.1.
+
+Releases
+--------
 
 Release 1.1 takes the data of every AXI error beat as zeros (interface
-specification, section AXI read master). It is made as an ECO on the routed
-and signed-off 1.0 block, so that the RTL, tests and flow scripts of 1.0 stay
-as they are and ``make`` still rebuilds 1.0 exactly. The RTL change and the
-matching changes of the model and testbench are patches in ``eco/``, which
-make applies to a copy of the sources in ``build/hamilton_wrp_eco/src``. The
-copy is synthesized as 1.0 was, and that netlist is what the ECO's layout is
-proved equal to.
+specification, section AXI read master). It was made as an ECO on the routed
+and signed-off 1.0 block, with the RTL and test changes as patches that make
+applied to a copy of the sources, and 129 gates added to the routed database
+by a script: one AND gate decoding OKAY from the two registered response bits
+and one per data bit ahead of the R queue. Its scripts, patches and sign-off
+configuration stay at the 1.1 release commit (787bc81), where ``make
+signoff`` rebuilds 1.0 and then 1.1.
 
-The layout change is a script on 1.0's routed database
-(``eco/error_data.tcl``). One AND gate decodes OKAY from the QN outputs of the
-two registered response flops, and one AND gate per data bit sits between the
-registered data bit and the four R queue entries that it feeds, so 129 gates
-in all. The script finds these points by name and by tracing each queue
-entry's D pin back through buffers, and stops if the netlist is not as
-expected. The new gates go into free sites with every other cell locked, and
-only the changed nets lose their wires and are routed again. The repair stage
-of the base flow then extracts the block and repairs only what misses a margin
-or limit, which is the decode's fan-out of 128, and finish, GDS and views
-follow as for 1.0.
-
-The paths through the new gates have wide margins. The data bit now passes
-one more gate on its way to the queue (worst setup at SS +725 ps, hold at FF
-+25 ps, against +742 and +20 in 1.0), and the response reaches the queue
-through the decode and its fan-out in place of reaching nothing (+461 ps and
-+82 ps), all in run r08. The queue's write enables, the error counter and
-everything else are untouched.
-
-The ECO has its own configuration, ``signoff/hamilton_wrp_eco.toml``, which
-includes the same locked limits and the settings that both releases share. Its
-frozen table starts from 1.0's routed DEF and keeps the ports, pins, pin
-order, outline, placement and clock tree. The netlist and logic are left out
-because the function changes, and the base layers because new cells and wires
-are the change. Its goals hold the change to its plan: 129 to 137 cells added
-(129 gates and at most one repair buffer for each 16 loads of the decode),
-none removed, resized or moved, and 259 to 275 nets routed again (the 128
-fan-out nets, the 128 new ones, the decode's output and its two inputs, and
-two for each repair buffer). A fault in that configuration builds the copy
-without the RTL patch, and the bench must then fail. The own checks run on
-the ECO's layout as on 1.0's, with the patched RTL for the reset check and the
-ECO's netlist for the idle power and the scan shift.
+Release 1.2 has the same function, ports, pins, outline, clocks, constraints
+and limits as 1.1, and is implemented again from the RTL, which now holds
+1.1's change. It adds the spare cells (section Spare cells), and every hold
+repair now works only on the endpoints that miss (section Clocking). Each
+signal pin is created with 1.1's layer and shape by the floorplan, from
+``flow/pins_release_1_1.tcl``, which ``flow/frozen_pins.py`` writes from 1.1's
+routed DEF. The pin placer had otherwise assigned pins by the new netlist and
+moved 347 of the 361.
