@@ -2,6 +2,89 @@
 Hamilton-WRP release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of the block from its RTL, with the same
+function, ports, pins, outline, clocks, constraints and limits as release
+1.1. The RTL now holds 1.1's change (the data of an AXI error beat is taken
+as zeros), so ``make`` builds 1.1's function directly. Three things change in
+the layout:
+
+- 50 groups of spare cells, 1,050 spares and 250 tie cells, so that the next
+  functional change can be made in metal only (specification, section Spare
+  cells). Every cell of the function lies within 30 um of a full group, and a
+  routed trial reaches every pin of every spare.
+- Every hold repair works only on the endpoints that miss their margin, with
+  the kit's HB hold buffers freed for it. The routed block holds 1,570 hold
+  cells in place of 1.1's 4,087 hold buffers.
+- Each signal pin is created with 1.1's layer and shape, so that the top,
+  built against 1.1's pins, needs no change. The sign-off command's frozen
+  check confirms ports, pin shapes, pin order and outline against 1.1's
+  routed DEF.
+
+Run r11 (``runs/r11_spares_closing.rst``) built 1.2 from a clean checkout of
+commit 01176aa and gave SIGNOFF PASS with every own check passing, the new
+spare checks included, and wrote the record. The release run r12
+(``runs/r12_release.rst``) repeats it under the release bars from a clean
+checkout of the release commit into an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - 1.1 (run r09)
+     - 1.2 (run r11)
+   * - Setup at SS, hold at FF
+     - +86.7 ps, +5.4 ps
+     - +66.1 ps, +4.2 ps
+   * - Placed cells, cell area
+     - 54,811, 10,255 um2
+     - 53,421, 10,505 um2
+   * - Hold buffers
+     - 4,087
+     - 1,570
+   * - Spare cells
+     - none
+     - 1,050 and 250 tie cells in 50 groups
+   * - Power, workload, TT
+     - 115.06 mW
+     - 117.48 mW
+   * - IR drop VDD, VSS
+     - 1.56%, 1.61%
+     - 1.34%, 1.61%
+   * - Clock insertion delay at SS
+     - 281.6 ps
+     - 319.8 ps
+   * - Idle power
+     - 3.6%
+     - 3.3%
+   * - Throughput
+     - 967.6 Mpx/s per eye
+     - 967.6 Mpx/s per eye
+
+Setup at SS is 20.6 ps below 1.1's. Its worst path is now an adder in the
+right mesh store, behind a deeper clock tree (612 core_clk buffers against
+344), where the 5% clock derates take more. The larger tree also costs 2.4 mW
+of clock power. Both are explained in run r11's record. Every view is
+re-issued, and the timing views differ from 1.1's because the clock arrival
+at the port registers is 32 ps later (integration notes).
+
+Release 1.1 stays at its release commit 787bc81, with its ECO script,
+patches and sign-off configuration: ``make signoff`` on a checkout of
+787bc81 rebuilds 1.0 and then 1.1 and signs off both. Release 1.2 is rebuilt
+and signed off by ``make signoff SIGNOFF_RELEASE=1`` on a checkout of its
+release commit, in about half an hour on eight threads.
+
+What was run for 1.2 is what the release run of 1.0 ran (below), with
+planted faults now judged (the bench must fail on 1.1's RTL change taken
+out), and the own checks ``spare_cells`` and ``spare_reach`` beside the
+other six. The frozen check against 1.1 is a one-off (``make pins_1_1``,
+run r11), since ``make signoff`` does not rebuild 1.1. The equivalence of the
+routed netlist with the RTL rests on random cycles for 646 of 49,049 compare
+points, the tile queues' multiplier products. The pending list is empty.
+
 Release 1.1
 -----------
 
@@ -47,7 +130,7 @@ added, none removed, resized or moved, 264 nets routed again.
      - 967.6 Mpx/s per eye
      - 967.6 Mpx/s per eye
 
-``make signoff`` writes 1.1's views into ``build/hamilton_wrp_eco/views``,
+At 787bc81, ``make signoff`` writes 1.1's views into ``build/hamilton_wrp_eco/views``,
 with the same names as 1.0's. The 1.1 testbench is the 1.0 one with
 ``eco/tests.patch``: its memory returns non-zero data with every error beat,
 and the ``axi`` run loads four error cases, two of them new (testbench notes,
