@@ -26,8 +26,10 @@ the layout:
 Run r11 (``runs/r11_spares_closing.rst``) built 1.2 from a clean checkout of
 commit 01176aa and gave SIGNOFF PASS with every own check passing, the new
 spare checks included, and wrote the record. The release run r12
-(``runs/r12_release.rst``) repeats it under the release bars from a clean
-checkout of the release commit into an empty build folder.
+(``runs/r12_release.rst``) repeated it under the release bars from a clean
+checkout of the release commit dec4f3d into an empty build folder: SIGNOFF
+PASS with 30 checks, the record among them, every own check passing, and the
+same netlists, layout and views as r11 (the GDS differs only in its dates).
 
 .. list-table::
    :header-rows: 1

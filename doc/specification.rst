@@ -1035,18 +1035,19 @@ the block holds 50 groups, 1,050 spares and 250 tie cells, 2.4% of its
 Where the groups sit
 --------------------
 
-The spare stage (``flow/spare_cells.tcl``) runs after the chains are
-stitched, on the globally placed block. It counts the cells in 3 um bins over
-the core and places one group at the mean location of each edge's port
-registers, the flops within three cells of logic of a port on that edge. The
-scan and reset ports are left out, since they reach nearly every flop. It then adds groups one at a time, each where it reaches the most bins
-of logic not yet within 24 um of a group, until every bin is reached. The
-24 um leaves room inside the limit of 30 um (Manhattan, from a cell's centre
-to a group's centre) for the bin's size, the group's size and legalization.
-A group is set down as a block of four rows around its centre, each tie cell
-ahead of the cells it feeds, and detailed placement legalizes it with the
-rest. In run r11 the farthest cell of the function lay 26.5 um from a full
-group, and no cell had to be listed for the macro channels.
+The spare stage (``flow/spare_cells.tcl``) runs after the chains are stitched,
+on the globally placed block. It counts the cells in 3 um bins over the core
+and places one group at the mean location of each edge's port registers, the
+flops within three cells of logic of a port on that edge. The scan and reset
+ports are left out, since they reach nearly every flop. It then adds groups
+one at a time, each where it reaches the most bins of logic not yet within 24
+um of a group, until every bin is reached. The 24 um leaves room inside the
+limit of 30 um (Manhattan, from a cell's centre to a group's centre) for the
+bin's size, the group's size and legalization. A group is set down as a block
+of four rows around its centre, each tie cell ahead of the cells it feeds, and
+detailed placement legalizes it with the rest. In run r11 the farthest cell of
+the function lay 26.5 um from a full group, and no cell had to be listed for
+the macro channels.
 
 Ties, names and flags
 ---------------------
@@ -1584,7 +1585,7 @@ from the register values and the memory image, as sections Walk order and
 lockstep and Arithmetic define them. Its self-checks compare it with pixels
 worked by hand, the walk order, an exhaustive lerp check and a direct
 per-pixel form. The case
-generator, ``model/make_cases.py``, writes the 19 cases in ``tests/cases``
+generator, ``model/make_cases.py``, writes the 21 cases in ``tests/cases``
 from fixed seeds: each case holds a frame's register writes, memory image,
 expected streams, error beats and a cycle ceiling. ``--check`` confirms that
 the committed files match the generator.
