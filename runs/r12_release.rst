@@ -21,3 +21,10 @@ routed netlist, SPEF, LEF and both Liberty views are byte for byte r11's,
 and the GDS differs only in its date records, so the frozen check of the
 pins against 1.1 that ran on r11's layout holds for this one. The views'
 ``MANIFEST.txt`` names this run and commit. Nothing is pending.
+
+Mutants differ from r11 in one draw. The sign-off command set number 14 (the
+delivery queue's write pointer reset value) aside by its own rule, as a
+change of the order of words or of unused reads, and drew another, so 29 of
+30 were caught with the mesh fetch term (number 5) the only survivor and one
+mutant proved equivalent; r11 counted 14 as a survivor (28 of 30). The
+testbench notes give the argument for both survivors.
