@@ -10,7 +10,7 @@ import common
 
 CHECK = "clock_insertion"
 LINE = re.compile(r"^clock (\S+) pins (\d+) latest ([-0-9.e+]+) at (\S*) earliest ([-0-9.e+]+) at (\S*)$")
-SPARES = re.compile(r"^clock (\S+) spare pins left out (\d+)$")
+SPARES = re.compile(r"^clock (\S+) spare pins timed (\d+)$")
 
 
 def main():
@@ -50,7 +50,7 @@ def main():
 
     for name, (pins, latest, latest_pin, earliest) in sorted(clocks.items()):
         print(f"{CHECK}: {name}: {pins} pins, latest {latest:.1f} ps at {latest_pin}, skew {latest - earliest:.1f} ps, "
-              f"{spares[name]} spare flop pins left out")
+              f"{spares[name]} of them spare flops in use")
     name, (pins, latest, latest_pin, earliest) = max(clocks.items(), key=lambda item: item[1][1])
     skews = ", ".join(f"{clock} {values[1] - values[3]:.1f} ps" for clock, values in sorted(clocks.items()))
     parasitics = f"SPEF {arguments.spef}" if arguments.spef else "parasitics estimated from placement"

@@ -30,8 +30,9 @@ if {$env(CHECK_SPEF) ne ""} {
 # Arrivals by clock
 # Every register and macro is clocked on the rising edge. The skew is the
 # spread of the late arrivals, so the derates do not widen it. Spare flops
-# have their clock pin tied and no arrival, so any that a clock reaches are
-# left out and counted.
+# have their clock pin tied and no arrival, so a spare flop that a clock
+# reaches has been taken into use by a metal-only change, and counts like
+# any other register; the count of such pins is printed.
 foreach clock [all_clocks] {
   set latest -1e30
   set earliest 1e30
@@ -42,9 +43,8 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     if {[string match "$spare_prefix*" [get_full_name $pin]]} {
       incr spare_pins
-    } else {
-      lappend pins $pin
     }
+    lappend pins $pin
   }
   foreach pin $pins {
     set late [get_property $pin arrival_max_rise]
@@ -59,6 +59,6 @@ foreach clock [all_clocks] {
   }
   puts [format "clock %s pins %d latest %.1f at %s earliest %.1f at %s" \
     [get_name $clock] [llength $pins] $latest $latest_pin $earliest $earliest_pin]
-  puts [format "clock %s spare pins left out %d" [get_name $clock] $spare_pins]
+  puts [format "clock %s spare pins timed %d" [get_name $clock] $spare_pins]
 }
 report_clock_skew -setup -digits 1

@@ -73,9 +73,13 @@ def main():
             if pin not in ("Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"):
                 loads[net].append((name, pin))
     # Spare flops come in after stitching and have every input tied, so they
-    # are on no chain and stay out of the count.
+    # are on no chain and stay out of the count. A spare flop that a
+    # metal-only change clocks is used, and must be on a chain like any other.
     scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
-    spare_flops = {name for name in scan_flops if name.startswith(arguments.spare_prefix)}
+    spare_flops = {name for name in scan_flops
+                   if name.startswith(arguments.spare_prefix)
+                   and instances[name][1].get("CLK", "").startswith(arguments.spare_prefix)}
+    used_spares = {name for name in scan_flops if name.startswith(arguments.spare_prefix)} - spare_flops
     scan_flops -= spare_flops
     listed = [name for chain in chains.values() for name in chain]
     missing = [name for name in listed if name not in scan_flops]
@@ -106,7 +110,7 @@ def main():
         first = f", first: {errors[0]}" if errors else ""
         common.verdict(CHECK, False, f"{result or 'no result'} (exit {status}) on {netlist}, chains of {lengths} flops{first}; log {log}")
     common.verdict(CHECK, True, f"8 chains of {lengths} flops ({len(listed)} in all) shift a 128-bit pattern through on {netlist}; "
-                                f"{len(spare_flops)} spare flops on no chain")
+                                f"{len(spare_flops)} spare flops on no chain, {len(used_spares)} used spare flops on chains")
 
 
 if __name__ == "__main__":
