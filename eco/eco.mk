@@ -10,6 +10,7 @@ CHANGE_LIST ?= $(BUILD)/reports/change_list.txt
 .PHONY: change_list
 change_list: | $(BUILD)/reports
 	test -n "$(CHANGE_BEFORE)" || { echo "change_list: give CHANGE_BEFORE, the routed DEF before the change"; exit 1; }
-	$(PYTHON) eco/change_list.py --before $(CHANGE_BEFORE) --after $(CHANGE_AFTER) > $(CHANGE_LIST).tmp
+	$(PYTHON) eco/change_list.py --before $(CHANGE_BEFORE) --after $(CHANGE_AFTER) --lef $(TECH_LEF) \
+	  --prefix $(SPARE_PREFIX) > $(CHANGE_LIST).tmp
 	mv $(CHANGE_LIST).tmp $(CHANGE_LIST)
-	head -3 $(CHANGE_LIST)
+	head -12 $(CHANGE_LIST)
