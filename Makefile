@@ -300,7 +300,7 @@ clean:
 # once it exists, else the placed one.
 
 .PHONY: own_checks own_utilization own_slvt_share own_clock_insertion own_idle_power own_scan_shift own_reset_xcheck
-.PHONY: own_spare_cells own_spare_cells_fault
+.PHONY: own_spare_cells own_spare_cells_fault own_spare_reach own_spare_reach_fault own_spare_used_fault
 
 OWN := $(BUILD)/own
 OWN_CHECKS := utilization slvt_share clock_insertion idle_power scan_shift reset_xcheck spare_cells spare_reach
@@ -381,23 +381,32 @@ own_reset_xcheck: $(RESET_RTL) tests/reset/reset_tb.sv
 # Spare cell groups: full, tied low, and within reach of every cell of the
 # function. The fault target removes one group and passes only if the check
 # then fails on it.
+# After a metal-only change, SPARE_BASE_DEF names the routed DEF before it
+# and SPARE_USED the change's list of the spares it used. Groups, ties and
+# reach are then judged on the base, since the change moves no cell, and the
+# spares used are read from the changed DEF and held against the list.
 SPARE_REPORT ?= $(BUILD)/reports/3_3_spare_cells.txt
 SPARE_SYNTH ?= $(BUILD)/1_synth.v
+SPARE_BASE_DEF ?=
+SPARE_USED ?=
 SPARE_FAULT_GROUP ?= spare_g05
-SPARE_CHECK = $(PYTHON) signoff/checks/spare_cells.py --report $(SPARE_REPORT) --def $(CHECK_DEF) \
-  --synthesized $(SPARE_SYNTH) --lef $(CELL_LEFS) $(MACRO_LEFS) --prefix $(SPARE_PREFIX) --limit-um 30
+spare_check = $(PYTHON) signoff/checks/spare_cells.py --report $(SPARE_REPORT) --def $(CHECK_DEF) \
+  --synthesized $(SPARE_SYNTH) --lef $(CELL_LEFS) $(MACRO_LEFS) --prefix $(SPARE_PREFIX) --limit-um 30 \
+  $(if $(SPARE_BASE_DEF),--base-def $(SPARE_BASE_DEF) --used $(1))
+SPARE_CHECK = $(call spare_check,$(SPARE_USED))
 
 own_spare_cells:
 	$(SPARE_CHECK)
 
 # Trial metal-only change that wires every spare pin, routed on a copy of
-# the final block in memory
+# the final block in memory; after a change, every spare left
 own_spare_reach: $(BUILD)/6_final.odb flow/spare_reach.tcl $(FLOW)
-	$(PNR) flow/spare_reach.tcl 2>&1 | tee $(LOGS)/6_spare_reach.log
+	SPARE_USED=$(SPARE_USED) $(PNR) flow/spare_reach.tcl 2>&1 | tee $(LOGS)/6_spare_reach.log
 
 own_spare_reach_fault: $(BUILD)/6_final.odb flow/spare_reach.tcl $(FLOW)
 	mkdir -p $(OWN)
-	SPARE_REACH_BLOCK=$(SPARE_FAULT_GROUP)_inv_0 $(PNR) flow/spare_reach.tcl > $(OWN)/spare_reach_fault.log 2>&1 || true
+	SPARE_USED=$(SPARE_USED) SPARE_REACH_BLOCK=$(SPARE_FAULT_GROUP)_inv_0 $(PNR) flow/spare_reach.tcl \
+	  > $(OWN)/spare_reach_fault.log 2>&1 || true
 	tail -3 $(OWN)/spare_reach_fault.log
 	grep -q '^spare_reach: FAIL ' $(OWN)/spare_reach_fault.log
 
@@ -407,6 +416,16 @@ own_spare_cells_fault:
 	cat $(OWN)/spare_cells_fault.log
 	grep -q '^spare_cells: $(SPARE_FAULT_GROUP) .*not full' $(OWN)/spare_cells_fault.log
 	grep -q '^spare_cells: FAIL [0-9]* faults' $(OWN)/spare_cells_fault.log
+
+# A used spare left out of the change's list, to see the check fail on it
+own_spare_used_fault:
+	test -n "$(SPARE_USED)" || { echo "own_spare_used_fault: give SPARE_BASE_DEF and SPARE_USED, as after a change"; exit 1; }
+	mkdir -p $(OWN)
+	awk '/^spare / && !dropped { dropped = $$2; next } 1' $(SPARE_USED) > $(OWN)/spare_used_fault.txt
+	$(call spare_check,$(OWN)/spare_used_fault.txt) > $(OWN)/spare_used_fault.log || true
+	cat $(OWN)/spare_used_fault.log
+	grep -q '^spare_cells: fault: .* is used by the change but not listed' $(OWN)/spare_used_fault.log
+	grep -q '^spare_cells: FAIL [0-9]* faults' $(OWN)/spare_used_fault.log
 
 # Timing views against the block
 # Each view is timed in a wrapper, and the block flat, with the same plain port

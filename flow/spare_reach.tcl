@@ -6,6 +6,11 @@
 # routed incrementally with no cell added or moved. The block is not saved.
 # SPARE_REACH_BLOCK names a spare whose output is covered by a routing
 # blockage, to see the trial fail.
+#
+# After a metal-only change the spares it used are left out, and SPARE_USED
+# names the change's list of them. Their pins carry the change's nets, and
+# rewiring them would undo the change, so the trial shows instead that every
+# spare left can still be reached through the change's new wires.
 
 source [file join [file dirname [info script]] load.tcl]
 load_design 6_final
@@ -57,6 +62,76 @@ foreach inst [$block getInsts] {
 if {[array size groups] == 0} {
   error "spare reach: the block has no spare cells"
 }
+
+# Spares used by a change
+# A spare is used when an input is off its tie nets or its output drives a net.
+proc on_tie {net} {
+  foreach iterm [$net getITerms] {
+    if {[regexp "^${::spare_prefix}g\[0-9\]+_tie_\[0-9\]+\$" [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc is_used {inst} {
+  foreach iterm [pins_of $inst INPUT] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![on_tie $net]} {
+      return 1
+    }
+  }
+  foreach iterm [pins_of $inst OUTPUT] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+set listed {}
+if {[info exists env(SPARE_USED)] && $env(SPARE_USED) ne ""} {
+  set file [open $env(SPARE_USED)]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^spare\s+(\S+)} $line -> name]} {
+      lappend listed $name
+    }
+  }
+  close $file
+}
+set used {}
+foreach group [array names groups] {
+  set left {}
+  foreach inst $groups($group) {
+    if {[is_used $inst]} {
+      lappend used [$inst getName]
+    } else {
+      lappend left $inst
+    }
+  }
+  if {[llength $left] > 0} {
+    set groups($group) $left
+  } else {
+    unset groups($group)
+  }
+}
+set unlisted {}
+foreach name $used {
+  if {$name ni $listed} {
+    lappend unlisted $name
+  }
+}
+set idle {}
+foreach name $listed {
+  if {$name ni $used} {
+    lappend idle $name
+  }
+}
+if {[llength $unlisted] > 0 || [llength $idle] > 0} {
+  puts "spare_reach: FAIL used spares that no change lists: [lrange $unlisted 0 9];\
+    listed spares still tied and open: [lrange $idle 0 9]"
+  error "spare reach: the used spares differ from the change's list"
+}
+puts "spare reach: [llength $used] spares used by a change are left out"
 
 # The spares and their tie nets are kept from repair by the don't-touch flag,
 # which also refuses any change of their pins, so a change takes it off first.
@@ -166,7 +241,8 @@ if {$routed} {
 
 set report [open $reports/6_spare_reach.txt w]
 puts $report "Trial metal-only change: every spare output wired to the next spare's input, every spare flop clocked from the nearest leaf"
-puts $report [format "groups %d  spare outputs wired %d  nets rerouted %d" [array size groups] $spares [dict size $touched]]
+puts $report [format "groups %d  spare outputs wired %d  nets rerouted %d  spares left out as used %d" \
+  [array size groups] $spares [dict size $touched] [llength $used]]
 puts $report [format "router %s  violations %d  unrouted nets %d %s" [expr {$routed ? "finished" : "stopped"}] \
   $markers [llength $open] [lrange $open 0 9]]
 close $report
@@ -174,7 +250,8 @@ set file [open $reports/6_spare_reach.txt]
 puts [read $file]
 close $file
 
-set summary "$spares spare outputs in [array size groups] groups wired, $markers router violations, [llength $open] unrouted nets"
+set summary "$spares spare outputs in [array size groups] groups wired, [llength $used] used spares left out,\
+  $markers router violations, [llength $open] unrouted nets"
 if {!$routed || $markers > 0 || [llength $open] > 0} {
   puts "spare_reach: FAIL $summary"
   error "spare reach: the router did not reach every spare pin"

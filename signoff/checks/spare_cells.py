@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cell groups: full, tied and within reach of every cell of the function."""
+"""Spare cell groups: full, tied and within reach of every cell of the function; after a change, the spares it used."""
 
 import argparse
 import collections
@@ -139,6 +139,25 @@ def read_def(path):
     return components, nets, units
 
 
+def read_used(path):
+    """The change's list of used spares: name -> (master, group, role, distance in um)."""
+    used = {}
+    for number, line in enumerate(common.need_file(CHECK, path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if words[0] != "spare" or len(words) != 6:
+                raise ValueError
+            name, master, group, role, distance = words[1:]
+            if name in used:
+                fault(f"{name} is listed twice in {path}")
+            used[name] = (master, group, role, float(distance))
+        except ValueError:
+            common.verdict(CHECK, False, f"cannot run: cannot read line {number} of {path}: {line!r}")
+    return used
+
+
 def is_standard(masters, master):
     """A standard cell with logic: no macro, tap, endcap, filler or decap."""
     kind = masters[master][3] if master in masters else ""
@@ -153,6 +172,19 @@ def centre(masters, master, location, units):
     return x / units + width / 2, y / units + height / 2
 
 
+def farthest(function, groups, masters, units):
+    """(distance, cell, x, y, nearest group) of every placed cell of the function, farthest first."""
+    distances = []
+    for name, (master, location) in function.items():
+        if location is None or not groups:
+            continue
+        x, y = centre(masters, master, location, units)
+        distance, group = min((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in groups.items())
+        distances.append((distance, name, x, y, group))
+    distances.sort(reverse=True)
+    return distances
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="the spare stage's report of prefix, mix, ties and groups")
@@ -164,7 +196,11 @@ def main():
     parser.add_argument("--drop-group", action="append", default=[],
                         help="remove a group's cells before judging, to see the check fail")
     parser.add_argument("--farthest", type=int, default=10, help="farthest cells to list")
+    parser.add_argument("--base-def", help="routed DEF before a metal-only change; --def is then the changed one")
+    parser.add_argument("--used", help="the change's list of used spares, lines 'spare NAME MASTER GROUP ROLE DISTANCE_UM'")
     arguments = parser.parse_args()
+    if bool(arguments.base_def) != bool(arguments.used):
+        common.verdict(CHECK, False, "cannot run: --base-def and --used go together")
 
     plan = read_plan(arguments.report)
     prefix = arguments.prefix
@@ -184,7 +220,11 @@ def main():
     for master in list(mix) + [tie_master]:
         if master not in masters:
             common.verdict(CHECK, False, f"cannot run: {master} is in no LEF given")
-    components, nets, units = read_def(arguments.layout)
+    # After a metal-only change the groups, ties and reach are judged on the
+    # layout before it, since the change moves no cell, and the changed layout
+    # is read for the spares it used.
+    judged = arguments.base_def or arguments.layout
+    components, nets, units = read_def(judged)
     synthesized = common.read_netlist(common.need_file(CHECK, arguments.synthesized))
     if not synthesized:
         common.verdict(CHECK, False, f"cannot run: no instances read from {arguments.synthesized}")
@@ -348,15 +388,7 @@ def main():
         fault(f"{len(unplaced)} cells of the function are not placed, first {unplaced[0]}")
 
     # Distance to the nearest full group
-    distances = []
-    points = [(group, centres[group]) for group in full]
-    for name, (master, location) in function.items():
-        if location is None or not points:
-            continue
-        x, y = centre(masters, master, location, units)
-        distance, group = min((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in points)
-        distances.append((distance, name, x, y, group))
-    distances.sort(reverse=True)
+    distances = farthest(function, {group: centres[group] for group in full}, masters, units)
     if distances:
         beyond = sum(1 for distance, *_ in distances if distance > arguments.limit_um)
         print(f"{CHECK}: farthest cells of the function from a full group:")
@@ -375,15 +407,102 @@ def main():
     print(f"{CHECK}: {len(every_spare)} spares and {len(ties)} tie cells are {share:.2f}% of the {standard} "
           f"standard cells (taps, fill and decaps not counted)")
 
+    change = ""
+    if arguments.base_def:
+        change = judge_change(arguments, components, masters, every_spare, ties, mix, plan, centres, full,
+                              function, units)
+
     for text in faults[:20]:
         print(f"{CHECK}: fault: {text}")
     if len(faults) > 20:
         print(f"{CHECK}: {len(faults) - 20} more faults")
     summary = (f"{len(full)} of {len(plan['groups'])} groups full, {connection_faults} tie and output faults, "
-               f"{reach}, limit {arguments.limit_um:g} um; spares {share:.2f}% of standard cells; {arguments.layout}")
+               f"{reach}, limit {arguments.limit_um:g} um; spares {share:.2f}% of standard cells; "
+               f"{'judged on the base ' if arguments.base_def else ''}{judged}{change}")
     if faults:
         summary = f"{len(faults)} faults, first: {faults[0]}; " + summary
     common.verdict(CHECK, not faults, summary)
+
+
+def judge_change(arguments, components, masters, every_spare, ties, mix, plan, centres, full, function, units):
+    """The spares that a metal-only change used, from the changed DEF, held against its list."""
+    changed, changed_nets, changed_units = read_def(arguments.layout)
+    listed = read_used(arguments.used)
+
+    # Cells as in the base
+    # Fill and taps included: the groups and the reach judged on the base
+    # stand for the changed layout only if no cell differs.
+    if changed_units != units:
+        fault(f"{arguments.layout} has {changed_units:g} units a micron, the base {units:g}")
+    differ = sorted(name for name in set(components) | set(changed) if components.get(name) != changed.get(name))
+    print(f"{CHECK}: cells against the base {arguments.base_def}: {len(differ)} added, removed, moved or resized"
+          + (f", first {', '.join(differ[:5])}" if differ else ""))
+    if differ:
+        fault(f"{len(differ)} cells differ from the base layout (first {differ[0]}), so a metal-only change "
+              f"cannot keep its reach")
+
+    # Used spares
+    # A spare is used when an input is off the tie nets of its group or its
+    # output drives a net.
+    pins_of = collections.defaultdict(dict)
+    for net, pins in changed_nets.items():
+        for instance, pin in pins:
+            pins_of[instance][pin] = net
+    tie_nets = {net: ties[instance] for net, pins in changed_nets.items()
+                for instance, pin in pins if instance in ties}
+    used = {}
+    for name, group in every_spare.items():
+        if name not in changed:
+            continue
+        reasons = []
+        for pin, way in sorted(masters[changed[name][0]][2].items()):
+            net = pins_of[name].get(pin)
+            if way == "INPUT" and tie_nets.get(net) != group:
+                reasons.append(f"{pin} on {net}")
+            elif way == "OUTPUT" and net is not None and len(changed_nets[net]) > 1:
+                reasons.append(f"{pin} drives {net}")
+        if reasons:
+            used[name] = reasons
+
+    for name, (master, group, role, distance) in sorted(listed.items()):
+        if name not in every_spare:
+            fault(f"{name} is listed as used but is no spare of the layout")
+        elif master != components[name][0] or group != every_spare[name]:
+            fault(f"{name} is listed as {master} of {group}, the layout has {components[name][0]} of {every_spare[name]}")
+        elif name not in used:
+            fault(f"{name} is listed as used but is still tied and open")
+    for name in sorted(set(used) - set(listed)):
+        fault(f"{name} is used by the change but not listed ({', '.join(used[name][:3])})")
+
+    # Used and left, by kind and group
+    kinds = list(mix) + sorted({components[name][0] for name in every_spare} - set(mix))
+    used_kinds = collections.Counter(components[name][0] for name in used)
+    left_kinds = collections.Counter(components[name][0] for name in every_spare if name not in used)
+    groups_used = sorted({every_spare[name] for name in used})
+    print(f"{CHECK}: spares used by the change: {len(used)} in {len(groups_used)} groups; listed {len(listed)}")
+    print(f"{CHECK}: used by kind: " + (", ".join(f"{used_kinds[kind]} {kind}" for kind in kinds if used_kinds[kind])
+                                        or "none"))
+    for group in groups_used:
+        cells = [f"{name} ({listed[name][2] if name in listed else 'not listed'})"
+                 for name in sorted(used) if every_spare[name] == group]
+        print(f"    {group}: {', '.join(cells)}")
+    print(f"{CHECK}: left by kind: " + ", ".join(f"{left_kinds[kind]} {kind}" for kind in kinds))
+    if listed:
+        distance, name = max((entry[3], name) for name, entry in listed.items())
+        print(f"{CHECK}: farthest used spare from its function: {distance:.1f} um ({name}), as listed")
+
+    # Reach left for a later change
+    # Printed, not judged: the limit binds the block as released.
+    untouched = {group: centres[group] for group in full if group not in groups_used}
+    distances = farthest(function, untouched, masters, units)
+    if distances:
+        print(f"{CHECK}: for a later change, {len(untouched)} of {len(plan['groups'])} groups are still full, and "
+              f"the farthest cell of the function lies {distances[0][0]:.1f} um from one ({distances[0][1]}); "
+              f"{sum(1 for entry in distances if entry[0] > arguments.limit_um)} cells lie beyond {arguments.limit_um:g} um")
+    idle_ties = sum(1 for name in ties if all(len(changed_nets.get(net, [])) <= 1 for net in pins_of[name].values()))
+    print(f"{CHECK}: tie cells that drive nothing after the change: {idle_ties}")
+    return (f"; change {arguments.layout}: {len(used)} spares used in {len(groups_used)} groups "
+            f"({', '.join(groups_used) or 'none'}), {len(untouched)} groups left full")
 
 
 if __name__ == "__main__":
