@@ -93,7 +93,7 @@ West edge, AXI4 read master (400 ps input and output delay)
      - in
      - 2
      - core_clk
-     - Response, anything but OKAY is counted as an error
+     - Response, anything but OKAY marks the beat's burst as an error
    * - ``m_axi_rlast``
      - in
      - 1
@@ -369,8 +369,8 @@ resets to 0 on the configuration reset.
      - AXI_ERROR_COUNT
      - RO
      - 0
-     - [15:0] R beats with ``m_axi_rresp`` other than OKAY, cleared by the core
-       reset
+     - [15:0] R bursts with at least one beat whose ``m_axi_rresp`` is not
+       OKAY, cleared by the core reset
 
 The counters saturate at 0xFFFF. STATUS bits 0 and 2, FRAME_COUNT and
 AXI_ERROR_COUNT reflect the core domain. They reach the register port through
@@ -499,14 +499,53 @@ request, including the few cycles in which its first address is computed, no
 mesh or prefetch burst is issued.
 
 A beat with ``m_axi_rresp`` other than OKAY (SLVERR, DECERR, and also EXOKAY,
-which a read without a lock never gets) increments AXI_ERROR_COUNT, and its
-data is taken as all zeros, because AXI4 leaves the data of an error beat
-undefined. The frame goes on. Pixels filtered from such a tile row read black
-source pixels, and a mesh vertex from such a beat is (0, 0). A mesh row with
-an error can therefore give cells with corners far from their neighbours,
-which the block survives at the cost of cycles and wrong pixels in those
-cells. Release 1.0 used the data of an error beat as returned. Release 1.1
-takes it as zeros, and is otherwise the same at every port.
+which a read without a lock never gets) is an error beat. Its data is taken as
+all zeros, because AXI4 leaves the data of an error beat undefined, and the
+frame goes on. Pixels filtered from such a tile row read black source pixels,
+and a mesh vertex from such a beat is (0, 0). A mesh row with an error can
+therefore give cells with corners far from their neighbours, which the block
+survives at the cost of cycles and wrong pixels in those cells.
+
+AXI_ERROR_COUNT counts bursts. A burst of ID 0, 1 or 2 with at least one error
+beat adds one to it, once, when its last beat is taken, so a burst with
+several error beats, or with an error on a middle beat only, adds one. We
+count bursts because software and the interconnect's error reporting count
+transactions, and a count of beats would depend on the burst length (one mesh
+row can be 31 beats). Since beats of the three IDs interleave, the block keeps
+an error flag for each ID. An error beat sets its ID's flag, and the ID's last
+beat clears it and adds one if the flag or its own response shows an error.
+The count changes two cycles after the last beat is taken at the port. Where
+events meet, the rules are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - An error on the last beat, the burst's only error
+     - The burst counts one at that beat
+   * - Error beats of two IDs interleaved, or an error burst of one ID
+       interleaved with a clean burst of another
+     - Each error burst counts one at its own last beat; a clean burst
+       counts nothing
+   * - A single-beat burst with an error
+     - Counts one
+   * - Core reset between an error beat and its burst's last beat
+     - The flags and the count clear. The bridge drops the burst with the
+       reset, and a later burst of the same ID counts only its own errors
+   * - An increment when the count is 0xFFFF
+     - The count stays at 0xFFFF
+   * - A status sample in the same cycle as an increment
+     - The sample takes the count before the increment, and the next sample
+       shows it
+   * - A beat of an ID that the block did not issue
+     - Not allowed. Such a beat is dropped, sets no flag and is not counted
+
+Release 1.0 counted every error beat and used its data as returned. Release
+1.1 took the data of an error beat as zeros. Releases 1.1 and 1.2 counted
+every error beat, so one bad mesh row added up to 31. Release 1.3 counts
+bursts as above, and is otherwise the same as 1.2 at every port.
 
 No burst crosses a 4 KB boundary. A tile row is 32 bytes at an address that is a
 multiple of 32, because the source base and stride registers hold their bits

@@ -581,9 +581,14 @@ set file [open $reports/eco_flags.txt w]
 puts $file "# Flag flops: clock leaf and its sinks before the change, scan partner, its distance in um and chain"
 foreach index {0 1 2} partner $partners leaf $flag_leaves {
   set flop [lindex [lsearch -inline -index 0 $rows flag$index] 3]
-  puts $file [format "flag%d %s %s %d %s %.1f %s" $index [$flop getName] [$leaf getName] \
-    [expr {[llength [$leaf getITerms]] - 2}] [$partner getName] [distance [centre $partner] [centre $flop]] \
-    [dict get $chain_of [plain [$partner getName]]]]
+  set sinks 0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && ![string match "${spare_prefix}*" [[$iterm getInst] getName]]} {
+      incr sinks
+    }
+  }
+  puts $file [format "flag%d %s %s %d %s %.1f %s" $index [$flop getName] [$leaf getName] $sinks \
+    [$partner getName] [distance [centre $partner] [centre $flop]] [dict get $chain_of [plain [$partner getName]]]]
 }
 close $file
 

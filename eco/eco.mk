@@ -9,7 +9,7 @@
 ECO_BUILD ?= $(BUILD)_eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch eco/tests.patch
-ECO_CASES := tile_error,mesh_error,fovea_periphery_error,mesh_beat_error
+ECO_CASES := tile_error,mesh_error,fovea_periphery_error,mesh_beat_error,mesh_middle_error,interleave_error
 ECO_CONFIG := signoff/hamilton_wrp_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/hamilton_wrp_eco
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
@@ -72,12 +72,29 @@ eco_check_faults:
 ifdef ECO_BASE
 
 # The change on 1.2's routed database, in the place of the repair stage
-$(BUILD)/5_3_eco.odb $(BUILD)/reports/eco_spares.txt $(BUILD)/reports/eco_nets.txt $(BUILD)/reports/eco_scan_chains.txt &: \
+$(BUILD)/5_3_eco.odb $(BUILD)/reports/eco_spares.txt $(BUILD)/reports/eco_nets.txt $(BUILD)/reports/eco_scan_chains.txt \
+    $(BUILD)/reports/eco_flags.txt &: \
     $(ECO_BASE)/6_final.odb eco/burst_errors.tcl $(FLOW) | $(LOGS) $(BUILD)/reports
 	$(PNR) eco/burst_errors.tcl 2>&1 | tee $(LOGS)/5_3_eco_burst_errors.log
 
 .PHONY: eco_report eco_picture
-eco_report: $(BUILD)/reports/eco_change_list.txt $(BUILD)/reports/eco_spares.png
+eco_report: $(BUILD)/reports/eco_change_list.txt $(BUILD)/reports/eco_spares.png $(BUILD)/reports/eco_paths.rpt
+
+# Slack of the change's paths and shift links, and hold at the port
+# registers, on 1.2 and on 1.3, each with its own parasitics
+ECO_PATH_PARTS = $(foreach mode,func shift,$(BUILD)/reports/eco_paths_1.2_$(mode).txt $(BUILD)/reports/eco_paths_1.3_$(mode).txt)
+
+$(BUILD)/reports/eco_paths_1.2_%.txt: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef eco/burst_errors_paths.tcl $(FLOW)
+	BUILD=$(ECO_BASE) MODE=$* PATHS_LABEL=1.2 PATHS_OUT=$@ $(PNR) eco/burst_errors_paths.tcl > $(LOGS)/eco_paths_1.2_$*.log 2>&1
+
+$(BUILD)/reports/eco_paths_1.3_%.txt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef eco/burst_errors_paths.tcl $(FLOW)
+	MODE=$* PATHS_LABEL=1.3 PATHS_OUT=$@ $(PNR) eco/burst_errors_paths.tcl > $(LOGS)/eco_paths_1.3_$*.log 2>&1
+
+$(BUILD)/reports/eco_paths.rpt: $(ECO_PATH_PARTS)
+	printf '%-8s %-5s %-36s %8s  %-48s %8s  %s\n' block mode path "setup ps" "setup startpoint (SS)" "hold ps" \
+	  "hold startpoint (FF)" > $@
+	cat $^ >> $@
+	cat $@
 
 # Every cell, net, layer and spare that differs from 1.2's routed DEF
 $(BUILD)/reports/eco_change_list.txt: $(ECO_BASE)/6_final.def $(BUILD)/6_final.def $(BUILD)/reports/eco_spares.txt \

@@ -28,7 +28,8 @@ reason = "release 1.3 counts AXI error bursts in place of beats with spare cells
 # No cell is added, removed, resized or moved. The nets routed again are the
 # ones that the change's script predicts (nets_predicted in
 # reports/eco_nets.txt): the nets it wires to the spares, the spares' tie
-# nets that lose a load, and the new nets between spares.
+# nets that lose a load, and the new nets between spares, 66 in all. The
+# script holds every other net's wiring during its route, so none moves.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -47,8 +48,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 0
-max = 0
+min = 66
+max = 66
 
 # The 1.3 bench must fail on the 1.2 RTL
 [[fault]]
