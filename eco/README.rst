@@ -26,10 +26,12 @@ sign-off configuration stay at its release commit 787bc81.
      - Writes the patched copy's ``design.json``
    * - ``burst_errors.tcl``
      - The change on 1.2's routed database
+   * - ``burst_errors_paths.tcl``
+     - The slack of the change's paths and shift links on one routed block
    * - ``change_list.py``
      - The cells, nets, layers and spares that differ between two routed DEFs
    * - ``picture.tcl``
-     - The picture of the changed block
+     - The picture of the change on the routed block
 
 How it is built
 ---------------
@@ -45,10 +47,11 @@ with ``BUILD`` set to that folder and ``ECO_BASE`` to 1.2's.
 #. ``make eco_layout`` synthesizes the patched RTL (the ECO's
    ``files.synth``, for the equivalence checks) and runs ``burst_errors.tcl``
    on 1.2's ``6_final.odb`` in the place of the repair stage. It writes
-   ``5_3_eco.odb`` and three reports: ``eco_spares.txt`` (each used spare with
+   ``5_3_eco.odb`` and four reports: ``eco_spares.txt`` (each used spare with
    its kind, group, role and distance), ``eco_nets.txt`` (each net whose
-   wiring it changes, and the count it predicts) and ``eco_scan_chains.txt``
-   (the chain order with the spare flops it stitched in). The base flow's
+   wiring it changes, and the count it predicts), ``eco_scan_chains.txt``
+   (the chain order with the spare flops it stitched in) and
+   ``eco_flags.txt`` (each flag's clock leaf and scan partner). The base flow's
    finish stage, paths, GDS and pictures follow, then the change list and the
    picture of the change.
 #. ``make eco_views`` writes the hand-off views of the changed block.
@@ -72,8 +75,15 @@ differ from ``eco_spares.txt``, and lists the nets rerouted beside those of
 ``eco_nets.txt``. ``make change_list CHANGE_BEFORE=FILE`` runs it on any two
 routed DEFs.
 
-``reports/eco_spares.png`` shows the whole routed block with the used spares
-in red and the change's nets in yellow.
+``reports/eco_paths.rpt`` gives, for 1.2 and for 1.3, the setup slack at SS
+and the hold slack at FF of every new endpoint (the flags' D and
+``axi_error``'s D), of the R port registers and of every register on a port
+path, and in shift mode of the shift links into and out of each flag.
+``reports/eco_flags.txt`` names each flag's clock leaf and scan partner.
+
+``reports/eco_spares.png`` shows the part of the routed block that the change
+uses, with its standard cells, the used spares in red and the change's nets in
+yellow.
 
 Own checks of the change
 ------------------------
