@@ -232,7 +232,7 @@ def main():
 
     differences = []
     if arguments.spares:
-        listed, _ = read_list(arguments.spares, "spare", 6)
+        listed, _ = read_list(arguments.spares, "spare", 7)
         differences += [f"{name} is listed as used, but its pins are as before" for name in sorted(set(listed) - set(used))]
         differences += [f"{name} is rewired, but not listed as used" for name in sorted(set(used) - set(listed))]
     predicted = listed_nets = None

@@ -140,19 +140,19 @@ def read_def(path):
 
 
 def read_used(path):
-    """The change's list of used spares: name -> (master, group, role, distance in um)."""
+    """The change's list of used spares: name -> (master, group, role, distance in um, what it was taken near)."""
     used = {}
     for number, line in enumerate(common.need_file(CHECK, path).read_text().splitlines(), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
         try:
-            if words[0] != "spare" or len(words) != 6:
+            if words[0] != "spare" or len(words) != 7:
                 raise ValueError
-            name, master, group, role, distance = words[1:]
+            name, master, group, role, distance, near = words[1:]
             if name in used:
                 fault(f"{name} is listed twice in {path}")
-            used[name] = (master, group, role, float(distance))
+            used[name] = (master, group, role, float(distance), near)
         except ValueError:
             common.verdict(CHECK, False, f"cannot run: cannot read line {number} of {path}: {line!r}")
     return used
@@ -197,7 +197,7 @@ def main():
                         help="remove a group's cells before judging, to see the check fail")
     parser.add_argument("--farthest", type=int, default=10, help="farthest cells to list")
     parser.add_argument("--base-def", help="routed DEF before a metal-only change; --def is then the changed one")
-    parser.add_argument("--used", help="the change's list of used spares, lines 'spare NAME MASTER GROUP ROLE DISTANCE_UM'")
+    parser.add_argument("--used", help="the change's list of used spares, lines 'spare NAME MASTER GROUP ROLE DISTANCE_UM NEAR'")
     arguments = parser.parse_args()
     if bool(arguments.base_def) != bool(arguments.used):
         common.verdict(CHECK, False, "cannot run: --base-def and --used go together")
@@ -464,7 +464,7 @@ def judge_change(arguments, components, masters, every_spare, ties, mix, plan, c
         if reasons:
             used[name] = reasons
 
-    for name, (master, group, role, distance) in sorted(listed.items()):
+    for name, (master, group, role, distance, near) in sorted(listed.items()):
         if name not in every_spare:
             fault(f"{name} is listed as used but is no spare of the layout")
         elif master != components[name][0] or group != every_spare[name]:
@@ -489,7 +489,7 @@ def judge_change(arguments, components, masters, every_spare, ties, mix, plan, c
     print(f"{CHECK}: left by kind: " + ", ".join(f"{left_kinds[kind]} {kind}" for kind in kinds))
     if listed:
         distance, name = max((entry[3], name) for name, entry in listed.items())
-        print(f"{CHECK}: farthest used spare from its function: {distance:.1f} um ({name}), as listed")
+        print(f"{CHECK}: farthest used spare from the logic it joins: {distance:.1f} um ({name}), as listed")
 
     # Reach left for a later change
     # Printed, not judged: the limit binds the block as released.
