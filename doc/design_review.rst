@@ -8,7 +8,8 @@ review. The implementation then changed the memory path, the cache rules, the
 frame handling, the pixel port and the register alignment, and the changed
 design was reviewed the same way, which gave S1 to S6. Release 1.1 adds T1,
 the case behind its change. The plan of release 1.2, a re-implementation with
-spare cells, was reviewed too, which gave U1 and U2. No requirement was
+spare cells, was reviewed too, which gave U1 and U2, and the plan of release
+1.3, a change in metal on 1.2, gave M1 to M4. No requirement was
 eased. The fixes are in the
 specification and the interface specification.
 The testbench runs named below pass on commit b1f1864 and again in the whole
@@ -226,6 +227,50 @@ sign-off of run r05.
        done, 1.2 is released as not signed off and the README says so.
      - The sign-off of r11 needed no entry for the spares and no pending row,
        and the release run of 1.2 applies the release bars.
+   * - M1
+     - The first plan of release 1.3 asked for a test in which the memory
+       returns a beat of an ID that the block did not issue (ID 5 with
+       SLVERR and RLAST). The read master asserts that every beat has an
+       issued ID, so that bench fails on any RTL, and the interface requires
+       the memory to return only issued IDs.
+     - serious
+     - The rule and the assertion stay, and the bench drives no such beat. The
+       interface specification says what the block does with one.
+     - The 1.3 bench, which runs with the assertion in every run: passes in
+       the sign-off of r13.
+   * - M2
+     - An error on a last beat alone, a core reset between an error beat and
+       its burst's last beat, and a single error on a middle beat end with
+       the same count on 1.2 and on 1.3, so a bench that reads the count only
+       at the end cannot be seen failing on 1.2.
+     - serious
+     - The middle-beat case holds its burst's last beat back and reads the
+       count before it arrives and after. The other two are seen failing on
+       faults planted in the patched RTL: a count that ignores the last
+       beat's own response, and flags without their reset.
+     - ``+test=axi`` (``mesh_middle_error`` and the held bursts) and
+       ``+test=resets``; the faults ``eco_count_ignores_last_response`` and
+       ``eco_flags_without_reset`` of the 1.3 sign-off configuration, and the
+       1.3 bench on 1.2's RTL (``eco_without_rtl_patch``). Each fails as
+       planned in r13.
+   * - M3
+     - The plan put the assertion behind mutant 14 (no push into a delivery
+       queue before a clear since reset) into the bench. That condition is
+       inside the queue, which the bench may not reach, so the design check
+       fails.
+     - serious
+     - The assertion is in the queue's RTL beside its overflow and underflow
+       assertions, carried in the change's RTL patch. The mutant stays
+       listed.
+     - Every run of the 1.3 bench; passes in r13.
+   * - M4
+     - The routed spare trial moves every spare's output onto a trial net but
+       removes only the tie and clock wires, so on 1.3 a used spare keeps its
+       function wire as well and the trial reports shorts.
+     - serious
+     - On 1.3 the trial leaves the used spares out, and so shows that every
+       spare left can still be reached through 1.3's wires.
+     - ``spare_reach`` on both layouts in r13; passes.
 
 The review of 1.2 also noted that the kit's only flop with a reset is not
 scannable, so the spare mix holds gates for a synchronous reset term; that the
@@ -235,6 +280,13 @@ metal-only change cannot add repair buffers, so the mix holds buffers; and
 that the flow's repair stage places fill, which a metal-only change may not
 touch, so such a change needs a repair of its own. The specification's
 sections Spare cells and Clocking take these up.
+
+The review of 1.3 also noted that saturation by two-beat bursts needs about
+23 frames against 12 by beats, and that a flag flop clocked from a leaf that
+feeds port registers would move their arrival, which sign-off holds near the
+mean. The bench's flood now runs 23 frames (testbench notes), and the flags
+take leaves without port registers, with the port registers' hold slack
+reported before and after (run r13).
 
 The first review also corrected the stage count (15 with the lookahead stage
 Q), moved the held-quad compare to a shadow at A because the quad registers

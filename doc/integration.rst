@@ -11,24 +11,40 @@ Views
 -----
 
 ``make signoff`` builds every view from a clean checkout into
-``build/hamilton_wrp/views``. Nothing built is committed. Release 1.2 is
-re-issued in full: GDS, LEF, netlist, Liberty, SPEF, SDC and the power views
-all replace 1.1's. Nothing changes at the ports. The ports, every pin's layer,
-shape and place, the pin order and the outline are 1.1's, which the sign-off
-command's frozen check confirmed against 1.1's routed DEF (run r11), and the
-supply straps and bump map are the same, so the top's floorplan, grid and
-routing need no change. The timing views do change: the mean clock arrival
-at the port registers is 32 ps later than in 1.1 (section Clocks and
-resets), so the top's clock balance to the block is checked again with the
-new Liberty views. The figures below are from run r11.
+``build/hamilton_wrp/views`` for release 1.2 and ``build/hamilton_wrp_eco/views``
+for release 1.3. Nothing built is committed.
 
-The block now holds 50 groups of spare cells (1,050 spares and 250 tie cells,
-all named ``spare_*``) for a later change in metal only. They are tied low,
-never toggle, are on no scan chain and have no clock, so the top sees them
-only as cells in the netlist and the GDS. A tool at the top should keep them:
-they carry the don't-touch flag in the block's database, and the netlist has
-no load on their outputs. The specification's section Spare cells says how a
-change uses them.
+Release 1.3 is a change in metal on 1.2's routed block (specification,
+section Releases), so only the views that the wiring changes are re-issued:
+the GDS, whose routing and via layers (M1 to M7, V1 to V6) differ from 1.2's
+in the wires of the change and whose base layers are 1.2's, the netlist, the
+SPEF, both Liberty views, both SDC files and the power views. The LEF abstract
+is the same as 1.2's, and so are the ports, every pin's layer, shape and
+place, the pin order, the outline, every cell and its place, the supply
+straps and the bump map, which the sign-off command's frozen check confirmed
+against 1.2's routed DEF (run r13). The top's floorplan, grid and routing
+therefore need no change, and the mean clock arrival at the port registers
+is 1.2's, because the flags' flops joined clock leaves that clock no port
+register. The timing views are re-issued because three registers and their
+paths are new. The figures below are from run r13.
+
+Release 1.2 was re-issued in full: GDS, LEF, netlist, Liberty, SPEF, SDC and
+the power views all replaced 1.1's, and nothing changed at the ports. The
+ports, every pin's layer, shape and place, the pin order and the outline are
+1.1's, which the sign-off command's frozen check confirmed against 1.1's
+routed DEF (run r11). The mean clock arrival at the port registers was 32 ps
+later than in 1.1 (section Clocks and resets), so the top's clock balance to
+the block was checked again with 1.2's Liberty views.
+
+The block holds 50 groups of spare cells (1,050 spares and 250 tie cells,
+all named ``spare_*``) for changes in metal only, of which release 1.3 uses
+30. The spares left are tied low, never toggle, are on no scan chain and have
+no clock, so the top sees them only as cells in the netlist and the GDS. The
+three spare flops that 1.3 uses are scan flops on chains 0 and 1 like any
+other. A tool at the top should keep the spares: they carry the don't-touch
+flag in the block's database, and the netlist has no load on the outputs of
+those left. The specification's section Spare cells says how a change uses
+them.
 
 .. list-table::
    :header-rows: 1
@@ -90,11 +106,11 @@ How the views are made and checked
      - The layout tool's timing model writer, one corner loaded per session,
        from the functional constraints without driving cells
      - ``make views_compare`` times each view in a wrapper and the block
-       flat with the same plain port constraints. In run r11 neither view
-       reads more slack than the block at any of the 335 ports of the west,
-       east and south edges. The slow view reads up to 24.2 ps less setup
-       and 20.1 ps less hold slack, the fast view up to 14.5 and 11.9 ps
-       less. The scan ports and the resets are not compared.
+       flat with the same plain port constraints. In run r13 neither of
+       1.3's views reads more slack than the block at any of the 335 ports of
+       the west, east and south edges. The slow view reads up to 24.3 ps less
+       setup and 20.1 ps less hold slack, the fast view up to 14.6 and 12.0
+       ps less. The scan ports and the resets are not compared.
    * - SPEF
      - Extraction with the kit's rules, once per corner
      - The sign-off command extracts its own parasitics, and every net has
@@ -129,8 +145,10 @@ Stock DRC markers
 
 The sign-off command runs the kit's DRC deck on a sample of windows of the GDS
 and reports no error beyond the classes that stock ASAP7 blocks break too. Those
-markers stay in the GDS. In run r11 the sample held 94,145 of them, counted by
-``make drc_markers``.
+markers stay in the GDS. In run r13 the sample held 94,145 of them on 1.2 and
+94,150 on 1.3, counted by ``make drc_markers``. The change's wires added five
+markers of classes that 1.2 already had (V5.M6.AUX.2 on signal vias and M4.S.5,
+less two of M5.S.5); the table gives 1.3's counts.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +161,7 @@ markers stay in the GDS. In run r11 the sample held 94,145 of them, counted by
      - 58,200
      - Every one on the vias of the supply straps (M8, M7 and M5)
    * - V5.M6.AUX.2
-     - 12,402
+     - 12,407
      - 1,729 on the vias under the M6 supply straps, the rest on signal vias
    * - V2.M3.AUX.2
      - 5,502
@@ -165,7 +183,7 @@ Clocks and resets
 ``core_clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz) are asynchronous and enter
 near the middle of the south edge. In scan shift both run at 100 MHz. The
 latest clock arrival inside the block is 319.8 ps at SS, and the mean arrival
-at the port registers is about 281 ps (run r11), 32 ps later than in 1.1. The port budgets of the
+at the port registers is about 281 ps (runs r11 and r13), 32 ps later than in 1.1 and the same in 1.2 and 1.3. The port budgets of the
 constraints count from that mean arrival, so the top must balance its own
 launching and capturing flops to it.
 
@@ -188,8 +206,9 @@ constant (16-byte INCR bursts).
 
 Scan has eight chains: ``scan_in[6:0]`` and ``scan_out[6:0]`` shift on
 core_clk, and ``scan_in[7]`` and ``scan_out[7]`` on cfg_clk, with ``scan_en``
-high. The chains hold 2,177 to 2,180 flops on core_clk and 627 on cfg_clk, as
-in 1.1, and no spare flop is on a chain. Each
+high. In 1.3 the chains hold 2,177 to 2,181 flops on core_clk and 627 on
+cfg_clk, where 1.2 had 2,177 to 2,180: the three flag flops of 1.3's change
+are on chains 0 (two) and 1 (one), and no other spare flop is on a chain. Each
 scan flop has only an inverting output, so a chain inverts the pattern when
 its length plus its inverters is odd.
 
@@ -200,11 +219,11 @@ The block's supplies are VDD and VSS on the M9 straps. The grid assumes the
 SoC's bumps as 16 um pads on a 50 um pitch per rail, VDD pads at
 (12.5 + 50i, 12.5 + 50j) um from the block's origin and VSS pads 25 um further
 in both directions. At those pads the static drop is 1.34% on VDD and 1.61%
-on VSS (run r11), within the 3% per rail of the specification. A different bump
+on VSS (runs r11 and r13, for 1.2 and 1.3 alike), within the 3% per rail of the specification. A different bump
 map at the top must be checked again, and any drop of the top's own grid adds
 to the block's.
 
-.. list-table:: Power in run r11, typical corner (TT)
+.. list-table:: Power of 1.3 in run r13, typical corner (TT)
    :header-rows: 1
    :widths: 26 22 26 26
 
@@ -213,12 +232,12 @@ to the block's.
      - Window
      - Activity
    * - Whole block, sign-off power check
-     - 117.5 mW: macros 98.4 mW, standard cells 19.1 mW
+     - 117.5 mW: macros 98.4 mW, standard cells 19.1 mW (1.2 the same)
      - The whole workload run, 64.9 us
      - The sign-off command's simulation of the routed netlist in
        ``+test=workload``
    * - Whole block, full load
-     - 49.8 mW: standard cells 21.0 mW, macros 28.8 mW
+     - 49.8 mW: standard cells 21.0 mW, macros 28.8 mW (1.2 the same)
      - Cycles 8,000 to 10,000 of the workload frame
      - ``hamilton_wrp_activity_load.vcd.gz``, report
        ``hamilton_wrp_power_load.rpt``
@@ -228,7 +247,8 @@ to the block's.
      - ``hamilton_wrp_activity_idle.vcd.gz``, report
        ``hamilton_wrp_power_idle.rpt``
    * - Standard cells, full load and idle (``idle_power`` check)
-     - 20.86 mW and 0.697 mW, so idle is 3.3% of full load
+     - 20.87 mW and 0.698 mW, so idle is 3.3% of full load (1.2: 20.86 mW
+       and 0.697 mW)
      - The same two windows
      - The same two files
 

@@ -2,6 +2,90 @@
 Hamilton-WRP release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 counts AXI read bursts with an error beat in AXI_ERROR_COUNT,
+where 1.2 counted error beats (interface specification, section AXI read
+master). A burst counts once, at its last beat, and each issued ID keeps an
+error flag, since beats of different IDs interleave. Nothing else changes at
+the ports.
+
+The change is made in metal on 1.2's routed database by
+``eco/burst_errors.tcl``, from 30 of 1.2's spare cells in five groups: three
+spare flops hold the flags and 27 spare gates compute their next state and
+the new D input of ``axi_error``. No cell is added, removed, moved or
+resized, fill stays, and exactly the 66 nets that the script predicts are
+routed again, because every other net's wiring is held during the route. Every
+routing layer from M1 to M7 and every via layer from V1 to V6 has some
+changed shapes, so each of their masks is new; the base layers are 1.2's. The
+RTL and test changes are ``eco/rtl.patch`` and ``eco/tests.patch``, which
+make applies to a copy of the sources, as it did for 1.1 (``eco/README.rst``).
+
+Run r13 (``runs/r13_eco_closing.rst``) built 1.2 and 1.3 from a clean
+checkout of commit 8c04903 and gave SIGNOFF PASS for both, with every own
+check passing on both layouts, and wrote both records. For 1.3 the frozen
+check found 1.2's cells and fill (base layers), placement, ports, pins, pin
+order and outline unchanged, and the goals of the change held: no cell
+added, removed, resized or moved, and 66 nets routed again. The bench fails
+on 1.2's RTL and on each of four faults planted in the patched RTL, one for
+each case that ends with the same count on both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - 1.2 (run r13)
+     - 1.3 (run r13)
+   * - Setup at SS, hold at FF
+     - +66.1 ps, +4.2 ps
+     - +66.1 ps, +4.2 ps
+   * - New paths at SS, FF
+     - none
+     - +475.4 ps, +35.3 ps or more
+   * - New shift links at FF
+     - none
+     - +21.9 ps or more
+   * - Hold of the R port registers at FF
+     - +17.9 ps
+     - +17.6 ps
+   * - Placed cells, cell area
+     - 53,421, 10,505 um2
+     - the same
+   * - Spare cells used, left
+     - none, 1,050
+     - 30, 1,020
+   * - Nets routed again
+     - \-
+     - 66
+   * - Power, workload, TT
+     - 117.48 mW
+     - 117.49 mW
+   * - IR drop VDD, VSS
+     - 1.34%, 1.61%
+     - 1.34%, 1.61%
+   * - Clock insertion delay at SS
+     - 319.8 ps
+     - 319.8 ps
+   * - Idle power
+     - 3.3%
+     - 3.3%
+   * - Throughput
+     - 967.6 Mpx/s per eye
+     - 967.6 Mpx/s per eye
+
+The 1.3 bench takes longer than 1.2's, because saturating the count by
+two-beat bursts takes 23 frames of the flood where 12 sufficed by beats.
+Mutants and coverage ran on the patched copy: 29 of 30 mutants caught (number 5, the mesh fetch term, survives; number 14 was set aside by the sign-off command's rule) and 20 of 20 in control logic, and 100% of lines and
+branches. The equivalence of the routed netlist with the synthesized patched
+RTL is proved, and its check against the patched RTL rests on random cycles
+for the same tile-queue multiplier products as 1.2's.
+
+Release 1.2 stays rebuildable at its release commit dec4f3d, and from 1.3's
+release commit on, ``make signoff SIGNOFF_RELEASE=1`` rebuilds 1.2 and then
+1.3 and signs off both, in about 65 minutes on eight threads.
+
 Release 1.2
 -----------
 

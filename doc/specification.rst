@@ -1111,7 +1111,92 @@ memory: every spare output is wired to the next spare's data input in its
 group, every spare flop's CLK to the nearest leaf, and the 324 changed nets
 are routed. In run r11 the router finished with no violation and no unrouted
 net, so every pin of every spare can be reached through the fill, decap and
-grid as built.
+grid as built. After a change the trial leaves the used spares out, because
+rewiring their outputs would short the change's own nets, so on 1.3 it shows
+that every spare left can still be reached through 1.3's new wires.
+
+Release 1.3's change
+--------------------
+
+Release 1.3 counts AXI errors by burst (interface specification, section AXI
+read master), and it is the first change made in metal on 1.2's routed block.
+``eco/burst_errors.tcl`` wires it from 30 spares in five groups. Three spare
+flops hold the error flags of IDs 0 to 2, and 27 gates compute the flags'
+next state and the new D input of ``axi_error``, which feeds the counter as
+before. The gate that drove ``axi_error`` in 1.2 stays in place and drives
+nothing. The gates were mapped by hand onto the kinds of the mix (the table
+in the script), and the table was checked against the RTL on all 4,096
+combinations of its 12 inputs before it was wired.
+
+.. list-table:: Spares used by release 1.3 and left
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Kind
+     - Used
+     - Left
+     - Used for
+   * - SDFHx1
+     - 3
+     - 97
+     - The error flags of IDs 0, 1 and 2
+   * - NAND2x1
+     - 6
+     - 94
+     - ID bits 3:2, reset or last beat, the flags' hold terms, the count
+   * - AND2x2
+     - 5
+     - 95
+     - ID decode, OKAY, a beat of an issued ID
+   * - INVx2, AO21x1, OAI21x1
+     - 3 each
+     - 97, 47, 47
+     - ID bits, reset; a flag's load term; a flag's next state
+   * - NOR2x1, AO22x1, AOI21x1
+     - 2 each
+     - 98, 48, 48
+     - A beat and a last beat; the flag of the beat's ID; the next flag and
+       the count
+   * - OR2x2
+     - 1
+     - 49
+     - ID 3 left out of the count
+   * - ICGx2, XOR2x1, XNOR2x1, OA21x2, BUFx4
+     - none
+     - 50, 50, 50, 50, 100
+     -
+
+The decode of the ID, valid, last and response bits takes spares from groups
+g41 and g00, at the R port registers on the west edge. The flags and their
+next-state gates go to g13, g38 and g39, the three groups nearest
+``axi_error``, and the count's gates to g13. 45 groups are still full, and
+1,020 spares are left.
+
+Four steps of the procedure above had to change.
+
+#. The clock leaf. Every leaf of the root gate at the R port registers clocks
+   port registers, and the small leaves nearby feed clock gates, not flops.
+   A flag on such a leaf would move the port registers' arrival, which
+   sign-off holds near the mean. The flags therefore go to the groups nearest
+   ``axi_error``, whose leaves clock the mesh fetch and walker registers and
+   no port register, and each flag's scan partner is the nearest flop on its
+   leaf, between 1.5 and 12.9 um away.
+#. Held wiring. In the first trial the router cleared two shorts and a
+   spacing violation of its own by rerouting a neighbouring net, one net more
+   than the change touched. During the route the script now turns every
+   other routed net into special wiring, a copy of its shapes that the router
+   only avoids, and removes the copies afterwards, so exactly the nets that
+   it predicts are routed again. The router's last count in the log takes
+   each copy for a short with its own wire; the finish stage's check of the
+   routed block is the one that counts.
+#. Repair. None was needed, so no spare buffer was used. The new paths and
+   shift links have the slack given in run r13's record, with the port
+   registers' hold unchanged.
+#. Checks. ``scan_shift`` counts a used spare flop on its chain and
+   ``clock_insertion`` times it, because it is clocked. ``spare_cells``
+   judges the groups and their reach on 1.2's layout, since a change in metal
+   moves no cell, and lists the spares used and left. ``spare_reach`` leaves
+   the used spares out, as said above.
 
 Throughput budget
 =================
@@ -1692,3 +1777,12 @@ signal pin is created with 1.1's layer and shape by the floorplan, from
 ``flow/pins_release_1_1.tcl``, which ``flow/frozen_pins.py`` writes from 1.1's
 routed DEF. The pin placer had otherwise assigned pins by the new netlist and
 moved 347 of the 361.
+
+Release 1.3 counts AXI errors by burst in place of beats (interface
+specification, section AXI read master). It is a change in metal on 1.2's
+routed and signed-off block, made from 30 of its spare cells (section Spare
+cells), so every cell, fill cell included, stays where 1.2 placed it, and only
+wires and vias change. As in 1.1, the RTL and test changes are patches in
+``eco/`` that make applies to a copy of the sources, and the RTL at the head
+of the repository stays 1.2's, so that make rebuilds 1.2's routed block
+before the change is made on it.
