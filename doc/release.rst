@@ -29,7 +29,11 @@ check found 1.2's cells and fill (base layers), placement, ports, pins, pin
 order and outline unchanged, and the goals of the change held: no cell
 added, removed, resized or moved, and 66 nets routed again. The bench fails
 on 1.2's RTL and on each of four faults planted in the patched RTL, one for
-each case that ends with the same count on both releases.
+each case that ends with the same count on both releases. The release run
+r14 (``runs/r14_release.rst``) repeated it under the release bars from a
+clean checkout of the release commit 77bc44b into an empty build folder:
+SIGNOFF PASS for both levels with the records among the checks, every own
+check passing, and the same netlists, layouts and views as r13.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +85,18 @@ Mutants and coverage ran on the patched copy: 29 of 30 mutants caught (number 5,
 branches. The equivalence of the routed netlist with the synthesized patched
 RTL is proved, and its check against the patched RTL rests on random cycles
 for the same tile-queue multiplier products as 1.2's.
+
+What 1.3's tests leave open is listed in the patched copy's testbench notes.
+No run aims a status sample at the edge of an increment, because the sample
+crosses clocks, so that rule is written but not checked. The reset inside a
+burst uses ID 2 only, and the beat-by-beat interleave pairs IDs 2 and 0. No
+mutant of the random draw fell on the new lines of the read master, so the
+four planted faults stand in for them. Every routing layer from M1 to M7 and
+every via layer from V1 to V6 has changed shapes, so thirteen masks are new
+for 1.3. For the next change, the west edge's groups g41 and g00 have lost some kinds, so
+1,079 cells of the function now lie beyond 30 um of a group that is still
+full (the farthest 54.8 um); a change there can use the kinds those groups
+keep, or the full groups behind them.
 
 Release 1.2 stays rebuildable at its release commit dec4f3d, and from 1.3's
 release commit on, ``make signoff SIGNOFF_RELEASE=1`` rebuilds 1.2 and then

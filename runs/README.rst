@@ -3,7 +3,7 @@ Runs
 
 One row per layout run that decided something. WNS and TNS are setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold is at FF, both as
-the sign-off command reads them where it ran (r03 to r09, r11 to r13) and as the flow
+the sign-off command reads them where it ran (r03 to r09, r11 to r14) and as the flow
 reads them otherwise; a positive WNS is the worst slack. Cells and area are the
 sign-off command's placed cells and standard-cell area, without macros, taps
 or fill. A dash means the stage was not reached.
@@ -165,3 +165,14 @@ or fill. A dash means the stage was not reached.
      - 53,421
      - 10,505
      - ``r13_eco_closing.rst``
+   * - r14
+     - 77bc44b
+     - release run of 1.2 and 1.3 from a clean checkout, PASS for both
+     - +66.1
+     - 0.0
+     - +4.2
+     - 0
+     - 0
+     - 53,421
+     - 10,505
+     - ``r14_release.rst``

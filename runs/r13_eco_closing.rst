@@ -98,6 +98,29 @@ hold and no repair ran. The R port registers' hold moved by 0.3 ps, and the
 worst hold of any port register did not move. The worst paths of the block
 are 1.2's (setup +66.1 ps, hold +4.2 ps at sign-off).
 
+Trials before this run
+----------------------
+
+The change was judged on the routed database of 1.2 in a working build before
+this run, each trial through the finish stage and the change list.
+
+- The first trial routed the changed nets with the router free to move
+  others. It cleared two shorts and a spacing violation of its own by
+  rerouting one neighbour (``_0131_``), so 59 nets changed against the 58 it
+  had touched. The script now holds every other net's wiring during the route,
+  and the next trial changed exactly the nets it touched.
+- With the flags in the groups nearest the R port registers, the only leaves
+  of the read master's clock gate without port registers lay 30 to 41 um from
+  two of the flags, so their clock and shift wires ran that far. The flags
+  went to the groups nearest ``axi_error``, where the partners are 1.5 to 12.9
+  um away, for 66 nets in place of 58.
+- New wires limited to M2 to M5 still changed M6 and M7, where the rerouted
+  nets lost their old shapes, so the limit was dropped.
+- A first start of this run on commit 5433ac3 stopped after nine minutes, in
+  the change list of 1.3, which read the new last column of the spare list as
+  an unreadable line. The change list and the spare check read that column
+  from commit 8c04903 on.
+
 Figures
 -------
 
