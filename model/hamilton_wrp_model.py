@@ -222,6 +222,62 @@ class Memory:
         return lines
 
 
+# AXI error count
+
+AXI_IDS = (0, 1, 2)
+COUNT_LIMIT = 0xFFFF
+
+
+class AxiErrorCount:
+    """AXI_ERROR_COUNT as the R beats taken by the block move it.
+
+    A burst with at least one beat that is not OKAY adds one, at its last
+    beat, and the count stops at 0xFFFF. Beats of the three IDs may
+    interleave, so each ID keeps a flag from its first error beat to its last
+    beat. The core reset clears the flags and the count.
+    """
+
+    def __init__(self):
+        self.count = 0
+        self.failing = dict.fromkeys(AXI_IDS, False)
+
+    def reset(self):
+        self.count = 0
+        self.failing = dict.fromkeys(AXI_IDS, False)
+
+    def beat(self, burst_id, error, last):
+        if burst_id not in self.failing:
+            raise ValueError("R beat with ID %d, which the block never issues" % burst_id)
+        failed = self.failing[burst_id] or error
+        self.failing[burst_id] = failed and not last
+        if failed and last:
+            self.count = min(self.count + 1, COUNT_LIMIT)
+        return self.count
+
+
+def burst_of_beat(config, address):
+    """Beat addresses of the tile row or mesh row burst that holds a beat of this frame."""
+    for eye in EYES:
+        for row in range(config.mesh_rows):
+            beats = mesh_row_beat_addresses(config, eye, row)
+            if address in beats:
+                return beats
+    line, column = divmod(address - config.source_base, config.source_stride)
+    if not 0 <= line < config.source_height:
+        raise ValueError("beat %#x lies in no burst of the frame" % address)
+    first = address - column % 32
+    return [first, first + BEAT_BYTES]
+
+
+def error_bursts(config, error_beats):
+    """Bursts that hold error beats, as {first beat address: positions of the error beats in the burst}."""
+    bursts = {}
+    for address in error_beats:
+        beats = burst_of_beat(config, address)
+        bursts.setdefault(beats[0], []).append(beats.index(address))
+    return {first: sorted(positions) for first, positions in bursts.items()}
+
+
 def round_up(value, step):
     return (value + step - 1) // step * step
 

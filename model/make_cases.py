@@ -328,6 +328,45 @@ def mesh_beat_error_case():
                 config, meshes, image_seed=2, error_beats=errors)
 
 
+
+def mesh_middle_error_case():
+    """Mesh rows of nine vertices in three beats, with the middle beat of left mesh row 1 returned with an
+    error, so that its burst counts only at its last beat, which is OKAY."""
+    config = frame(view=(256, 32), source=(136, 40), stride=544, source_offset=0x10000,
+                   mesh_offsets=(0x80000, 0x81000),
+                   fovea_left=(0, 0, 0, 0), fovea_right=(0, 0, 0, 0))
+    meshes = {
+        "left": affine_mesh(config, ("8.3", "6.55"), ("0.45", "0.02"), ("0.03", "0.5"), 71),
+        "right": affine_mesh(config, ("12.8", "6.8"), ("0.45", "0.02"), ("0.03", "0.5"), 72),
+    }
+    errors = model.mesh_row_beat_addresses(config, "left", 1)[1:2]
+    return Case("mesh_middle_error", "rows of nine vertices, with the middle beat of left mesh row 1 returned with an error",
+                config, meshes, image_seed=16, error_beats=errors)
+
+
+# Read on demand alone, by left cell 0, whose box is not prefetched
+INTERLEAVE_ERROR_TILE = ((8, 6), 0, 0)
+INTERLEAVE_ERROR_MESH_ROW = 3
+
+
+def interleave_error_case():
+    """Left cell 0 has a far corner, so its box exceeds 32 tiles and its tiles are read on demand (ID 0), while
+    the other boxes are prefetched (ID 1). Beat 0 of a tile row that only that cell reads and the last beat of
+    left mesh row 3, which band 2 needs first, are returned with an error."""
+    config = frame(view=(128, 96), source=(216, 112), stride=864, source_offset=0x10000,
+                   mesh_offsets=(0x80000, 0x81000),
+                   fovea_left=(0, 32, 0, 32), fovea_right=(0, 0, 0, 0))
+    left = affine_mesh(config, ("66.3", "56.55"), ("-0.45", "0.01"), ("0.02", "-0.5"), 81)
+    left[0, 0] = vertex_word(90, 80)
+    right = affine_mesh(config, ("166.3", "56.55"), ("-0.45", "0.01"), ("0.02", "-0.5"), 82)
+    (tile_x, tile_y), row, beat = INTERLEAVE_ERROR_TILE
+    errors = [model.tile_row_beats(config, tile_x, tile_y, row)[beat],
+              model.mesh_row_beat_addresses(config, "left", INTERLEAVE_ERROR_MESH_ROW)[-1]]
+    return Case("interleave_error",
+                "left cell 0 read on demand, with an error on the first beat of one of its tile rows and on the "
+                "last beat of left mesh row 3",
+                config, {"left": left, "right": right}, image_seed=17, error_beats=errors)
+
 def stride_case():
     config = frame(view=(64, 64), source=(300, 64), stride=1312, source_offset=0xFE0,
                    mesh_offsets=(0x80000, 0x81000),
@@ -458,6 +497,8 @@ def all_cases():
         tile_error_case(),
         fovea_periphery_error_case(),
         mesh_beat_error_case(),
+        mesh_middle_error_case(),
+        interleave_error_case(),
         stride_case(),
         one_set_tall_case(),
         one_set_wide_case(),
@@ -542,6 +583,61 @@ def check_fovea_periphery_error(case, config, memory, clean):
                 raise AssertionError("%s: the error beat of tile (%d, %d) does not change %s pixels of the %s eye alone"
                                      % (case.name, tile_x, tile_y, kind, eye))
 
+
+
+def check_error_bursts(case, config, memory):
+    """Each error case holds the bursts that its runs need, and each burst read once counts once.
+    Returns the number of bursts with an error beat."""
+    bursts = model.error_bursts(config, case.error_beats)
+    mesh_rows = {model.mesh_row_beat_addresses(config, eye, row)[0] for eye in EYES for row in range(config.mesh_rows)}
+    counter = model.AxiErrorCount()
+    for first, positions in bursts.items():
+        beats = model.burst_of_beat(config, first)
+        burst_id = 2 if first in mesh_rows else 0
+        for position in range(len(beats)):
+            counter.beat(burst_id, position in positions, position == len(beats) - 1)
+    if counter.count != len(bursts):
+        raise AssertionError("%s: %d error bursts count %d" % (case.name, len(bursts), counter.count))
+
+    def fail(fact):
+        raise AssertionError("%s: %s" % (case.name, fact))
+
+    if case.name == "tile_error" and [len(positions) for positions in bursts.values()] != [2]:
+        fail("the error beats are not the two beats of one burst")
+    if case.name == "mesh_middle_error":
+        (first, positions), = bursts.items()
+        if len(positions) != 1 or not 0 < positions[0] < len(model.burst_of_beat(config, first)) - 1:
+            fail("the error is not on a middle beat of its mesh row")
+    if case.name == "interleave_error":
+        check_interleave_error(case, config, memory, bursts)
+    return len(bursts)
+
+
+def check_interleave_error(case, config, memory, bursts):
+    """The tile row's error is on its first beat only, and the tile is read by left cell 0 alone and lies in no
+    box of 32 tiles or fewer, so it is read on demand alone. Left cell 0's box is not prefetched, other boxes
+    are. The mesh row's error is on its last beat only, of two or more."""
+    (tile_x, tile_y), row, beat = INTERLEAVE_ERROR_TILE
+    tile_first = model.tile_row_beats(config, tile_x, tile_y, row)[0]
+    mesh_beats = model.mesh_row_beat_addresses(config, "left", INTERLEAVE_ERROR_MESH_ROW)
+    if bursts != {tile_first: [0], mesh_beats[0]: [len(mesh_beats) - 1]} or len(mesh_beats) < 2:
+        raise AssertionError("%s: the error bursts are not the tile row and mesh row intended" % case.name)
+    key = tile_y << 9 | tile_x
+    cells = config.view_width // 32 * config.view_height // 32
+    for eye in EYES:
+        eye_cells, keys = footprint_tiles(config, memory, eye)
+        readers = np.unique(eye_cells[np.any(keys == key, axis=1)])
+        if readers.tolist() != ([0] if eye == "left" else []):
+            raise AssertionError("%s: tile (%d, %d) is read by %s cells %s" % (case.name, tile_x, tile_y, eye, readers))
+        for cell in range(cells):
+            tx0, tx1, ty0, ty1 = box_tiles(config, memory, eye, cell)
+            prefetched = (tx1 - tx0 + 1) * (ty1 - ty0 + 1) <= 32
+            if (eye, cell) == ("left", 0) and prefetched:
+                raise AssertionError("%s: the left box of cell 0 is prefetched" % case.name)
+            if (eye, cell) != ("left", 0) and not prefetched:
+                raise AssertionError("%s: the %s box of cell %d is not prefetched" % (case.name, eye, cell))
+            if prefetched and tx0 <= tile_x <= tx1 and ty0 <= tile_y <= ty1:
+                raise AssertionError("%s: tile (%d, %d) lies in the %s box of cell %d" % (case.name, tile_x, tile_y, eye, cell))
 
 def check_bursts(config):
     """No tile row or mesh row burst may cross a 4 KB boundary."""
@@ -773,12 +869,14 @@ def write_case(case, directory, write=True):
 
     changed = None
     error_bits = None
+    error_bursts = None
     if case.error_beats:
         clean = model.frame_streams(config, build_memory(case, config, with_errors=False))
         changed = sum(int(np.count_nonzero(clean[eye] != streams[eye])) for eye in EYES)
         if changed == 0:
             raise AssertionError("%s: the error beats change no pixel" % case.name)
         error_bits = check_error_bits(case, config, memory, streams)
+        error_bursts = check_error_bursts(case, config, memory)
 
     if case.one_set:
         check_one_set(case, config, memory)
@@ -807,7 +905,8 @@ def write_case(case, directory, write=True):
         write_lines(directory / "expect_r.hex", ["%08x" % word for word in streams["right"]])
         write_lines(directory / "errors.hex", ["%010x" % address for address in case.error_beats])
 
-    summary = dict(figures, tiles=tiles, bound=bound, changed=changed, error_bits=error_bits)
+    summary = dict(figures, tiles=tiles, bound=bound, changed=changed, error_bits=error_bits,
+                   error_bursts=error_bursts)
     if case.workload:
         summary["budget"] = min(figures["pixels_left"], figures["pixels_right"]) * 1000 // GOAL_MPIX_PER_S
     return summary
@@ -873,11 +972,14 @@ either side must scale it. In ``one_set_tall`` and ``one_set_wide`` the cache
 cannot hold a cell's tiles, so there T counts, for every valid slot of an eye,
 the tiles that its footprint touches and the eye's previous slot did not.
 
-Each listed error beat is read at least once in the frame. The block fetches
-each mesh row once per frame, so ``mesh_error`` and ``mesh_beat_error`` add
-exactly one to AXI_ERROR_COUNT per frame. A tile row is read once per fill of
-its tile, which depends on the cache, so ``tile_error`` and
-``fovea_periphery_error`` add at least two.
+Each listed error beat is read at least once in the frame. AXI_ERROR_COUNT
+adds one for each burst that holds an error beat, at its last beat. The block
+fetches each mesh row once per frame, so ``mesh_error``, ``mesh_beat_error``
+and ``mesh_middle_error`` add exactly one per frame. A tile row is read once
+per fill of its tile, which depends on the cache, so ``tile_error`` adds at
+least one, and ``fovea_periphery_error`` and ``interleave_error`` at least
+two. The generator groups the error beats of each case into bursts and counts
+them with the model's error count (``AxiErrorCount``).
 
 For each error case the generator lets one data bit through at one error beat
 at a time, in place of zeros, and checks that the streams change for every
@@ -888,7 +990,34 @@ there. ``mesh_error`` covers bits 95:0 of the bus, because its row holds three
 vertices, and the tile cases cover bits 29:0 of each 32-bit lane. In
 ``mesh_beat_error`` each mesh row has five vertices in two beats. Beat 0 of
 right mesh row 1, which holds vertices 0 to 3, is returned with an error and
-beat 1 with OKAY, so that case covers all 128 bits.
+beat 1 with OKAY, so that case covers all 128 bits. ``mesh_middle_error``
+covers all 128 as well, and ``interleave_error`` bits 29:0 of each lane and
+bits 31:30 of lane 0.
+
+Error bursts
+------------
+
+``tile_error`` returns both beats of its tile row with an error, so one burst
+holds two error beats. In ``fovea_periphery_error`` the error of the fovea tile
+is on the last beat of its burst alone, and ``mesh_error`` has one-beat mesh
+rows, whose only beat is the last.
+
+``mesh_middle_error`` has a 256 x 32 view, so each mesh row has nine vertices
+in three beats. Beat 1 of left mesh row 1, which holds vertices 4 to 7, is
+returned with an error, and beats 0 and 2 with OKAY. The burst therefore
+counts at a clean last beat, and a testbench can hold that beat back to see
+the count wait for it. The frame has no other error burst.
+
+``interleave_error`` has a 128 x 96 view with mesh rows of five vertices in
+two beats. Vertex (0, 0) of the left mesh lies at (90, 80), so the left box of
+cell 0 holds 42 tiles and is not prefetched, and its tiles are read on demand
+(ID 0). Every other box holds at most 9 tiles and is prefetched (ID 1). Beat 0
+of row 0 of tile (8, 6) is returned with an error. Only left cell 0 reads that
+tile, and no prefetched box holds it, so it is read on demand alone. The last
+beat of left mesh row 3, which holds vertex 4, is returned with an error too.
+Rows 0 to 3 are requested at the frame start and row 3 is first needed by band
+2, so a testbench can hold that mesh row back until the tile row is read and
+return the two bursts beat by beat. The generator checks these facts.
 
 Errors in the fovea and the periphery
 -------------------------------------
@@ -1083,7 +1212,8 @@ def generate(directory, only=None):
             line += "  min cycles %d  budget at %d Mpx/s %d" % (
                 summary["slots"], GOAL_MPIX_PER_S, summary["budget"])
         if summary["changed"] is not None:
-            line += "  pixels changed by errors %d, data bits seen %d" % (summary["changed"], summary["error_bits"])
+            line += "  pixels changed by errors %d, data bits seen %d, error bursts %d" % (
+                summary["changed"], summary["error_bits"], summary["error_bursts"])
         print(line)
     (directory / "README.rst").write_text(readme_text(cases, summaries))
 

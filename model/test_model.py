@@ -149,6 +149,70 @@ class ErrorBeats(unittest.TestCase):
         self.assertEqual(int(stream[0]) & model.RGB_MASK, rgb(7, 8, 9))
 
 
+
+class ErrorCount(unittest.TestCase):
+
+    @staticmethod
+    def counts(beats):
+        """AXI_ERROR_COUNT after each beat, from (ID, error, last) triples; "reset" clears it."""
+        counter = model.AxiErrorCount()
+        seen = []
+        for beat in beats:
+            if beat == "reset":
+                counter.reset()
+            else:
+                counter.beat(*beat)
+            seen.append(counter.count)
+        return seen
+
+    def test_several_error_beats_count_once(self):
+        self.assertEqual(self.counts([(0, True, False), (0, True, True)]), [0, 1])
+        self.assertEqual(self.counts([(2, True, False), (2, True, False), (2, True, True)]), [0, 0, 1])
+
+    def test_error_on_a_middle_beat_counts_at_the_last(self):
+        self.assertEqual(self.counts([(2, False, False), (2, True, False), (2, False, True), (2, False, True)]),
+                         [0, 0, 1, 1])
+
+    def test_error_on_the_last_beat_alone(self):
+        self.assertEqual(self.counts([(1, False, False), (1, True, True)]), [0, 1])
+        self.assertEqual(self.counts([(2, True, True)]), [1])
+
+    def test_error_bursts_interleaved_beat_by_beat(self):
+        # IDs 2 and 0 take turns: each burst counts at its own last beat
+        beats = [(2, False, False), (0, True, False), (2, True, True), (0, False, True)]
+        self.assertEqual(self.counts(beats), [0, 0, 1, 2])
+
+    def test_clean_burst_inside_an_error_burst(self):
+        # The clean ID 1 burst ends while ID 0 has had its error, and adds nothing
+        beats = [(0, True, False), (1, False, False), (1, False, True), (0, False, True)]
+        self.assertEqual(self.counts(beats), [0, 0, 0, 1])
+
+    def test_reset_between_error_beat_and_last_beat(self):
+        # The bridge drops the burst with the reset; the next burst of that ID is clean
+        beats = [(2, True, False), "reset", (2, False, False), (2, False, True)]
+        self.assertEqual(self.counts(beats), [0, 0, 0, 0])
+
+    def test_saturation(self):
+        counter = model.AxiErrorCount()
+        for _ in range(model.COUNT_LIMIT + 2):
+            counter.beat(0, True, False)
+            counter.beat(0, False, True)
+        self.assertEqual(counter.count, 0xFFFF)
+        counter.beat(2, True, True)
+        self.assertEqual(counter.count, 0xFFFF)
+
+    def test_unknown_id(self):
+        with self.assertRaises(ValueError):
+            model.AxiErrorCount().beat(3, False, True)
+
+    def test_error_bursts_of_a_frame(self):
+        # Both beats of one tile row are one burst, and a mesh beat belongs to its row
+        config, _ = tiny_frame([[(0, 0), (0, 0)], [(0, 0), (0, 0)]], {})
+        tile_row = model.tile_row_beats(config, 0, 0, 2)
+        self.assertEqual(model.error_bursts(config, tile_row), {tile_row[0]: [0, 1]})
+        mesh_row = model.mesh_row_beat_addresses(config, "right", 1)
+        self.assertEqual(model.error_bursts(config, mesh_row + tile_row[1:]), {mesh_row[0]: [0], tile_row[0]: [1]})
+
 class WalkOrder(unittest.TestCase):
 
     def test_fovea_blocks(self):
@@ -252,7 +316,8 @@ class VectorizedAgainstDirect(unittest.TestCase):
     def test_error_cases(self):
         import make_cases
         for case in (make_cases.mesh_error_case(), make_cases.tile_error_case(),
-                     make_cases.fovea_periphery_error_case(), make_cases.mesh_beat_error_case()):
+                     make_cases.fovea_periphery_error_case(), make_cases.mesh_beat_error_case(),
+                     make_cases.mesh_middle_error_case(), make_cases.interleave_error_case()):
             with self.subTest(case=case.name):
                 self.check_case(case)
 

@@ -44,12 +44,26 @@ module wrp_delivery_queue (
     end
   end
 
+  // Every frame clears the queue before its first push, so the pointers'
+  // reset values are never used
+  logic cleared;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cleared <= 1'b0;
+    end else if (clear) begin
+      cleared <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && !clear) begin
       assert (!(push && !pop && count == 3'd4))
         else $error("delivery queue overflow");
       assert (!(pop && empty))
         else $error("delivery queue underflow");
+      assert (!(push && !cleared))
+        else $error("delivery queue push before its first clear");
     end
   end
 
