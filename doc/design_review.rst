@@ -197,8 +197,9 @@ sign-off of run r05.
        beat: ``+test=axi`` with ``mesh_error``, ``tile_error``,
        ``fovea_periphery_error`` and ``mesh_beat_error``, bit-exact. The bench
        fails on the R queue of 1.0 (the fault
-       ``tests/faults/error_data_leak.patch`` of the sign-off configuration).
-       Passes in r09 (as the ECO's bench) and r11.
+       ``tests/faults/error_data_leak.patch`` of the sign-off configuration,
+       which puts that queue back into the RTL that holds 1.3's burst
+       count). Passes in r09 (as the ECO's bench) and r11.
    * - U1
      - Every easy choice for spare flops fails a check that exists today. A
        scan flop with a tied clock stops scan stitching (a scan flop clocked
@@ -249,10 +250,10 @@ sign-off of run r05.
        faults planted in the patched RTL: a count that ignores the last
        beat's own response, and flags without their reset.
      - ``+test=axi`` (``mesh_middle_error`` and the held bursts) and
-       ``+test=resets``; the faults ``eco_count_ignores_last_response`` and
-       ``eco_flags_without_reset`` of the 1.3 sign-off configuration, and the
-       1.3 bench on 1.2's RTL (``eco_without_rtl_patch``). Each fails as
-       planned in r13.
+       ``+test=resets``; the faults ``count_ignores_last_response`` and
+       ``flags_without_reset`` of the sign-off configuration, and in r13 the
+       1.3 bench on 1.2's RTL. Each failed as planned in r13, when the faults
+       were those of 1.3's configuration.
    * - M3
      - The plan put the assertion behind mutant 14 (no push into a delivery
        queue before a clear since reset) into the bench. That condition is

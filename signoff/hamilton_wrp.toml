@@ -16,3 +16,19 @@ gds = "$build/6_final.gds"
 [[fault]]
 patch = "tests/faults/error_data_leak.patch"
 fails = "bench"
+
+# Burst error count
+# Faults of the count that no case shows at the end of a frame alone: an
+# error on a last beat only, a core reset inside an error burst, and bursts
+# of different IDs interleaved
+[[fault]]
+patch = "tests/faults/count_ignores_last_response.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flags_without_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/one_error_flag.patch"
+fails = "bench"

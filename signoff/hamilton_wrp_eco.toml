@@ -50,32 +50,3 @@ max = 0
 figure = "nets_rerouted"
 min = 66
 max = 66
-
-# The 1.3 bench must fail on the 1.2 RTL
-[[fault]]
-patch = "tests/faults/eco_without_rtl_patch.patch"
-build = "make eco_source"
-fails = "bench"
-
-# Faults planted in the patched copy, one for each case that ends with the
-# same count on 1.2 and 1.3, and for the flags' separation by ID and the data
-# of error beats. Each is applied to the copy after make has built it.
-[[fault]]
-name = "eco_count_ignores_last_response"
-build = "make eco_source && patch -d build/hamilton_wrp_eco/src -p1 < tests/faults/eco_count_ignores_last_response.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco_flags_without_reset"
-build = "make eco_source && patch -d build/hamilton_wrp_eco/src -p1 < tests/faults/eco_flags_without_reset.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco_one_error_flag"
-build = "make eco_source && patch -d build/hamilton_wrp_eco/src -p1 < tests/faults/eco_one_error_flag.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco_error_data_leak"
-build = "make eco_source && patch -d build/hamilton_wrp_eco/src -p1 < tests/faults/eco_error_data_leak.patch"
-fails = "bench"
