@@ -191,7 +191,8 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(FL
 	$(PNR) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # Repair on extracted parasitics, placed and routed incrementally
-# A metal-only change's make (ECO_BASE set) takes this stage from eco/eco.mk.
+# A metal-only change's make (ECO_BASE set, naming the base build) leaves this
+# rule out and runs the change in its place, from a rule in eco/eco.mk.
 eco: $(BUILD)/5_3_eco.odb
 
 ifndef ECO_BASE
@@ -268,10 +269,8 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/6_final.odb $(VIEWS)/$(TO
 	CORNER=$* $(PNR) flow/views_timing.tcl 2>&1 | tee $(LOGS)/7_views_$*.log
 
 # Sign-off from a clean build
-# Release 1.2 is built again and then the 1.3 change on it, in
-# $(BUILD) and $(ECO_BUILD). The sign-off command and the project's own
-# checks run on both; each project check is a make target added to
-# PROJECT_CHECKS.
+# Every result is built again, then the sign-off command and the project's own
+# checks run; each project check is a make target added to PROJECT_CHECKS.
 PROJECT_CHECKS ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_RECORD ?=
@@ -279,16 +278,13 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_ARGS ?= -D build=$(BUILD) --out $(SIGNOFF_OUT) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record)
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD)
 	$(MAKE) BUILD=$(BUILD) finish paths gds picture
 	$(MAKE) BUILD=$(BUILD) views views_compare
-	$(MAKE) BUILD=$(BUILD) eco_views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) BUILD=$(BUILD) drc_markers || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) BUILD=$(BUILD) $$check || status=1; done; \
-	$(MAKE) BUILD=$(BUILD) eco_signoff || status=1; \
-	$(MAKE) BUILD=$(BUILD) eco_own_checks || status=1; \
 	exit $$status
 
 # Stock DRC markers of the sign-off run by rule, for the integration notes

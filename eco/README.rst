@@ -1,118 +1,105 @@
 ECO
 ===
 
-Release 1.3 is a metal-only change on the routed, signed-off 1.2 block:
-AXI_ERROR_COUNT counts bursts with an error beat in place of error beats.
-The change is wired with 1.2's spare cells, so no cell is added, removed,
-resized or moved, and only the masks of the routing and via layers that the
-new wires touch are new. The RTL and test changes are patches, as 1.1's were,
-and the RTL of the repository stays 1.2's, so ``make`` still rebuilds 1.2's
-routed block in ``build/hamilton_wrp``. Release 1.1's scripts, patches and
-sign-off configuration stay at its release commit 787bc81.
+This folder keeps what the next metal-only change on the routed block
+reuses. Such a change wires spare cells into the routed database and moves no
+cell, so only the masks of the routing and via layers that its wires touch are
+new. The specification gives the procedure (section Spare cells, subsection A
+metal-only change).
+
+Release 1.3, the first such change, was made here on 1.2's routed block, with
+its RTL and test changes as patches to a copy of the sources. Its function is
+now part of the RTL, and its change script, patches, make rules and sign-off
+configuration stay at its release commit 77bc44b. 1.3 is rebuilt with ``make
+signoff`` on a checkout of that commit, as 1.0 and 1.1 are on a checkout of
+787bc81.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 25 75
 
    * - File
      - Contents
-   * - ``rtl.patch``
-     - The RTL change, in ``wrp_axi_read_master`` and ``wrp_delivery_queue``
-   * - ``tests.patch``
-     - The reference model, the case generator and the testbench
    * - ``eco.mk``
-     - The make rules of the ECO, included by the Makefile
-   * - ``copy_design.py``
-     - Writes the patched copy's ``design.json``
-   * - ``burst_errors.tcl``
-     - The change on 1.2's routed database
-   * - ``burst_errors_paths.tcl``
-     - The slack of the change's paths and shift links on one routed block
+     - The change list's make rule, included by the Makefile
    * - ``change_list.py``
      - The cells, nets, layers and spares that differ between two routed DEFs
-   * - ``picture.tcl``
-     - The picture of the change on the routed block
+   * - ``held_route.tcl``
+     - The route of the nets a change rewired, with every other net's wires
+       held
 
-How it is built
----------------
+The change in the flow
+----------------------
 
-The ECO is built beside 1.2 in ``build/hamilton_wrp_eco``, by a second make
-with ``BUILD`` set to that folder and ``ECO_BASE`` to 1.2's.
+A change is built in a folder of its own by a second make with ``BUILD`` set
+to that folder and ``ECO_BASE`` to the base build. With ``ECO_BASE`` set the
+Makefile leaves out its repair stage, and a rule that the change adds to
+``eco.mk`` makes ``5_3_eco.odb`` instead, by running the change's script on
+``$(ECO_BASE)/6_final.odb`` with the base's parasitics. The base flow's
+finish stage and everything after it then run unchanged on the change's
+database. 1.3's ``eco.mk`` at 77bc44b is a complete example, with the
+patched copy of the sources and the own checks' inputs taken from the base.
 
-#. ``make eco_source`` copies ``rtl/``, ``tb/``, ``model/`` and
-   ``tests/cases/`` to ``src/`` there, applies both patches, regenerates the
-   cases of ``ECO_CASES`` with the patched generator and writes a
-   ``design.json`` that names the copy's sources and cases. ``make
-   eco_bench`` runs the sign-off command's bench on the copy, as CI does.
-#. ``make eco_layout`` synthesizes the patched RTL (the ECO's
-   ``files.synth``, for the equivalence checks) and runs ``burst_errors.tcl``
-   on 1.2's ``6_final.odb`` in the place of the repair stage. It writes
-   ``5_3_eco.odb`` and four reports: ``eco_spares.txt`` (each used spare with
-   its kind, group, role and distance), ``eco_nets.txt`` (each net whose
-   wiring it changes, and the count it predicts), ``eco_scan_chains.txt``
-   (the chain order with the spare flops it stitched in) and
-   ``eco_flags.txt`` (each flag's clock leaf and scan partner). The base flow's
-   finish stage, paths, GDS and pictures follow, then the change list and the
-   picture of the change.
-#. ``make eco_views`` writes the hand-off views of the changed block.
-#. ``make eco_signoff`` runs the sign-off command on
-   ``signoff/hamilton_wrp_eco.toml``, and ``make eco_own_checks`` the
-   project's own checks on the changed block.
+The change's script
+-------------------
 
-``make signoff`` does all of this after building 1.2 from a clean build
-folder, signs off both, runs the own checks on both, and fails if either
-level fails. ``SIGNOFF_RELEASE=1`` and ``SIGNOFF_RECORD=1`` apply to both.
+The script chooses its spares, takes the don't-touch flag off them and their
+tie nets, calls ``global_route -start_incremental``, and then rewires. Once
+its edits are made it sets ``route_nets`` to every net whose pins it moved,
+the new nets and the tie nets that lost a load among them, and sources
+``held_route.tcl``.
 
-Reports
--------
+``held_route.tcl`` removes the old wire of each listed net and finishes the
+incremental global route. For the detailed route it makes every other routed
+net special, with a copy of its shapes as special wiring, because the router
+would otherwise clear its own violations by rerouting neighbours. The copies
+are removed after the route. In 1.3 this kept the nets routed again to
+exactly the 66 that the script listed (run r13), where the first trial
+without it had rerouted one more. The router's last count in the log takes each held copy for
+a short with its own wire, so the finish stage's check of the routed block is
+the one that counts. The script stops if a listed net with two pins or more
+is left unrouted, and writes the router's markers to
+``reports/5_3_eco_drc.rpt``.
 
-``reports/eco_change_list.txt`` compares the changed block's routed DEF with
-1.2's. It lists every cell added, removed, resized or moved (fill, decap and
-taps aside), every net whose pins or wiring differ, the routing and via
-layers whose shapes differ, each of which needs a new mask, and the spares
-whose pins are on other nets, by kind and group. It stops if those spares
-differ from ``eco_spares.txt``, and lists the nets rerouted beside those of
-``eco_nets.txt``. ``make change_list CHANGE_BEFORE=FILE`` runs it on any two
-routed DEFs.
+The script should also write two lists for the checks below: the spares it
+used, one line ``spare NAME MASTER GROUP ROLE DISTANCE_UM NEAR`` each, and the
+nets it rewired, one line ``net NAME`` each and a last line
+``nets_predicted N``.
 
-``reports/eco_paths.rpt`` gives, for 1.2 and for 1.3, the setup slack at SS
-and the hold slack at FF of every new endpoint (the flags' D and
-``axi_error``'s D), of the R port registers and of every register on a port
-path, and in shift mode of the shift links into and out of each flag.
-``reports/eco_flags.txt`` names each flag's clock leaf and scan partner.
+Checks of a changed block
+-------------------------
 
-``reports/eco_spares.png`` shows the part of the routed block that the change
-uses, with its standard cells, the used spares in red and the change's nets in
-yellow.
+``make change_list CHANGE_BEFORE=FILE`` compares the base's routed DEF with
+the changed one (``CHANGE_AFTER``, by default the build's ``6_final.def``)
+and writes ``reports/change_list.txt``. It lists every cell added, removed,
+resized or moved (fill, decap and taps aside), every net whose pins or wiring
+differ, the routing and via layers whose shapes differ, each of which needs a
+new mask, and the spares whose pins are on other nets, by kind and group.
+With ``CHANGE_SPARES`` and ``CHANGE_NETS`` naming the change's two lists it
+also stops where the spares differ from the list, and sets the nets rerouted
+beside those predicted.
 
-Own checks of the change
-------------------------
-
-The own checks take 1.3's netlist and layout, with these inputs from 1.2:
+The spare checks take the base's routed DEF as ``SPARE_BASE_DEF`` and the
+spare list as ``SPARE_USED``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 25 75
 
-   * - Check
-     - Inputs
-   * - utilization
-     - 1.2's power grid as the start, 1.2's placement and 1.3's final block as
-       the stages
-   * - scan_shift
-     - 1.2's stitched block, and the chain order of ``eco_scan_chains.txt``
-   * - reset_xcheck
-     - The patched RTL of the copy
-   * - spare_cells
-     - Full groups, ties and reach judged on 1.2's routed DEF, against 1.2's
-       synthesis. The changed DEF must hold the same cells in the same places,
-       and the spares whose inputs are off their tie nets or whose outputs
-       drive a net must be exactly those of ``eco_spares.txt``. The spares used
-       and left are listed by kind and group.
-   * - spare_reach
-     - The routed trial on 1.3's block, with the used spares left out, so that
-       every spare left must be reached through the change's new wires
+   * - Target
+     - After a change
+   * - ``own_spare_cells``
+     - Full groups, ties and reach are judged on the base, against the base's
+       synthesis (``SPARE_REPORT`` and ``SPARE_SYNTH`` from the base build),
+       since the change moves no cell. The changed DEF must hold the same
+       cells in the same places, and the used spares must be exactly those
+       listed. The spares used and left are listed by kind and group.
+   * - ``own_spare_reach``
+     - The routed trial on the changed block leaves the used spares out, so
+       every spare left must be reached through the change's new wires.
+   * - ``own_spare_used_fault``
+     - Drops one spare from the list, and passes only if ``own_spare_cells``
+       then fails.
 
-``make eco_check_faults`` shows the spare checks failing on the changed
-block: a group removed from the base, a used spare left out of
-``eco_spares.txt``, and a spare output under a routing blockage.
+``own_spare_cells_fault`` and ``own_spare_reach_fault`` show the other two
+checks failing, on a changed block as on the base.
