@@ -24,11 +24,86 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
+# Stage gates as leaves
+# A stage gate whose registers lie close together drives them itself, as a
+# leaf of the tree, and the builder balances it by its own delay. Its load is
+# the registers' clock pins and a wire as long as a spanning tree over the
+# gate and its registers. A gate past the load or wire that an ICGx4 drives at
+# the aimed slew is left to the builder, which copies it for each group of its
+# registers or buffers behind it. Spare gates have no clock.
+proc spanning_length {points} {
+  set count [llength $points]
+  set reached [lrepeat $count 0]
+  set distance [lrepeat $count inf]
+  lset distance 0 0.0
+  set total 0.0
+  for {set step 0} {$step < $count} {incr step} {
+    set nearest -1
+    set nearest_distance inf
+    for {set index 0} {$index < $count} {incr index} {
+      if {![lindex $reached $index] && [lindex $distance $index] < $nearest_distance} {
+        set nearest $index
+        set nearest_distance [lindex $distance $index]
+      }
+    }
+    lset reached $nearest 1
+    set total [expr {$total + $nearest_distance}]
+    lassign [lindex $points $nearest] nearest_x nearest_y
+    for {set index 0} {$index < $count} {incr index} {
+      if {[lindex $reached $index]} {
+        continue
+      }
+      lassign [lindex $points $index] x y
+      set length [expr {abs($x - $nearest_x) + abs($y - $nearest_y)}]
+      if {$length < [lindex $distance $index]} {
+        lset distance $index $length
+      }
+    }
+  }
+  return $total
+}
+
+set gate_report [open $env(BUILD)/reports/4_1_clock_gates.txt w]
+puts $gate_report [format "%-44s %-6s %6s %8s %8s %8s %8s" gate leaf flops x_um y_um wire_um load_ff]
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || $inst eq $root_gate
+      || [string match $spare_prefix* [$inst getName]]} {
+    continue
+  }
+  set points {}
+  set flops 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list [microns $x] [microns $y]]
+    if {[$iterm isInputSignal]} {
+      incr flops
+    }
+  }
+  set wire [spanning_length $points]
+  set load [expr {$flops * $register_clock_pin_cap + $wire * $clock_wire_cap}]
+  set leaf [expr {$load <= $leaf_gate_max_load && $wire <= $leaf_gate_max_wire}]
+  if {$leaf} {
+    lappend leaf_gates [$inst getName]
+  }
+  lassign [$inst getLocation] x y
+  puts $gate_report [format "%-44s %-6s %6d %8.1f %8.1f %8.1f %8.1f" [$inst getName] [expr {$leaf ? "yes" : "no"}] \
+    $flops [microns $x] [microns $y] $wire $load]
+}
+close $gate_report
+puts "cts: [llength $leaf_gates] stage gates drive their registers as leaves"
+set_cts_config -leaf_gates $leaf_gates
+
 # Tree
+# Every option that bears on the tree's size is given here, and the
+# specification's section Clocking gives the reason for each, and for those
+# left at their defaults.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew -max_slew $clock_max_slew \
+  -apply_ndr $clock_ndr -latency_for_inputs 0 -useful_skew 0 -may_skew 0 -no_inverters -clone_clock_gates
 
 # Macro clock pins on the tree
 # Each macro should be clocked a stage gate's delay ahead of the registers
@@ -199,19 +274,35 @@ foreach entry $hung {
 
 # Slow edges inside the tree
 # The tree builder holds the registers' clock pins to the slew limit, not the
-# stage gates' or its own buffers' inputs. A driver whose load sees a slower
-# edge at SS is given the next larger clock buffer, up to the largest.
+# stage gates' or its own buffers' inputs, and takes a leaf gate as it stands.
+# A driver whose load sees a slower edge at SS is given the next larger size of
+# its kind, up to the largest.
+proc next_size {master} {
+  global clock_repair_buffers clock_gate_sizes
+  set name [$master getName]
+  set size [lsearch -exact $clock_repair_buffers $name]
+  if {$size >= 0} {
+    return [lindex $clock_repair_buffers [expr {$size + 1}]]
+  }
+  if {[$master findMTerm GCLK] eq "NULL" || ![regexp {^(ICG[^_]+)(_.*)$} $name -> kind flavour]} {
+    return ""
+  }
+  set size [lsearch -exact $clock_gate_sizes $kind]
+  if {$size < 0 || $size == [llength $clock_gate_sizes] - 1} {
+    return ""
+  }
+  return [lindex $clock_gate_sizes [expr {$size + 1}]]$flavour
+}
 set db [ord::get_db]
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   set resized 0
   foreach net [$block getNets] {
     set source [driver_pin $net]
     if {$source eq ""} {
       continue
     }
-    set master [[$source getInst] getMaster]
-    set size [lsearch -exact $clock_buffers [$master getName]]
-    if {$size < 0 || $size == [llength $clock_buffers] - 1} {
+    set larger [next_size [[$source getInst] getMaster]]
+    if {$larger eq ""} {
       continue
     }
     set slowest 0.0
@@ -221,16 +312,17 @@ for {set round 0} {$round < 3} {incr round} {
       }
     }
     if {$slowest > $clock_max_slew} {
-      [$source getInst] swapMaster [$db findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+      [$source getInst] swapMaster [$db findMaster $larger]
       incr resized
     }
   }
-  puts "cts: $resized clock buffers made larger for slew"
+  puts "cts: $resized clock buffers and gates made larger for slew"
   if {$resized == 0} {
     break
   }
   estimate_parasitics -placement
 }
+detailed_placement
 
 # Timing repair behind the tree
 estimate_parasitics -placement

@@ -105,17 +105,27 @@ foreach size {1 2 3 4} {
 set hold_repair_options {}
 
 # Clock tree
-# Clock wires are estimated as M5, where the tree is routed, in place of the
-# platform's average. The tree is built of SLVT buffers, smallest first, which
-# take about 40 ps off the insertion delay at SS against LVT, for a few hundred
-# cells.
+# The plan of the tree and the derivation of each figure are in the
+# specification, section Clocking. Clock wires are estimated as M5, where the
+# upper levels are routed, in place of the platform's average. The buffers are
+# SLVT, which take about 40 ps off the insertion delay at SS against LVT.
 set clock_wire_layer M5
+set clock_wire_cap 0.17
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set macro_clock_buffer BUFx6f_ASAP7_75t_SL
-set clock_max_skew 30
+set clock_repair_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_gate_sizes {ICGx3 ICGx4 ICGx5 ICGx8DC}
 set clock_max_slew 60
+set clock_max_skew 30
+set clock_cluster_size 24
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set clock_ndr half
+set register_clock_pin_cap 0.46
+set leaf_gate_max_load 17.0
+set leaf_gate_max_wire 50.0
 set root_clock_gate u_root_gate.u_cell
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL
 set macro_clock_pin clk
 set macro_clock_lead 35
 set macro_clock_distance_cost 0.2

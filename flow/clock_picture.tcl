@@ -1,0 +1,53 @@
+# Picture of the routed block with the core_clk tree over the standard cells:
+# the tree's buffers and gates in red and its wires in yellow, at
+# PICTURE_RESOLUTION um a pixel (0.3 by default)
+
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $env(BUILD)/6_final.def
+set block [ord::get_db_block]
+
+# The tree, from the clock port to the registers
+set nets {}
+set cells {}
+set pending [list [[$block findBTerm core_clk] getNet]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  lappend nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || ([$master isSequential] && [$master findMTerm GCLK] eq "NULL")} {
+      continue
+    }
+    lappend cells [[$iterm getInst] getName]
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+if {[llength $cells] < 100} {
+  error "clock picture: only [llength $cells] cells found on the core_clk tree"
+}
+puts "clock picture: [llength $cells] cells and [llength $nets] nets of the core_clk tree"
+
+# The viewer's names are patterns, so brackets are escaped
+foreach name $nets {
+  select -type Net -name [string map {[ \\[ ] \\]} $name] -highlight 1
+}
+foreach name $cells {
+  select -type Inst -name [string map {[ \\[ ] \\]} $name] -highlight 4
+}
+
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+  expr {double($value) / [$block getDbUnitsPerMicron]}
+}]
+set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 0.3}]
+save_image -area $area -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  $env(BUILD)/reports/6_clock_tree.png
+exit
