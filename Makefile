@@ -115,7 +115,11 @@ $(BUILD)/reports/3_place.rpt $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)
 $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl | $(BUILD)/reports
 	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/$*_picture.log
 
-picture: $(BUILD)/reports/6_final.png $(BUILD)/reports/6_spare_cells.png
+picture: $(BUILD)/reports/6_final.png $(BUILD)/reports/6_spare_cells.png $(BUILD)/reports/6_clock_tree.png
+
+# The core_clk tree highlighted, which needs the viewer's selection
+$(BUILD)/reports/6_clock_tree.png: $(BUILD)/6_final.def flow/clock_picture.tcl | $(BUILD)/reports
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash flow/clock_picture.tcl 2>&1 | tee $(LOGS)/6_clock_picture.log
 
 # The spare cells highlighted, which needs the viewer's selection
 $(BUILD)/reports/6_spare_cells.png: $(BUILD)/6_final.def flow/spare_picture.tcl flow/settings.tcl | $(BUILD)/reports
@@ -167,6 +171,16 @@ cts: $(BUILD)/4_1_cts.odb
 
 $(BUILD)/4_1_cts.odb $(BUILD)/4_1_cts_tree.odb &: $(BUILD)/3_4_place.odb flow/cts.tcl $(FLOW)
 	$(PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+
+# Figures of the tree against the plan, on the tree stage's own database:
+# cells by branch and level, arrivals at SS and power at TT
+CLOCK_REPORTS := $(foreach corner,slow typical,$(BUILD)/reports/4_1_clock_$(corner).txt)
+
+.PHONY: clock_report
+clock_report: $(CLOCK_REPORTS)
+
+$(BUILD)/reports/4_1_clock_%.txt: $(BUILD)/4_1_cts.odb flow/clock_report.tcl $(FLOW)
+	STAGE=4_1_cts CORNER=$* REPORT=$@ $(PNR) flow/clock_report.tcl 2>&1 | tee $(LOGS)/4_1_clock_$*.log
 
 # Hold repair of the tree as the flow runs it and with the kit's hold buffers
 HOLD_TRIALS := flow barred
@@ -279,7 +293,7 @@ SIGNOFF_ARGS ?= -D build=$(BUILD) --out $(SIGNOFF_OUT) $(if $(SIGNOFF_RELEASE),-
 
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) BUILD=$(BUILD) finish paths gds picture
+	$(MAKE) BUILD=$(BUILD) finish clock_report paths gds picture
 	$(MAKE) BUILD=$(BUILD) views views_compare
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
@@ -302,11 +316,11 @@ clean:
 # one target each; own_checks runs them all. They judge the routed layout
 # once it exists, else the placed one.
 
-.PHONY: own_checks own_utilization own_slvt_share own_clock_insertion own_idle_power own_scan_shift own_reset_xcheck
+.PHONY: own_checks own_utilization own_slvt_share own_clock_insertion own_clock_placements own_idle_power own_scan_shift own_reset_xcheck
 .PHONY: own_spare_cells own_spare_cells_fault own_spare_reach own_spare_reach_fault own_spare_used_fault
 
 OWN := $(BUILD)/own
-OWN_CHECKS := utilization slvt_share clock_insertion idle_power scan_shift reset_xcheck spare_cells spare_reach
+OWN_CHECKS := utilization slvt_share clock_insertion clock_placements idle_power scan_shift reset_xcheck spare_cells spare_reach
 PROJECT_CHECKS += own_checks
 PYTHON ?= python3
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
@@ -342,9 +356,41 @@ own_slvt_share: $(CHECK_NETLIST)
 CLOCK_DEF ?= $(BUILD)/6_final.def
 CLOCK_SPEF ?= $(BUILD)/6_final.spef
 
+# Release 1.4 holds the latest arrival to 300 ps, under the specification's
+# limit of 350 ps.
 own_clock_insertion:
 	$(PYTHON) signoff/checks/clock_insertion.py --def $(CLOCK_DEF) --spef '$(CLOCK_SPEF)' \
-	  --limit-ps 350 --tool '$(OPENROAD_RUN)' --work $(OWN)/clock
+	  --limit-ps 350 --target-ps 300 --tool '$(OPENROAD_RUN)' --work $(OWN)/clock
+
+# The clock tree script on release 1.2's placement, built from that release's
+# commit with its own scripts in a folder of its own, against this build's
+# tree: core_clk buffers and clock power within 10% of each other
+CLOCK_TRIAL_COMMIT ?= dec4f3d
+CLOCK_TRIAL := $(BUILD)/clock_trial
+CLOCK_TRIAL_REPORTS := $(foreach corner,slow typical,$(CLOCK_TRIAL)/tree/reports/4_1_clock_$(corner).txt)
+CLOCK_TRIAL_LIMIT_PCT ?= 10
+
+$(CLOCK_TRIAL)/placed/3_4_place.odb:
+	rm -rf $(CLOCK_TRIAL)/source $(CLOCK_TRIAL)/placed
+	mkdir -p $(CLOCK_TRIAL)/source
+	git archive $(CLOCK_TRIAL_COMMIT) | tar -x -C $(CLOCK_TRIAL)/source
+	env -u RTL_FILES -u SDC_FUNC -u SDC_SHIFT -u LIMITS -u PNR_HOOKS -u TOP \
+	  $(MAKE) -C $(CLOCK_TRIAL)/source place BUILD=$(abspath $(CLOCK_TRIAL)/placed) THREADS=$(THREADS) \
+	  > $(CLOCK_TRIAL)/place.log 2>&1
+
+$(CLOCK_TRIAL)/tree/4_1_cts.odb: $(CLOCK_TRIAL)/placed/3_4_place.odb flow/cts.tcl $(FLOW)
+	rm -rf $(CLOCK_TRIAL)/tree
+	mkdir -p $(CLOCK_TRIAL)/tree/reports $(CLOCK_TRIAL)/tree/logs
+	cp $< $(CLOCK_TRIAL)/tree/3_4_place.odb
+	BUILD=$(CLOCK_TRIAL)/tree $(PNR) flow/cts.tcl > $(CLOCK_TRIAL)/tree/logs/4_1_cts.log 2>&1
+
+$(CLOCK_TRIAL)/tree/reports/4_1_clock_%.txt: $(CLOCK_TRIAL)/tree/4_1_cts.odb flow/clock_report.tcl $(FLOW)
+	BUILD=$(CLOCK_TRIAL)/tree STAGE=4_1_cts CORNER=$* REPORT=$@ $(PNR) flow/clock_report.tcl \
+	  > $(CLOCK_TRIAL)/tree/logs/4_1_clock_$*.log 2>&1
+
+own_clock_placements: $(CLOCK_REPORTS) $(CLOCK_TRIAL_REPORTS)
+	$(PYTHON) signoff/checks/clock_placements.py --build $(BUILD)/reports --trial $(CLOCK_TRIAL)/tree/reports \
+	  --label "placement of $(CLOCK_TRIAL_COMMIT)" --limit-pct $(CLOCK_TRIAL_LIMIT_PCT)
 
 # Idle and full-load power of the standard cells, typical corner
 # The netlist runs the workload case for a steady window and, in a second run,

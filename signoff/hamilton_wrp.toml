@@ -32,3 +32,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/one_error_flag.patch"
 fails = "bench"
+
+# Release 1.4's target on the clock networks' power in the workload, both
+# clocks' trees and gates (1.1: 5.89 mW; 1.2: 8.34 mW)
+[[goal]]
+figure = "clock_power_mw"
+max = 5.9

@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--spef", default="", help="extracted parasitics; none means estimated from placement")
     parser.add_argument("--limit-ps", type=float, required=True)
+    parser.add_argument("--target-ps", type=float, help="a release's own target on the latest arrival, under the limit")
     parser.add_argument("--tool", required=True, help="command that runs an OpenROAD Tcl script")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
@@ -54,8 +55,10 @@ def main():
     name, (pins, latest, latest_pin, earliest) = max(clocks.items(), key=lambda item: item[1][1])
     skews = ", ".join(f"{clock} {values[1] - values[3]:.1f} ps" for clock, values in sorted(clocks.items()))
     parasitics = f"SPEF {arguments.spef}" if arguments.spef else "parasitics estimated from placement"
-    common.verdict(CHECK, latest <= arguments.limit_ps,
-                   f"latest arrival {latest:.1f} ps ({name}, {latest_pin}), limit {arguments.limit_ps:.0f} ps; "
+    bound = min(arguments.limit_ps, arguments.target_ps or arguments.limit_ps)
+    target = f", target {arguments.target_ps:.0f} ps" if arguments.target_ps else ""
+    common.verdict(CHECK, latest <= bound,
+                   f"latest arrival {latest:.1f} ps ({name}, {latest_pin}), limit {arguments.limit_ps:.0f} ps{target}; "
                    f"skew {skews}; SS, {parasitics}, {layout}")
 
 
