@@ -1,6 +1,8 @@
-# Picture of the routed block with the core_clk tree over the standard cells:
-# the tree's buffers and gates in red and its wires in yellow, at
-# PICTURE_RESOLUTION um a pixel (0.3 by default)
+# Picture of the routed block with the core_clk tree over the standard cells,
+# at PICTURE_RESOLUTION um a pixel (0.25 by default, the coarsest at which the
+# viewer still draws the cells). The tree's buffers and gates are in red and
+# the wires between them in yellow. The leaf wires to the registers are left
+# out, since they would cover the block.
 
 read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
@@ -9,24 +11,28 @@ foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
 read_def $env(BUILD)/6_final.def
 set block [ord::get_db_block]
 
-# The tree, from the clock port to the registers
+# The tree down to its last buffers and gates
 set nets {}
 set cells {}
 set pending [list [[$block findBTerm core_clk] getNet]]
 while {[llength $pending] > 0} {
   set pending [lassign $pending net]
-  lappend nets [$net getName]
+  set feeds 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {![$iterm isInputSignal] || [$master isBlock] || ([$master isSequential] && [$master findMTerm GCLK] eq "NULL")} {
       continue
     }
     lappend cells [[$iterm getInst] getName]
+    set feeds 1
     foreach output [[$iterm getInst] getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         lappend pending [$output getNet]
       }
     }
+  }
+  if {$feeds} {
+    lappend nets [$net getName]
   }
 }
 if {[llength $cells] < 100} {
@@ -46,7 +52,7 @@ set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
   expr {double($value) / [$block getDbUnitsPerMicron]}
 }]
-set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 0.3}]
+set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 0.25}]
 save_image -area $area -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   $env(BUILD)/reports/6_clock_tree.png
