@@ -92,18 +92,20 @@ foreach inst [$block getInsts] {
 }
 close $gate_report
 puts "cts: [llength $leaf_gates] stage gates drive their registers as leaves"
-set_cts_config -leaf_gates $leaf_gates
+if {$clock_leaf_gate_command eq ""} {
+  error "cts: the layout tool's hooks give no way to keep the leaf gates"
+}
+{*}$clock_leaf_gate_command $leaf_gates
 
 # Tree
-# Every option that bears on the tree's size is given here, and the
-# specification's section Clocking gives the reason for each, and for those
-# left at their defaults.
+# Every option that bears on the tree's size is given here or in the layout
+# tool's hooks, and the specification's section Clocking gives the reason for
+# each, and for those left at their defaults.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew -max_slew $clock_max_slew \
-  -apply_ndr $clock_ndr -latency_for_inputs 0 -useful_skew 0 -may_skew 0 -no_inverters -clone_clock_gates
+  -distance_between_buffers $clock_buffer_distance -apply_ndr $clock_ndr {*}$clock_tree_options
 
 # Macro clock pins on the tree
 # Each macro should be clocked a stage gate's delay ahead of the registers

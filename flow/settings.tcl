@@ -124,6 +124,10 @@ set clock_ndr half
 set register_clock_pin_cap 0.46
 set leaf_gate_max_load 17.0
 set leaf_gate_max_wire 50.0
+# The layout tool's hooks give the builder's own options for skew, slew, gate
+# copies and inverters, and the command that keeps the leaf gates.
+set clock_tree_options {}
+set clock_leaf_gate_command {}
 set root_clock_gate u_root_gate.u_cell
 set macro_clock_buffer BUFx6f_ASAP7_75t_SL
 set macro_clock_pin clk
