@@ -76,11 +76,12 @@ $(BUILD)/2_2_scan_swap.odb: $(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW
 $(BUILD)/2_3_power_grid.odb: $(BUILD)/2_2_scan_swap.odb flow/power_grid.tcl $(FLOW) $(LIMITS) | $(BUILD)/reports
 	$(PNR) flow/power_grid.tcl 2>&1 | tee $(LOGS)/2_3_power_grid.log
 
-# Ports, pins, pin order and outline against release 1.1's routed DEF, once
-# for each new implementation: make pins_1_1 PINS_BASE=<1.1 build>/hamilton_wrp_eco
-.PHONY: pins_1_1
-pins_1_1:
-	test -n "$(PINS_BASE)" || { echo "pins_1_1: give PINS_BASE, the build folder of release 1.1's ECO"; exit 1; }
+# Ports, pins, pin order and outline against the previous release's routed
+# DEF, once for each new implementation: make pins_frozen PINS_BASE=<build of
+# that release's commit>/hamilton_wrp_eco
+.PHONY: pins_frozen
+pins_frozen:
+	test -n "$(PINS_BASE)" || { echo "pins_frozen: give PINS_BASE, the build folder of the previous release's routed block"; exit 1; }
 	$(SIGNOFF) run signoff/hamilton_wrp_pins.toml --only frozen -D build=$(BUILD) -D base=$(PINS_BASE) \
 	  --out build/signoff/hamilton_wrp_pins
 
