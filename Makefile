@@ -441,7 +441,7 @@ SPARE_BASE_DEF ?=
 SPARE_USED ?=
 SPARE_FAULT_GROUP ?= spare_g05
 spare_check = $(PYTHON) signoff/checks/spare_cells.py --report $(SPARE_REPORT) --def $(CHECK_DEF) \
-  --synthesized $(SPARE_SYNTH) --lef $(CELL_LEFS) $(MACRO_LEFS) --prefix $(SPARE_PREFIX) --limit-um 30 \
+  --synthesized $(SPARE_SYNTH) --lef $(CELL_LEFS) $(MACRO_LEFS) --prefix $(SPARE_PREFIX) --limit-um 30 --min-groups 50 \
   $(if $(SPARE_BASE_DEF),--base-def $(SPARE_BASE_DEF) --used $(1))
 SPARE_CHECK = $(call spare_check,$(SPARE_USED))
 

@@ -193,6 +193,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--prefix", required=True, help="name prefix of spare and tie cells")
     parser.add_argument("--limit-um", type=float, required=True)
+    parser.add_argument("--min-groups", type=int, default=0, help="fewest full groups the block must hold")
     parser.add_argument("--drop-group", action="append", default=[],
                         help="remove a group's cells before judging, to see the check fail")
     parser.add_argument("--farthest", type=int, default=10, help="farthest cells to list")
@@ -400,6 +401,9 @@ def main():
     else:
         fault("no group is full, so no cell of the function is within reach of one")
         reach = "no distance measured"
+
+    if len(full) < arguments.min_groups:
+        fault(f"{len(full)} full groups, fewer than {arguments.min_groups}")
 
     # Share of the standard cells
     standard = sum(1 for master, _ in components.values() if is_standard(masters, master))
