@@ -78,8 +78,6 @@ set spare_reach 30.0
 set spare_design_reach 24.0
 set spare_bin 3.0
 set spare_group_rows 4
-# The stock is held at release 1.2's 50 groups, where the cover needs fewer
-set spare_min_groups 50
 
 # Placement
 set place_density 0.62
@@ -118,10 +116,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_repair_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_gate_sizes {ICGx3 ICGx4 ICGx5 ICGx8DC}
 set clock_max_slew 60
-# The builder adds balancing buffers to hold its skew bound. At 30 ps the
-# bound was binding on some placements and cost up to 140 buffers; at 40 ps it binds
-# on none of three, and the port registers stay inside sign-off's 50 ps.
-set clock_max_skew 40
+set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
