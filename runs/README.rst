@@ -3,10 +3,11 @@ Runs
 
 One row per layout run that decided something. WNS and TNS are setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold is at FF, both as
-the sign-off command reads them where it ran (r03 to r09, r11 to r14) and as the flow
+the sign-off command reads them where it ran (r03 to r09, r11 to r14, r16 to r18) and as the flow
 reads them otherwise; a positive WNS is the worst slack. Cells and area are the
 sign-off command's placed cells and standard-cell area, without macros, taps
-or fill. A dash means the stage was not reached.
+or fill. A dash means the stage was not reached or the figure was not
+measured.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +177,47 @@ or fill. A dash means the stage was not reached.
      - 53,421
      - 10,505
      - ``r14_release.rst``
+   * - r15
+     - before 4498bfa
+     - clock tree stage on three placements, trials
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r15_clock_trials.rst``
+   * - r16
+     - 4498bfa's flow, before it was committed
+     - GDS, sign-off clocks, power and slack only, PASS
+     - +94.2
+     - 0.0
+     - +3.7
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r16_clock_route.rst``
+   * - r17
+     - a4e7b81
+     - whole sign-off with ``--record``, PASS; 48 spare groups, a listed miss
+     - +94.2
+     - 0.0
+     - +3.7
+     - 0
+     - 0
+     - 53,405
+     - 10,145
+     - ``r17_closing.rst``
+   * - r18
+     - 56acaee
+     - whole sign-off with 50 spare groups, FAIL (clock slew at TT)
+     - +71.6
+     - 0.0
+     - +4.3
+     - 0
+     - 0
+     - 54,116
+     - 10,165
+     - ``r18_spares_floor.rst``
