@@ -9,8 +9,9 @@ frame handling, the pixel port and the register alignment, and the changed
 design was reviewed the same way, which gave S1 to S6. Release 1.1 adds T1,
 the case behind its change. The plan of release 1.2, a re-implementation with
 spare cells, was reviewed too, which gave U1 and U2, and the plan of release
-1.3, a change in metal on 1.2, gave M1 to M4. No requirement was
-eased. The fixes are in the
+1.3, a change in metal on 1.2, gave M1 to M4. The plan of release 1.4, a
+re-implementation with 1.3's function in the RTL and a clock tree planned
+for power, gave C1 to C6. No requirement was eased. The fixes are in the
 specification and the interface specification.
 The testbench runs named below pass on commit b1f1864 and again in the whole
 sign-off of run r05.
@@ -272,6 +273,65 @@ sign-off of run r05.
      - On 1.3 the trial leaves the used spares out, and so shows that every
        spare left can still be reached through 1.3's wires.
      - ``spare_reach`` on both layouts in r13; passes.
+   * - C1
+     - The draft judged clock power by the Clock group of the idle check's
+       load window (2,000 cycles, 20.86 mW of standard cells), while its
+       baselines of 5.89 and 8.34 mW are the sign-off command's
+       ``clock_power_mw`` on the whole workload (19.1 mW), about 9% apart. A
+       tree equal to 1.1's could pass or miss by the report read.
+     - serious
+     - The target is ``clock_power_mw`` at most 5.9 mW, held by a goal in the
+       sign-off configuration. It covers both clocks' trees and gates.
+     - The goals check: 5.58 mW in r17, passes
+   * - C2
+     - A trial stopped after the clock tree has no final layout, so the power
+       check reads the placed stage, which has no tree, and both placements
+       report the same power. Run through make on a build of dec4f3d, the
+       trial rebuilds the placement with 1.4's scripts, since every stage
+       depends on the settings. The comparison could not fail.
+     - serious
+     - 1.4's clock tree script runs directly on a copy of the placed database
+       of a build of dec4f3d made with that commit's own scripts, and the
+       power is estimated on each tree stage's database the same way.
+     - ``clock_placements``: 300 and 289 buffers, 5.255 and 5.243 mW in
+       r17, passes; fails against 1.2's own tree stage on the same placement
+       (632 buffers, 7.83 mW)
+   * - C3
+     - After 1.3's RTL patch is folded into the RTL, the error-data fault
+       fails to apply, so the faults check fails and no run can pass.
+     - serious
+     - 1.3's error-data fault replaces it in the configuration and in row T1.
+     - The faults check: 4 of 4 caught in r17
+   * - C4
+     - The draft kept the top level as it was because pins and outline are
+       frozen, but the port budgets count from the mean clock arrival at the
+       port registers, which moved from 248.7 to 281.1 ps at SS with 1.2's
+       tree and moves again with 1.4's.
+     - serious
+     - The record and the integration notes give that arrival at SS and FF
+       beside 1.3's, and the top's balance is checked again with 1.4's
+       timing views.
+     - ``make views_compare`` in r17, neither view optimistic at any of 335
+       ports; the arrival moved from 281.1 to 250.8 ps at SS and from 172.3
+       to 158.4 ps at FF
+   * - C5
+     - With 1.3's bench locked, ``make signoff`` on a checkout of 787bc81,
+       dec4f3d or 77bc44b fails the lock check, while the README said each
+       release is rebuilt that way.
+     - serious
+     - Those checkouts still rebuild their layouts and views. Runs r09, r12
+       and r14 stand as their sign-off, and the README says so.
+     - README, section on rebuilding; 77bc44b's layout rebuilt for the frozen
+       check of 1.4's pins
+   * - C6
+     - The error cases must be regenerated after the fold, the clock slew
+       limit is judged at typical while the flow's 60 ps is at SS, and a
+       release with a standing miss needs the rule for three attempts.
+     - minor
+     - Cases regenerated with the patched generator. The specification
+       (section Clocking) says the leaf is sized at SS and why. The release
+       notes give the rule.
+     - The committed cases' check in CI; r17
 
 The review of 1.2 also noted that the kit's only flop with a reset is not
 scannable, so the spare mix holds gates for a synchronous reset term; that the

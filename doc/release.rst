@@ -2,6 +2,119 @@
 Hamilton-WRP release notes
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 is a re-implementation of the block from its RTL, whose job is
+clock power. The RTL now holds 1.3's function (AXI_ERROR_COUNT counts bursts
+with an error beat), written from 1.3's RTL change with the delivery queue's
+assertion, and the bench, the model and the generated cases are 1.3's. The
+ports, pins, pin order and outline are 1.3's, and so is the LEF abstract,
+byte for byte. Every layer of the GDS and every other view is new.
+
+The clock tree is planned from the registers behind each clock gate
+(specification, section Clocking). 833 of the 977 stage gates of core_clk
+drive their registers directly as leaves, chosen by the load that an ICGx4
+drives within 60 ps at SS. The tree builder copies the other gates for each
+cluster of their registers, every setting of the builder is given with its
+reason, and a repair after the tree holds every clock input within 60 ps at
+SS. The core_clk tree has 300 buffers, against 632 in 1.2 and 1.3, and the
+clock networks take 5.58 mW of the sign-off workload, against 8.34 mW in
+1.3 and 8.34 mW in 1.2. The plan's figures were predicted at the tree stage
+before routing, and the same tree stage on 1.2's placement gave 289 buffers
+and the same power within 0.2%.
+
+Release 1.4 is not signed off. Run r17 (``runs/r17_closing.rst``) built the
+block from a clean checkout of commit a4e7b81 and gave SIGNOFF PASS, with
+every own check passing as it then stood, and wrote the record. But the spare
+stage's cover placed 48 groups, two fewer than 1.2's 50, which the release
+asks for again. The spare check now asks for 50 full groups and fails on
+this layout, and the miss stands in the pending list. Three attempts to hold
+50 groups moved the placement around the new groups, and none of their clock
+trees met the clock targets (runs r15 and r18), so the release is made from
+r17's layout. Every other target of the release is met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.2 (r11)
+     - 1.3 (r13)
+     - 1.4 (r17)
+   * - Setup at SS, hold at FF
+     - +66.1 ps, +4.2 ps
+     - +66.1 ps, +4.2 ps
+     - +94.2 ps, +3.7 ps
+   * - core_clk buffers
+     - 632
+     - 632
+     - 300
+   * - Clock power, workload, TT
+     - 8.34 mW
+     - 8.34 mW
+     - 5.58 mW
+   * - Power, workload, TT
+     - 117.48 mW
+     - 117.49 mW
+     - 114.67 mW
+   * - Latest clock arrival at SS
+     - 319.8 ps
+     - 319.8 ps
+     - 286.4 ps
+   * - Mean arrival at the port registers, SS and FF
+     - 281.1 ps, 172.3 ps
+     - 281.1 ps, 172.3 ps
+     - 250.8 ps, 158.4 ps
+   * - Hold buffers (SRAM, shift, other)
+     - 705, 145, 720
+     - 705, 145, 720
+     - 855, 194, 764
+   * - Placed cells, cell area
+     - 53,421, 10,505 um2
+     - 53,421, 10,505 um2
+     - 53,405, 10,145 um2
+   * - IR drop VDD, VSS
+     - 1.34%, 1.61%
+     - 1.34%, 1.61%
+     - 1.15%, 1.60%
+   * - SLVT share
+     - 4.4%
+     - 4.4%
+     - 3.8%
+   * - Idle power
+     - 3.3%
+     - 3.3%
+     - 3.5%
+   * - Throughput
+     - 967.6 Mpx/s per eye
+     - 967.6 Mpx/s per eye
+     - 967.6 Mpx/s per eye
+
+The mean clock arrival at the port registers, from which the port budgets
+count, is 30 ps earlier at SS than in 1.3, so the top's clock balance to the
+block must be checked again with 1.4's Liberty views (integration notes).
+The hold buffers into the SRAMs and on the shift links grew by more than a
+tenth. The specification's section Clocking gives the cause of each: at FF
+the macros' clocks now come later against the registers that drive them, and
+the builder's gate copies split some chains' neighbours between leaves.
+
+What 1.4 leaves open: the spare groups above. The same tree on 1.0's
+placement gave 385 buffers, 28% more than on 1.4's, and on a placement of
+1.4 with two more spare groups it gave 438 buffers and about 7% more power,
+so the count follows small changes of the placement (run r15). A later
+placement of the block must be judged at the tree stage before it is routed. The power figure of the plan was
+estimated with every clock net toggling and every gate open, which reads 5
+to 8% under the workload, and the built tree came in just under the
+prediction. Mutants were 29 of 30 and 20 of 20, number 5 surviving as
+before. The error cases were regenerated with 1.3's generator, and the
+bench's notes list what it cannot see.
+
+A target of this release that three well-founded attempts miss stays in the
+pending list with its best figure and cause, and the release is then made
+from the best routed database and marked as not signed off, as the spare
+groups are here.
+
 Release 1.3
 -----------
 
@@ -11,16 +124,17 @@ master). A burst counts once, at its last beat, and each issued ID keeps an
 error flag, since beats of different IDs interleave. Nothing else changes at
 the ports.
 
-The change is made in metal on 1.2's routed database by
-``eco/burst_errors.tcl``, from 30 of 1.2's spare cells in five groups: three
+The change is made in metal on 1.2's routed database by its change
+script (``eco/burst_errors.tcl`` at 77bc44b), from 30 of 1.2's spare cells in five groups: three
 spare flops hold the flags and 27 spare gates compute their next state and
 the new D input of ``axi_error``. No cell is added, removed, moved or
 resized, fill stays, and exactly the 66 nets that the script predicts are
 routed again, because every other net's wiring is held during the route. Every
 routing layer from M1 to M7 and every via layer from V1 to V6 has some
 changed shapes, so each of their masks is new; the base layers are 1.2's. The
-RTL and test changes are ``eco/rtl.patch`` and ``eco/tests.patch``, which
-make applies to a copy of the sources, as it did for 1.1 (``eco/README.rst``).
+RTL and test changes were ``eco/rtl.patch`` and ``eco/tests.patch`` at
+77bc44b, which make applied to a copy of the sources, as it did for 1.1. From
+1.4 on they are part of the RTL and the bench.
 
 Run r13 (``runs/r13_eco_closing.rst``) built 1.2 and 1.3 from a clean
 checkout of commit 8c04903 and gave SIGNOFF PASS for both, with every own
@@ -182,8 +296,8 @@ release commit, in about half an hour on eight threads.
 What was run for 1.2 is what the release run of 1.0 ran (below), with
 planted faults now judged (the bench must fail on 1.1's RTL change taken
 out), and the own checks ``spare_cells`` and ``spare_reach`` beside the
-other six. The frozen check against 1.1 is a one-off (``make pins_1_1``,
-run r11), since ``make signoff`` does not rebuild 1.1. The equivalence of the
+other six. The frozen check against 1.1 is a one-off (``make pins_1_1`` at
+dec4f3d, run r11), since ``make signoff`` does not rebuild 1.1. The equivalence of the
 routed netlist with the RTL rests on random cycles for 646 of 49,049 compare
 points, the tile queues' multiplier products. The pending list is empty.
 
@@ -195,7 +309,8 @@ beat whose response is not OKAY is taken as zeros, in tile rows and mesh
 rows, where 1.0 used it as returned (interface specification, section AXI
 read master). Nothing else changes at the ports, and the pins, outline,
 placement and clock tree are 1.0's. The change is 129 gates and one repair
-buffer added to 1.0's routed block by a script (``eco/README.rst``).
+buffer added to 1.0's routed block by a script (``eco/README.rst`` at
+787bc81).
 
 Run r08 (``runs/r08_eco_closing.rst``) built 1.0 and 1.1 from a clean checkout
 of commit aa4bc48 and gave SIGNOFF PASS for both, with every own check passing

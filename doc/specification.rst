@@ -1030,7 +1030,8 @@ this approach. One group gives two, and the nearest few groups to the AXI
 registers a handful, so a gating of a few data bits can be made in metal, but
 not 1.1's 128. A change of that width still needs new base layers. In run r11
 the block holds 50 groups, 1,050 spares and 250 tie cells, 2.4% of its
-53,421 standard cells.
+53,421 standard cells. In 1.4 (run r17) it holds 48 groups, 1,008 spares
+and 240 tie cells, 2.3% of 53,405.
 
 Where the groups sit
 --------------------
@@ -1043,7 +1044,12 @@ ports are left out, since they reach nearly every flop. It then adds groups
 one at a time, each where it reaches the most bins of logic not yet within 24
 um of a group, until every bin is reached. The 24 um leaves room inside the
 limit of 30 um (Manhattan, from a cell's centre to a group's centre) for the
-bin's size, the group's size and legalization. A group is set down as a block
+bin's size, the group's size and legalization.  On 1.4's placement the cover needed 48
+groups, two fewer than 1.2's 50, so the block holds 1,008 spares. The own
+check ``spare_cells`` asks for 50 full groups and fails on 1.4, which is a
+listed miss: a floor of 50 groups moved the placement enough to change the
+clock tree, and none of the three trees tried on it met the clock targets
+(run r15). A group is set down as a block
 of four rows around its centre, each tie cell ahead of the cells it feeds, and
 detailed placement legalizes it with the rest. In run r11 the farthest cell of
 the function lay 26.5 um from a full group, and no cell had to be listed for
@@ -1120,7 +1126,9 @@ Release 1.3's change
 
 Release 1.3 counts AXI errors by burst (interface specification, section AXI
 read master), and it is the first change made in metal on 1.2's routed block.
-``eco/burst_errors.tcl`` wires it from 30 spares in five groups. Three spare
+Its change script (``eco/burst_errors.tcl`` at the release commit 77bc44b)
+wired it from 30 spares in five groups. From 1.4 on the function is in the
+RTL, and the spares are unused again. Three spare
 flops hold the error flags of IDs 0 to 2, and 27 gates compute the flags'
 next state and the new D input of ``axi_error``, which feeds the counter as
 before. The gate that drove ``axi_error`` in 1.2 stays in place and drives
@@ -1430,29 +1438,339 @@ is built against them (section Releases).
 Clocking
 --------
 
-Both clocks enter at the middle of the south edge. The root gate sits at the
-core_clk entry, and the tree below it drives the clock gates and the always-on
-branch. The tree is built of SLVT buffers, which take about 40 ps off the
-insertion delay at SS against LVT, for a few hundred cells. In run r03 the
-core_clk tree had 338 buffers over 15,247 sinks, six to seven levels deep, and
-cfg_clk had 37. After routing, the latest core_clk arrival was 271.9 ps at SS
-against the budget of 350 ps, and sign-off measured a skew of 22.1 ps.
-In release 1.2 (run r11) the tree builder made 612 core_clk buffers on the
-new placement, against 344 in 1.0, with 506 leaf buffers where 1.0 had 343,
-and the latest arrival is 319.8 ps at SS. The count follows how the tree
-builder clusters the flops behind each stage gate, not the spares, which are
-no sinks. A trial build with the spares' don't-touch flag left off gave 272
-buffers on a slightly different placement, and taking the flag off during
-the tree alone changed nothing, so no setting was changed for it. The larger
-tree costs 2.4 mW of clock power in the workload (8.3 mW against 5.9 mW).
+Both clocks enter at the middle of the south edge. core_clk passes the root
+gate (``u_root_gate``) at its entry and, for most registers, one stage gate
+behind it. cfg_clk clocks 629 registers, 241 of them behind the register
+port's 16 stage gates, with a small tree of its own. The core_clk tree is
+planned from the registers behind each clock gate, and the figures below are
+from the tree stage of run r17 unless marked otherwise.
 
-The macros' clock pins skip the stage gates. Once the tree stands, each SRAM
-clock pin is hung through two buffers on the tree net, behind the root gate and
-no stage gate, whose arrival at SS best fits a point 35 ps ahead of the
-registers that drive the macro's inputs, and never after them. An early macro
-clock eases hold into the macros and gives the read more time. In run r03 the
-macros were clocked 11 to 24 ps ahead of those registers. The tree builder
-alone had put them 10 to 20 ps late.
+Clock gates of core_clk
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis gives every register enable of the RTL its own gate, an ICGx4
+(section Stall and clock gating). Of core_clk's 15,250 registers, 81 sit on
+the ungated net ahead of the root gate (the start synchronizer, frame
+activity, the counters, the root gate's control and the status responder),
+1,189 hang directly on the root gate's net with the ten macros, and 13,980
+sit behind 977 stage gates. 961 of these gates are behind the root gate and
+16 on the ungated net. A stage gate has 14.3 registers on average and 16 at
+most. The tree stage lists every gate with its registers, place, wire and load
+in ``reports/4_1_clock_gates.txt``; by unit:
+
+.. list-table:: Stage gates of core_clk by unit (run r17)
+   :header-rows: 1
+   :widths: 34 11 12 11 32
+
+   * - Unit
+     - Gates
+     - Registers
+     - Leaf gates
+     - Where they stand (x, y in um)
+   * - Read crossbar
+     - 320
+     - 4,800
+     - 312
+     - Below the bank row, 124 to 219, 56 to 96
+   * - Fill unit
+     - 158
+     - 2,192
+     - 123
+     - West half and the macro channels, 64 to 113, 20 to 156
+   * - Tile tags
+     - 131
+     - 1,704
+     - 54
+     - South middle, 146 to 169, 25 to 48
+   * - Front end (walker, mesh fetch and stores, interpolators)
+     - 113
+     - 1,597
+     - 111
+     - West, 23 to 76, 41 to 123
+   * - Bank registers and delivery queues
+     - 72
+     - 1,024
+     - 70
+     - Below the banks, 104 to 206, 69 to 104
+   * - AXI read master
+     - 51
+     - 748
+     - 41
+     - West edge, 21 to 25, 28 to 119
+   * - Source cache control (arbiter, tile queues)
+     - 41
+     - 617
+     - 34
+     - South middle, 118 to 196, 29 to 54
+   * - Footprints
+     - 30
+     - 392
+     - 28
+     - Middle, 106 to 119, 29 to 46
+   * - Filters
+     - 28
+     - 404
+     - 28
+     - East, 197 to 231, 29 to 72
+   * - Output queues
+     - 16
+     - 256
+     - 16
+     - East edge, 227 to 244, 37 to 53
+   * - Frame control
+     - 16
+     - 241
+     - 15
+     - South-west, 25 to 47, 14 to 35
+   * - Top level
+     - 1
+     - 5
+     - 1
+     - 66, 54
+   * - Total
+     - 977
+     - 13,980
+     - 833
+     -
+
+The places are the 10th and 90th percentiles of the gates' x and y. Most gates
+hold their registers within a few tens of microns. The exceptions are the tag
+registers, whose gates collect one field over many ways and spread along the
+south edge, and the fill unit's write data, which runs through the channels
+between the banks.
+
+The leaf and its load
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command holds the slew at every register's clock pin to 60 ps at
+the typical corner. The flow holds the same 60 ps at SS, which is tighter,
+and sizes the leaves for it. The tree builder times the tree at SS, where
+the insertion delay and its derate cost setup, and the same load gives a
+sharper edge at TT, so a leaf sized at SS leaves the sign-off limit about a
+third of its value for the routed wire, which reads longer than the
+placement estimate.
+
+The loads follow from the Liberty tables at SS with a 40 ps edge at the
+driver's input:
+
+.. list-table:: Load for a 60 ps output edge
+   :header-rows: 1
+
+   * - Driver
+     - SS
+     - TT
+   * - BUFx4 (SLVT)
+     - 21.1 fF
+     - 32.4 fF
+   * - BUFx6f (SLVT)
+     - 32.6 fF
+     - 49.0 fF
+   * - BUFx8 (SLVT)
+     - 40.2 fF
+     - 60.4 fF
+   * - BUFx12 (SLVT)
+     - 57.2 fF
+     - 84.0 fF
+   * - ICGx4 (LVT)
+     - 18.7 fF
+     - 29.9 fF
+
+A register's clock pin is 0.46 fF at SS (SDFHx1), and clock wire is
+estimated at 0.17 fF/um, the M5 value that the flow uses for clock nets (the
+upper levels route on M4 to M7). A cluster of 24 registers then has 11 fF of
+pins, which leaves a BUFx4 about 10 fF, or 60 um, of wire. The builder's
+clusters are therefore at most 24 sinks across at most 60 um, and a cluster
+at those bounds gets a BUFx6f, since the builder sizes each cell by its load.
+
+A stage gate whose registers lie close together drives them itself, as a
+leaf, and needs no buffer behind it. The tree stage keeps a gate as a leaf
+when its registers' pins and a spanning tree over the gate and its registers
+come to at most 17 fF, under the ICGx4's 18.7 fF at SS, and that tree is at
+most 50 um long. The wire bound stops a gate of few registers spread across a
+channel from driving a long wire, whose own resistance would slow the edge
+at the far registers more than the load estimate shows. A typical gate of 15
+registers has 6.9 fF of pins and a tree of about 25 um (4.3 fF). 833 of the
+977 stage gates are leaves. The builder copies each of the other 144 gates
+for each cluster of its registers, so that no long wire runs behind a gate,
+and it balances every gate, leaf or not, by the gate's own delay.
+
+Levels, cells and wires
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Levels of the core_clk tree (run r17, tree stage)
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Branch
+     - Buffers
+     - Levels and cells
+   * - Ungated, from the clock pin
+     - 26
+     - Three buffers carry the whole clock to the root gate (BUFx12, BUFx24
+       and BUFx12), and four more levels of BUFx4 and BUFx8 reach the 81
+       ungated registers and 16 gates.
+   * - Root, behind the root gate
+     - 78
+     - Three levels: 3 buffers (BUFx12, BUFx6f), 23 (BUFx12, BUFx8, BUFx6f)
+       and 52 (BUFx6f, BUFx4), driving the stage gates, the 1,189 registers
+       on the root net and the macro taps.
+   * - Stage, behind a copied gate
+     - 176
+     - Up to three levels (22, 57 and 97 buffers), mostly BUFx12 at the
+       second level and BUFx6f and BUFx4 at the leaves.
+   * - Macro taps
+     - 20
+     - Two BUFx6f for each macro, as below.
+
+Every buffer is SLVT, which takes about 40 ps off the insertion delay at SS
+against LVT for about 300 cells, a small share of the SLVT budget. The root
+buffer is a BUFx12, and the builder picks BUFx4, BUFx6f, BUFx8 and BUFx12 by
+load. Its stage gates and their copies it sizes the same way from the kit's
+ICG cells: after the tree there are 1,208 gates of both clocks, 214 of them
+copies, mostly ICGx3 (681) with 117 in SLVT. No inverter is used, so every
+level keeps the clock's polarity.
+
+The builder holds the registers' clock pins to the slew aim, but not the
+inputs of the stage gates or of its own buffers, and it takes a leaf gate as
+it stands. After the tree, every driver in the clock network whose load sees
+an edge slower than 60 ps at SS is given the next size of its kind, up to
+BUFx24 for buffers and through ICGx5 to ICGx8DC for gates, in up to four
+rounds. In r17 the rounds resized 161, 34, 7 and 3 drivers.
+
+Clock nets are estimated at the M5 values during the tree stage and route on
+M4 to M7, with the short ends to the pins on M2 and M3. The upper half of the
+tree's levels gets the builder's non-default rule of double spacing, which
+keeps their coupling down on the longest wires. Nets at the registers get no
+rule, since they are short and many.
+
+Builder settings
+~~~~~~~~~~~~~~~~
+
+Each setting of the tree builder that bears on the tree's size is given
+explicitly in the clock tree stage. Every figure comes from the derivation
+above or has its reason here:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Setting
+     - Value
+     - Reason
+   * - Root buffer
+     - BUFx12 (SLVT)
+     - Drives the first level across the block
+   * - Buffer list
+     - BUFx4, BUFx6f, BUFx8, BUFx12 (SLVT)
+     - Sized by load. Larger cells are left to the slew repair.
+   * - Sink cluster size and diameter
+     - 24, 60 um
+     - The BUFx4 leaf at SS, above
+   * - Distance between buffers
+     - 100 um
+     - About a third of the die's width, so the upper levels cross the block
+       in few hops, each a buffer that toggles every cycle
+   * - Skew bound
+     - 30 ps
+     - The builder would otherwise spend skew on timing. At 30 ps its own
+       skew is 26.6 ps. A bound of 40 ps gave fewer buffers, but the builder
+       then sized most gates down to ICGx2 and the routed clock slew broke
+       the sign-off limit (run r18).
+   * - Slew aim
+     - 60 ps
+     - The leaf at SS, above
+   * - Non-default rule
+     - upper half of the levels
+     - Double spacing on the long upper wires, as above
+   * - Useful skew, intended skew, latency for late inputs
+     - none
+     - The plan has no skewed register. The port budgets count from the
+       mean arrival at the port registers, which a wait for inputs would
+       move.
+   * - Inverters
+     - none
+     - One polarity throughout, so no stage of the tree can be taken for a
+       divided clock
+   * - Gate copies
+     - allowed
+     - The 144 stage gates that are not leaves are copied per cluster
+   * - Leaf gates
+     - 833 of 977
+     - By load and wire, above
+   * - Wire parasitics
+     - M5 for clock nets
+     - The layers where the upper levels route, in place of the platform's
+       average
+
+The builder's other settings are left at their defaults. The tools notes
+(``tools/README.rst``) give, for the builder in use, the reason why each of
+them leaves the tree's size to the settings above.
+
+Macro clock taps
+~~~~~~~~~~~~~~~~
+
+The macros' clock pins skip the stage gates, as in earlier releases. Once the
+tree stands, each SRAM clock pin is hung through two BUFx6f on the tree net,
+behind the root gate and no stage gate, whose arrival at SS best fits a point
+35 ps ahead of the registers that drive the macro's inputs, and never after
+them. An early macro clock eases hold into the macros and gives the read more
+time. In r17 the macros were clocked 22 to 39 ps ahead of those registers at
+SS. The tree builder alone had put them 10 to 20 ps late (run r03).
+
+Plan and result
+~~~~~~~~~~~~~~~
+
+The plan's figures were estimated at the tree stage, on the tree stage's own
+database with placement parasitics, before the block was routed. Clock power
+is estimated there at TT with every clock net toggling every cycle and every
+gate open, which read 5 to 8% under the sign-off command's workload figure on
+1.0's and 1.2's trees, and the latest arrival read 6 to 19 ps above the
+routed figure. ``make clock_report`` writes these estimates.
+
+.. list-table:: The core_clk tree, predicted and built
+   :header-rows: 1
+   :widths: 30 22 16 16 16
+
+   * - Figure
+     - Plan (tree stage)
+     - 1.4 (r17)
+     - 1.3 (r13)
+     - 1.2 (r11)
+   * - core_clk buffers, macro taps included
+     - 300
+     - 300
+     - 632
+     - 632
+   * - Clock power, workload, TT
+     - 5.35 mW estimated for both clocks, so 5.6 to 5.8 mW
+     - 5.58 mW
+     - 8.34 mW
+     - 8.34 mW
+   * - Latest arrival at SS
+     - 305.3 ps estimated, so 286 to 299 ps
+     - 286.4 ps
+     - 319.8 ps
+     - 319.8 ps
+   * - Mean arrival at the port registers, SS
+     - 271.8 ps
+     - 250.8 ps
+     - 281.1 ps
+     - 281.1 ps
+
+The same clock tree stage on release 1.2's placement, built from its own
+commit, gives 289 core_clk buffers and 5.24 mW, within 4% and 0.2% of 1.4's
+tree (own check ``clock_placements``). 1.2's own tree stage on that placement
+gave 632 buffers and 7.83 mW, estimated the same way.
+
+The agreement does not hold for every placement. On 1.0's placement the tree
+has 385 buffers, and on a placement of 1.4 with two more spare groups, which
+moved cells only around those groups, it had 438 buffers and 5.76 mW
+estimated for both clocks (run r15). The builder's clustering and balancing
+follow small changes of the placement, so a later placement of this block
+must be judged at the tree stage again before it is routed.
+
+Hold repair
+~~~~~~~~~~~
 
 Repair after the tree works to a setup margin of 10 ps at SS and a hold margin
 of 15 ps at FF for functional paths. The shift links (a scan flop's QN to the
@@ -1478,18 +1796,23 @@ their chains end:
    * - Class
      - 1.1 (r09)
      - 1.2 (r11)
+     - 1.4 (r17)
    * - Into the SRAMs
      - 2,332
      - 705
+     - 855
    * - Shift links
      - 416
      - 145
+     - 194
    * - Other functional paths
      - 1,339
      - 720
+     - 764
    * - Total
      - 4,087
      - 1,570
+     - 1,813
 
 The SRAM inputs need the most. The macro's model asks for 50 ps of hold at
 every corner, while the path from the registers that drive its inputs shrinks
@@ -1502,6 +1825,21 @@ functional paths are mainly the inputs from the ports, whose minimum input
 delay of 0 ps counts from the mean clock arrival and so misses by 25 to 27 ps
 at every corner. Paths between registers meet the hold margin nearly
 everywhere, since their launch and capture share the tree's lower branches.
+
+In 1.4 two classes grew by more than a tenth, both because of where the new
+tree puts its clocks at FF. We compared 1.2's and 1.4's routed blocks at FF
+with their extracted parasitics and the derates, in a short timing session on
+each. Into the SRAMs (+21%, 835 input pins buffered against 694), each
+macro's late clock arrival lies 0 to 16 ps after the mean early arrival of the
+registers that drive it, 6 ps after on average, where in 1.2 it lay 6 ps
+before to 7 ps after, 2 ps before on average. The taps still aim at a lead of
+35 ps at SS, but at FF the registers that drive the macros arrive 20 ps
+earlier than in 1.2 on the shallower tree and the macros only 12 ps earlier,
+so more inputs fall under the 15 ps margin. On the shift links (+34%, 191 links
+against 142), the builder's gate copies split some gates' registers between
+leaves: 1,844 links cross from one leaf net to another, against 1,626 in 1.2,
+and the capture clock's lead over the launch reaches 43.0 ps against 33.3
+ps. The other functional paths grew by 6%.
 
 The kit's hold buffers (HB1xp67 to HB4xp67) are barred by the don't-use
 list's ``*xp*`` pattern. Hold misses only appear once the tree is built, so
@@ -1743,19 +2081,24 @@ stock DRC markers by rule and then runs the own checks, and fails if any of
 them fails. It also writes the report of the worst paths by mode and corner
 (``reports/6_paths.txt``). Open items stand in ``signoff/pending``, one row
 each with its figure and cause, and a release run (``make signoff
-SIGNOFF_RELEASE=1``) needs that list empty. The configuration holds one fault,
-a copy of the R queue that takes an error beat's data as returned, which the
-bench must fail. CI runs the sign-off command's lock, design, bench and mutant
+SIGNOFF_RELEASE=1``) needs that list empty. The configuration holds four
+faults, which the bench must fail: a copy of the R queue that takes an error
+beat's data as returned, and three faults of the burst error count (a count
+that ignores the last beat's response, one error flag for all IDs, and flags
+without their reset). It also holds the goal of at most 5.9 mW of clock
+power in the workload. CI runs the sign-off command's lock, design, bench and mutant
 checks, the check of the committed cases against the model, the counter
 bench, the flow through placement with the floorplan check, equivalence of
 the placed netlist with the RTL, and the sign-off command's early run on the
 placed DEF.
 
 ``signoff/hamilton_wrp_pins.toml`` compares the final layout's ports, pin
-shapes, pin order and outline with release 1.1's routed DEF by the sign-off
-command's frozen check (``make pins_1_1 PINS_BASE=FOLDER``, with the ECO build
-folder of a build of the 1.1 release commit). It is run once for each new
-implementation, since ``make signoff`` does not rebuild 1.1.
+shapes, pin order and outline with the previous release's routed DEF by the
+sign-off command's frozen check (``make pins_frozen PINS_BASE=FOLDER``, with
+the routed build folder of a build of that release's commit). It is run once
+for each new implementation, since ``make signoff`` does not rebuild earlier
+releases. For 1.4 it compared with 1.3's routed DEF, from a build of
+77bc44b.
 
 Releases
 --------
@@ -1782,7 +2125,12 @@ Release 1.3 counts AXI errors by burst in place of beats (interface
 specification, section AXI read master). It is a change in metal on 1.2's
 routed and signed-off block, made from 30 of its spare cells (section Spare
 cells), so every cell, fill cell included, stays where 1.2 placed it, and only
-wires and vias change. As in 1.1, the RTL and test changes are patches in
-``eco/`` that make applies to a copy of the sources, and the RTL at the head
-of the repository stays 1.2's, so that make rebuilds 1.2's routed block
-before the change is made on it.
+wires and vias change. As in 1.1, the RTL and test changes were patches that
+make applied to a copy of the sources, and its change script, patches and
+sign-off configuration stay at its release commit (77bc44b), where ``make
+signoff`` rebuilds 1.2 and then 1.3.
+
+Release 1.4 carries 1.3's function in the RTL and is implemented again from
+it, as 1.2 was, with a clock tree planned for power (section Clocking). The
+ports, pins, pin order and outline are 1.3's. The faults of 1.3's bench are
+planted against the RTL itself, and the bench is 1.3's.
