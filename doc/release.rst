@@ -32,7 +32,13 @@ asks for again. The spare check now asks for 50 full groups and fails on
 this layout, and the miss stands in the pending list. Three attempts to hold
 50 groups moved the placement around the new groups, and none of their clock
 trees met the clock targets (runs r15 and r18), so the release is made from
-r17's layout. Every other target of the release is met.
+r17's layout. Every other target of the release is met. The release run
+r19 (``runs/r19_release.rst``), ``make signoff SIGNOFF_RELEASE=1`` on a clean
+checkout of the release commit 6059381 into an empty build folder, gave
+SIGNOFF PASS under the release bars, with the record, the four planted faults
+and the clock power goal among its 30 checks, and rebuilt r17's netlists,
+layout and views byte for byte. Eight of the nine own checks passed, and
+``spare_cells`` failed on the 48 groups, so the run ended with an error.
 
 .. list-table::
    :header-rows: 1

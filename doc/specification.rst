@@ -1535,20 +1535,20 @@ in ``reports/4_1_clock_gates.txt``; by unit:
 
 The places are the 10th and 90th percentiles of the gates' x and y. Most gates
 hold their registers within a few tens of microns. The exceptions are the tag
-registers, whose gates collect one field over many ways and spread along the
-south edge, and the fill unit's write data, which runs through the channels
-between the banks.
+registers, whose gates' registers spread along the south edge (a spanning
+tree of 53 um at the median), and the fill unit's write data, which runs
+through the channels between the banks.
 
 The leaf and its load
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command holds the slew at every register's clock pin to 60 ps at
 the typical corner. The flow holds the same 60 ps at SS, which is tighter,
-and sizes the leaves for it. The tree builder times the tree at SS, where
-the insertion delay and its derate cost setup, and the same load gives a
+and sizes the leaves for it. A slow edge costs most at SS, where the
+insertion delay and its derate take setup time, and the same load gives a
 sharper edge at TT, so a leaf sized at SS leaves the sign-off limit about a
 third of its value for the routed wire, which reads longer than the
-placement estimate.
+placement estimate. In r17 the slowest clock pin read 42.7 ps at TT.
 
 The loads follow from the Liberty tables at SS with a 40 ps edge at the
 driver's input:
@@ -1635,7 +1635,12 @@ inputs of the stage gates or of its own buffers, and it takes a leaf gate as
 it stands. After the tree, every driver in the clock network whose load sees
 an edge slower than 60 ps at SS is given the next size of its kind, up to
 BUFx24 for buffers and through ICGx5 to ICGx8DC for gates, in up to four
-rounds. In r17 the rounds resized 161, 34, 7 and 3 drivers.
+rounds. In r17 the rounds resized 161, 34, 7 and 3 drivers. The gates'
+list starts at ICGx3, so a gate that the builder sized to ICGx1 or ICGx2
+cannot be enlarged. In r17 no register behind such a gate broke the sign-off
+limit, but with a looser skew bound 41 did (run r18), and with the whole
+family of gates in the list the repair enlarged so many cells that the clock
+power rose by about a third (run r15). This is a weakness of the repair.
 
 Clock nets are estimated at the M5 values during the tree stage and route on
 M4 to M7, with the short ends to the pins on M2 and M3. The upper half of the
@@ -1752,10 +1757,13 @@ routed figure. ``make clock_report`` writes these estimates.
      - 319.8 ps
      - 319.8 ps
    * - Mean arrival at the port registers, SS
-     - 271.8 ps
+     - 271.8 ps estimated
      - 250.8 ps
      - 281.1 ps
      - 281.1 ps
+
+The built tree's power came in 0.4% under the predicted range, and its
+latest arrival at the low end of its range.
 
 The same clock tree stage on release 1.2's placement, built from its own
 commit, gives 289 core_clk buffers and 5.24 mW, within 4% and 0.2% of 1.4's

@@ -3,7 +3,7 @@ Runs
 
 One row per layout run that decided something. WNS and TNS are setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold is at FF, both as
-the sign-off command reads them where it ran (r03 to r09, r11 to r14, r16 to r18) and as the flow
+the sign-off command reads them where it ran (r03 to r09, r11 to r14, r16 to r19) and as the flow
 reads them otherwise; a positive WNS is the worst slack. Cells and area are the
 sign-off command's placed cells and standard-cell area, without macros, taps
 or fill. A dash means the stage was not reached or the figure was not
@@ -221,3 +221,15 @@ measured.
      - 54,116
      - 10,165
      - ``r18_spares_floor.rst``
+   * - r19
+     - 6059381
+     - release run from a clean checkout, SIGNOFF PASS under the release
+       bars; own check ``spare_cells`` fails (listed)
+     - +94.2
+     - 0.0
+     - +3.7
+     - 0
+     - 0
+     - 53,405
+     - 10,145
+     - ``r19_release.rst``
