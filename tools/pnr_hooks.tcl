@@ -8,10 +8,11 @@ set hold_repair_options {-hold_missed_only}
 # laypnr's builder spends skew on timing unless -max_skew bounds it, and the
 # flow's slew aim is one of its own options. The tree is planned without
 # useful or intended skew, without waiting for late inputs and without
-# inverters, and the builder may copy a clock gate for each group of its
-# registers. The values are the clock tree settings of flow/settings.tcl.
+# inverters. The layout scripts copy the stage gates themselves, so the
+# builder makes no copies. The values are the clock tree settings of
+# flow/settings.tcl.
 set clock_tree_options [list -max_skew $clock_max_skew -max_slew $clock_max_slew \
-  -latency_for_inputs 0 -useful_skew 0 -may_skew 0 -no_inverters -clone_clock_gates]
+  -latency_for_inputs 0 -useful_skew 0 -may_skew 0 -no_inverters -no_gate_clones]
 
-# The stage gates that the plan keeps as leaves of the tree
+# The gates on the clock ports' nets, which the builder keeps as leaves
 set clock_leaf_gate_command {set_cts_config -leaf_gates}
