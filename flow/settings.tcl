@@ -78,6 +78,8 @@ set spare_reach 30.0
 set spare_design_reach 24.0
 set spare_bin 3.0
 set spare_group_rows 4
+# The stock is held at release 1.2's 50 groups, where the cover needs fewer
+set spare_min_groups 50
 
 # Placement
 set place_density 0.62

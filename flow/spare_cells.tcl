@@ -213,7 +213,35 @@ while {[array size uncovered] > 0} {
     }
   }
 }
-puts "spare cells: [llength $groups] groups for $cell_count cells"
+
+# Groups beyond the cover
+# The stock of spares is held at spare_min_groups whatever the cover needs on
+# a placement. Each further group goes to the bin of logic farthest from every
+# group, the fullest bin on a tie.
+set covering [llength $groups]
+while {[llength $groups] < $spare_min_groups} {
+  set best ""
+  set best_distance -1
+  set best_count 0
+  foreach bin [lsort [array names count]] {
+    lassign [split $bin ,] column row
+    set distance inf
+    foreach group $groups {
+      lassign [split $group ,] group_column group_row
+      set distance [expr {min($distance, abs($column - $group_column) + abs($row - $group_row))}]
+    }
+    if {$distance > $best_distance || ($distance == $best_distance && $count($bin) > $best_count)} {
+      set best $bin
+      set best_distance $distance
+      set best_count $count($bin)
+    }
+  }
+  if {$best_distance <= 0} {
+    error "spare cells: no bin of logic is left for group [expr {[llength $groups] + 1}]"
+  }
+  lappend groups $best
+}
+puts "spare cells: [llength $groups] groups for $cell_count cells, $covering of them for the cover"
 
 # Group contents
 # Every input is tied low, a tie cell feeding at most spare_tie_fanout pins,
