@@ -170,17 +170,17 @@ ci: signoff_bench cases counters report check_floorplan equiv early
 # The tree is saved also before its hold repair, as the start of hold trials.
 cts: $(BUILD)/4_1_cts.odb
 
-$(BUILD)/4_1_cts.odb $(BUILD)/4_1_cts_tree.odb &: $(BUILD)/3_4_place.odb flow/cts.tcl $(FLOW)
+$(BUILD)/4_1_cts.odb $(BUILD)/4_1_cts_tree.odb &: $(BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl $(FLOW)
 	$(PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
 
 # Figures of the tree against the plan, on the tree stage's own database:
 # cells by branch and level, arrivals at SS and power at TT
-CLOCK_REPORTS := $(foreach corner,slow typical,$(BUILD)/reports/4_1_clock_$(corner).txt)
+CLOCK_REPORTS := $(foreach corner,slow fast typical,$(BUILD)/reports/4_1_clock_$(corner).txt)
 
 .PHONY: clock_report
 clock_report: $(CLOCK_REPORTS)
 
-$(BUILD)/reports/4_1_clock_%.txt: $(BUILD)/4_1_cts.odb flow/clock_report.tcl $(FLOW)
+$(BUILD)/reports/4_1_clock_%.txt: $(BUILD)/4_1_cts.odb flow/clock_report.tcl flow/clock_tree.tcl $(FLOW)
 	STAGE=4_1_cts CORNER=$* REPORT=$@ $(PNR) flow/clock_report.tcl 2>&1 | tee $(LOGS)/4_1_clock_$*.log
 
 # Hold repair of the tree as the flow runs it and with the kit's hold buffers

@@ -1,6 +1,7 @@
 # Clock tree figures of one stage's database, against the plan
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 set corner $env(CORNER)
 set report_file $env(REPORT)
@@ -28,6 +29,31 @@ proc is_gate {inst} {
 # branch that it serves: ahead of the root gate (ungated), behind it and ahead
 # of the stage gates (root), behind a stage gate (stage), or a macro's own tap
 # (macro). Depth counts the buffers from the clock port or the gate above.
+# What made a buffer, read from what it drives: a leaf drives registers,
+# macros or gates and no buffer (the clustering at the sinks); a chain drives
+# one buffer and nothing else (delay inserted to balance a branch, or a
+# repeater on a long wire); an upper buffer drives several cells of the tree.
+proc made_by {net} {
+  set cells 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [is_gate $inst]} {
+      incr sinks
+    } else {
+      incr cells
+    }
+  }
+  if {$cells == 0} {
+    return leaf
+  }
+  expr {$cells == 1 && $sinks == 0 ? "chain" : "upper"}
+}
+
 proc walk {net branch depth} {
   global census gates
   set buffers 0
@@ -59,7 +85,7 @@ proc walk {net branch depth} {
     }
     incr buffers
     set kind [expr {[string match macro_clock* [$inst getName]] ? "macro" : $branch}]
-    dict lappend census cells [list $inst $kind [expr {$depth + 1}]]
+    dict lappend census cells [list $inst $kind [expr {$depth + 1}] [made_by $next]]
     walk $next $branch [expr {$depth + 1}]
   }
   if {$buffers == 0 && $depth > 0} {
@@ -91,6 +117,32 @@ foreach clock {core_clk cfg_clk} {
     [expr {[llength $depths] ? [tcl::mathfunc::max {*}$depths] : 0}] [llength $gates]]
   foreach master [lsort [dict keys $masters]] {
     lappend lines [format "clock %s cell %s %d" $clock $master [dict get $masters $master]]
+  }
+  set gate_masters [dict create]
+  foreach inst $gates {
+    dict incr gate_masters [[$inst getMaster] getName]
+  }
+  foreach master [lsort [dict keys $gate_masters]] {
+    lappend lines [format "clock %s gate %s %d" $clock $master [dict get $gate_masters $master]]
+  }
+  set by_made [dict create]
+  foreach cell [dict get $census cells] {
+    lassign $cell inst kind depth made
+    dict incr by_made "$kind $made"
+  }
+  set bins [dict create 1-4 0 5-8 0 9-16 0 17- 0]
+  foreach cell [dict get $census cells] {
+    lassign $cell inst kind depth made
+    if {$made eq "leaf"} {
+      set sinks [expr {[llength [[output_net $inst] getITerms]] - 1}]
+      set bin [expr {$sinks <= 4 ? "1-4" : $sinks <= 8 ? "5-8" : $sinks <= 16 ? "9-16" : "17-"}]
+      dict incr bins $bin
+    }
+  }
+  lappend lines [format "clock %s leaf_sinks %s" $clock [join [lmap {bin count} $bins {format "%s:%d" $bin $count}] " "]]
+  foreach kind {ungated root stage macro} {
+    lappend lines [format "clock %s made %s leaf %d upper %d chain %d" $clock $kind \
+      {*}[lmap made {leaf upper chain} {expr {[dict exists $by_made "$kind $made"] ? [dict get $by_made "$kind $made"] : 0}}]]
   }
   set by_level [dict create]
   foreach cell [dict get $census cells] {
@@ -178,6 +230,64 @@ if {$corner eq "typical"} {
       lappend lines [format "clock_group power_mw %.3f" [expr {1e3 * $total}]]
     }
   }
+}
+
+# Macro clock lead
+# For each macro, the mean arrival at the registers that drive its inputs
+# less the macro's own clock arrival, each midway between early and late: the
+# taps aim at 35 ps at SS, and at FF the lead is what hold into the macro
+# gets.
+if {$corner eq "slow" || $corner eq "fast"} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrivals {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 8 && $net ne ""} {incr depth} {
+        set source [net_driver $net]
+        if {$source eq ""} {
+          break
+        }
+        if {[[$source getMaster] isSequential]} {
+          if {![is_gate $source]} {
+            set pin [get_pins "[$source getName]/CLK"]
+            lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+          }
+          break
+        }
+        set net [only_input_net $source]
+      }
+    }
+    set pin [get_pins "[$inst getName]/clk"]
+    set macro_arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend lines [format "clock macro %s lead_ps %.1f macro_ps %.1f registers_ps %.1f over %d inputs" [$inst getName] \
+      [expr {$mean - $macro_arrival}] $macro_arrival $mean [llength $arrivals]]
+  }
+}
+
+# Shift links between leaf nets
+# A link whose two registers hang on different clock nets has a capture clock
+# that may come late against the launch, and may need hold buffers.
+if {$corner eq "slow"} {
+  set links 0
+  set crossing 0
+  set block [ord::get_db_block]
+  dict for {name before} [chain_links $block] {
+    incr links
+    set capture [[[$block findInst $name] findITerm CLK] getNet]
+    set launch [[[$block findInst $before] findITerm CLK] getNet]
+    if {$capture ne $launch} {
+      incr crossing
+    }
+  }
+  lappend lines [format "scan shift_links %d crossing_leaf_nets %d" $links $crossing]
 }
 
 set file [open $report_file w]

@@ -24,88 +24,172 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
-# Stage gates as leaves
-# A stage gate whose registers lie close together drives them itself, as a
-# leaf of the tree, and the builder balances it by its own delay. Its load is
-# the registers' clock pins and a wire as long as a spanning tree over the
-# gate and its registers. A gate past the load or wire that an ICGx4 drives at
-# the aimed slew is left to the builder, which copies it for each group of its
-# registers or buffers behind it. Spare gates have no clock.
-proc spanning_length {points} {
-  set count [llength $points]
-  set reached [lrepeat $count 0]
-  set distance [lrepeat $count inf]
-  lset distance 0 0.0
-  set total 0.0
-  for {set step 0} {$step < $count} {incr step} {
-    set nearest -1
-    set nearest_distance inf
-    for {set index 0} {$index < $count} {incr index} {
-      if {![lindex $reached $index] && [lindex $distance $index] < $nearest_distance} {
-        set nearest $index
-        set nearest_distance [lindex $distance $index]
-      }
-    }
-    lset reached $nearest 1
-    set total [expr {$total + $nearest_distance}]
-    lassign [lindex $points $nearest] nearest_x nearest_y
-    for {set index 0} {$index < $count} {incr index} {
-      if {[lindex $reached $index]} {
-        continue
-      }
-      lassign [lindex $points $index] x y
-      set length [expr {abs($x - $nearest_x) + abs($y - $nearest_y)}]
-      if {$length < [lindex $distance $index]} {
-        lset distance $index $length
-      }
-    }
-  }
-  return $total
-}
+# Own levels behind the root gate (flow/clock_tree.tcl)
+source [file join [file dirname [info script]] clock_tree.tcl]
+set places [chain_places $block]
+puts "cts: [dict size $places] scan registers placed along the chains"
 
+# Leaf drivers: stage gates
+# Every stage gate drives at most a leaf's load and wire. A gate with more is
+# copied for each run of its registers along the chains, and every gate goes
+# to the center of its run. Spare gates have no clock.
+proc is_gate {inst} {
+  expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}
+}
 set gate_report [open $env(BUILD)/reports/4_1_clock_gates.txt w]
-puts $gate_report [format "%-44s %-6s %6s %8s %8s %8s %8s" gate leaf flops x_um y_um wire_um load_ff]
-set leaf_gates {}
+puts $gate_report [format "%-44s %5s %6s %8s %8s %8s %8s" gate runs flops x_um y_um wire_um load_ff]
+set copy_report [open $env(BUILD)/reports/4_1_clock_copies.txt w]
+puts $copy_report [format "%-44s %-52s %4s %8s %8s" gate copy flops x_um y_um]
+set gates 0
+set copies 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || $inst eq $root_gate
-      || [string match $spare_prefix* [$inst getName]]} {
+  if {![is_gate $inst] || $inst eq $root_gate || [string match $spare_prefix* [$inst getName]]} {
     continue
   }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
   set points {}
-  set flops 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend points [list [microns $x] [microns $y]]
-    if {[$iterm isInputSignal]} {
-      incr flops
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
     }
+    set load [$iterm getInst]
+    if {![[$load getMaster] isSequential] || [is_gate $load]} {
+      error "cts: [$inst getName] drives [$load getName], which is no register"
+    }
+    lappend loads $iterm
+    lappend points [inst_center $load]
   }
-  set wire [spanning_length $points]
-  set load [expr {$flops * $register_clock_pin_cap + $wire * $clock_wire_cap}]
-  set leaf [expr {$load <= $leaf_gate_max_load && $wire <= $leaf_gate_max_wire}]
-  if {$leaf} {
-    lappend leaf_gates [$inst getName]
+  if {[llength $loads] == 0} {
+    continue
   }
-  lassign [$inst getLocation] x y
-  puts $gate_report [format "%-44s %-6s %6d %8.1f %8.1f %8.1f %8.1f" [$inst getName] [expr {$leaf ? "yes" : "no"}] \
-    $flops [microns $x] [microns $y] $wire $load]
+  lassign [cluster_load $points $register_clock_pin_cap] wire load
+  set runs [register_runs $loads $places $leaf_gate_max_load $leaf_gate_max_wire]
+  puts $gate_report [format "%-44s %5d %6d %8.1f %8.1f %8.1f %8.1f" [$inst getName] [llength $runs] [llength $loads] \
+    {*}[inst_center $inst] $wire $load]
+  incr gates
+  incr copies [copy_gate $inst $runs $copy_report]
 }
 close $gate_report
-puts "cts: [llength $leaf_gates] stage gates drive their registers as leaves"
+close $copy_report
+puts "cts: $gates stage gates, $copies copies for runs of their registers"
+
+# Leaf drivers: registers on the root gate's own net
+set registers {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && ![is_gate [$iterm getInst]]} {
+    lappend registers $iterm
+  }
+}
+set runs [register_runs $registers $places $clock_leaf_max_load $clock_leaf_max_wire]
+set leaves [leaf_buffers $root_net $runs $clock_leaf_buffer]
+puts "cts: [llength $leaves] leaf buffers for [llength $registers] registers behind $root_clock_gate"
+
+# First level above the leaf drivers
+# Gates and leaf buffers are grouped apart, so that the drivers of a group are
+# of one kind and load.
+set gate_nodes {}
+set buffer_nodes {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isSequential] && ![is_gate $inst]} {
+    error "cts: [$inst getName] is still on the root gate's net"
+  }
+  set node [list [sta_pin $iterm] {*}[inst_center $inst] [clock_input_cap $master]]
+  if {[is_gate $inst]} {
+    lappend gate_nodes $node
+  } else {
+    lappend buffer_nodes $node
+  }
+}
+set first_fanout [lindex $clock_level_fanouts 0]
+set first [concat {*}[build_levels $gate_nodes [list $first_fanout]] {*}[build_levels $buffer_nodes [list $first_fanout]]]
+
+# Upper levels
+# Each group of the level below gets a buffer, until one root buffer is left.
+# The root gate moves beside it, so that its net is short.
+set nodes {}
+foreach cell $first {
+  set inst [$block findInst [get_full_name $cell]]
+  lappend nodes [list [get_pins [get_full_name $cell]/A] {*}[inst_center $inst] [clock_input_cap [[$inst getMaster] getName]]]
+}
+set levels [concat [list $first] [build_levels $nodes [lrange $clock_level_fanouts 1 end] 2]]
+if {[llength [lindex $levels end]] != 1} {
+  error "cts: the plan's fan-outs leave [llength [lindex $levels end]] buffers at the top"
+}
+set root_buffer [$block findInst [get_full_name [lindex $levels end 0]]]
+lassign [inst_center $root_buffer] x y
+place_at $root_gate [list [expr {$x - 2.0}] $y]
+# The root buffer's net spans the core. Its loads move a share of the way
+# toward it, which shares the wire between the root's net and theirs.
+foreach cell [lindex $levels end-1] {
+  set inst [$block findInst [get_full_name $cell]]
+  lassign [inst_center $inst] child_x child_y
+  place_at $inst [list [expr {$child_x + $clock_root_pull * ($x - $child_x)}] [expr {$child_y + $clock_root_pull * ($y - $child_y)}]]
+}
+set own_cells [concat $leaves {*}$levels]
+puts "cts: own tree of [llength $own_cells] buffers behind $root_clock_gate: [llength $leaves] leaf, [join [lmap cells $levels {llength $cells}] { }] by level and kind"
+global_connect
+# The own cells go to legal places before the builder and the timer see them
+detailed_placement
+
+# The builder, on the clock ports' nets
+# It builds the ungated branch of core_clk to the root gate and its ungated
+# registers, and the tree of cfg_clk, balancing each gate by the time behind
+# it. Every option that bears on the tree is given here or in the layout
+# tool's hooks, and the specification's section Clocking gives the reason.
+set port_nets [lmap clock {core_clk cfg_clk} {[[$block findBTerm $clock] getNet] getName}]
+set leaf_gates {}
+foreach net_name $port_nets {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal] && [is_gate [$iterm getInst]]} {
+      lappend leaf_gates [[$iterm getInst] getName]
+    }
+  }
+}
 if {$clock_leaf_gate_command eq ""} {
   error "cts: the layout tool's hooks give no way to keep the leaf gates"
 }
 {*}$clock_leaf_gate_command $leaf_gates
-
-# Tree
-# Every option that bears on the tree's size is given here or in the layout
-# tool's hooks, and the specification's section Clocking gives the reason for
-# each, and for those left at their defaults.
+# The cells of the own levels and every gate keep their sizes while the
+# builder runs, so that each gate's size is the plan's or the slew repair's
+set kept {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    lappend kept [$inst getName]
+  }
+}
+lappend kept {*}[lmap cell $own_cells {get_full_name $cell}]
+set_dont_touch [get_cells $kept]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets $port_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -apply_ndr $clock_ndr {*}$clock_tree_options
+
+unset_dont_touch [get_cells $kept]
+
+# A clock port drives its first buffer over no more wire than it must: the
+# buffer moves beside the port's pin, inside the core
+set core [$block getCoreArea]
+foreach clock {core_clk cfg_clk} {
+  set bterm [$block findBTerm $clock]
+  set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  place_at [[lindex $loads 0] getInst] [list [microns $x] [microns $y]]
+}
 
 # Macro clock pins on the tree
 # Each macro should be clocked a stage gate's delay ahead of the registers
@@ -137,9 +221,6 @@ proc single_input {inst} {
     return [[lindex $inputs 0] getNet]
   }
   return ""
-}
-proc is_gate {inst} {
-  expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}
 }
 proc behind_root {net} {
   global root_gate
@@ -177,9 +258,6 @@ proc register_behind {net} {
   }
   return ""
 }
-proc sta_pin {iterm} {
-  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
 proc late_arrival {iterm} {
   get_property [sta_pin $iterm] arrival_max_rise
 }
@@ -188,7 +266,7 @@ estimate_parasitics -placement
 set candidates {}
 foreach net [$block getNets] {
   set source [driver_pin $net]
-  if {$source eq "" || [[[$source getInst] getMaster] getName] ni $clock_buffers} {
+  if {$source eq "" || [[[$source getInst] getMaster] getName] ni $clock_repair_buffers} {
     continue
   }
   if {[behind_root $net]} {
@@ -228,8 +306,14 @@ foreach inst $macros {
   set pin_box [$clock_pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  # Within macro_tap_distance of the pin, the net whose arrival comes
+  # nearest the aim, with a cost for the distance, among those that clock
+  # the macro before its registers. Where no such net is near, the nearest
+  # of those anywhere, which the log names.
   set best ""
   set best_cost inf
+  set fallback ""
+  set fallback_distance inf
   foreach candidate $candidates {
     lassign $candidate net arrival points
     set distance inf
@@ -241,14 +325,29 @@ foreach inst $macros {
       }
     }
     set delay [expr {$stub_delay + $stub_delay_per_um * $distance}]
-    set cost [expr {abs($arrival + $delay - $target) + $macro_clock_distance_cost * $distance}]
     if {$arrival + $delay > $register_arrival} {
-      set cost [expr {$cost + 1000.0}]
+      continue
     }
+    if {$distance < $fallback_distance} {
+      set fallback [list $net $arrival $distance {*}$tap]
+      set fallback_distance $distance
+    }
+    if {$distance > $macro_tap_distance} {
+      continue
+    }
+    set cost [expr {abs($arrival + $delay - $target) + $macro_clock_distance_cost * $distance}]
     if {$cost < $best_cost} {
       set best [list $net $arrival $distance {*}$tap]
       set best_cost $cost
     }
+  }
+  if {$best eq ""} {
+    if {$fallback eq ""} {
+      error "cts: no net of the tree clocks [$inst getName] before its registers"
+    }
+    puts [format "cts: no net within %.0f um clocks %s early enough; the nearest that does is %.1f um away" \
+      $macro_tap_distance [$inst getName] $fallback_distance]
+    set best $fallback
   }
   lassign $best net arrival distance x y
   $clock_pin connect $net
@@ -275,10 +374,12 @@ foreach entry $hung {
 }
 
 # Slow edges inside the tree
-# The tree builder holds the registers' clock pins to the slew limit, not the
-# stage gates' or its own buffers' inputs, and takes a leaf gate as it stands.
-# A driver whose load sees a slower edge at SS is given the next larger size of
-# its kind, up to the largest.
+# The builder holds only the registers' clock pins of its own trees to the
+# slew aim, and the own levels are sized by an estimate of their load. Every
+# driver in the clock networks whose load sees an edge slower than the repair's
+# aim at SS, with the cells at legal places, is given the next larger size of
+# its kind, up to the largest, in rounds until none is. The aim lies under
+# the limit by what the last legalization may move.
 proc next_size {master} {
   global clock_repair_buffers clock_gate_sizes
   set name [$master getName]
@@ -295,8 +396,10 @@ proc next_size {master} {
   }
   return [lindex $clock_gate_sizes [expr {$size + 1}]]$flavour
 }
+detailed_placement
+estimate_parasitics -placement
 set db [ord::get_db]
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < $clock_repair_rounds} {incr round} {
   set resized 0
   foreach net [$block getNets] {
     set source [driver_pin $net]
@@ -313,7 +416,7 @@ for {set round 0} {$round < 4} {incr round} {
         set slowest [expr {max($slowest, [get_property [sta_pin $iterm] slew_max])}]
       }
     }
-    if {$slowest > $clock_max_slew} {
+    if {$slowest > $clock_repair_slew} {
       [$source getInst] swapMaster [$db findMaster $larger]
       incr resized
     }
@@ -324,6 +427,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   estimate_parasitics -placement
 }
+
 detailed_placement
 
 # Timing repair behind the tree
@@ -345,5 +449,54 @@ check_placement -verbose
 
 estimate_parasitics -placement
 write_stage_report 4_1_cts
+
+# Clock edges at the end of the stage
+# Every input pin of the clock networks, from each clock port through buffers
+# and gates to the registers and macros, is measured at SS, whatever the
+# repair's rounds did. The stage fails on one slower than the limit.
+proc clock_network_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ([[$inst getMaster] isSequential] && ![is_gate $inst])} {
+      continue
+    }
+    if {[is_gate $inst] && [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets {*}[clock_network_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+set measured 0
+set slow_pins {}
+set slowest 0.0
+foreach clock {core_clk cfg_clk} {
+  foreach net [clock_network_nets [[$block findBTerm $clock] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [get_property [sta_pin $iterm] slew_max]
+      incr measured
+      set slowest [expr {max($slowest, $slew)}]
+      if {$slew > $clock_max_slew} {
+        lappend slow_pins [format "%s/%s %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
+      }
+    }
+  }
+}
+puts [format "cts: %d clock network pins measured at SS, slowest %.1f ps, %d over %s ps" $measured $slowest \
+  [llength $slow_pins] $clock_max_slew]
+if {[llength $slow_pins] > 0} {
+  error "cts: clock pins over the slew limit at SS: [join [lrange $slow_pins 0 9] {; }]"
+}
 
 write_db $env(BUILD)/4_1_cts.odb

@@ -118,6 +118,8 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_repair_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_gate_sizes {ICGx3 ICGx4 ICGx5 ICGx8DC}
 set clock_max_slew 60
+# The slew repair aims 5 ps under the limit, for legalization
+set clock_repair_slew 55
 set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 60
@@ -126,8 +128,33 @@ set clock_ndr half
 set register_clock_pin_cap 0.46
 set leaf_gate_max_load 17.0
 set leaf_gate_max_wire 50.0
+# Own levels behind the root gate (specification, section Clocking)
+# Registers on the root gate's net get leaf buffers with a stage gate's load
+# and wire. Above the leaf drivers, each level's fan-out sets its count; a
+# group on the first two levels that reaches farther from its buffer than
+# the level's bound is halved. The root buffer's loads move a share of the
+# way toward it. A level's buffer is picked by its group's estimated load in
+# fF, and the clock input capacitance of each clock cell is the libraries'
+# figure at SS.
+set clock_leaf_max_load 17.0
+set clock_leaf_max_wire 50.0
+set clock_leaf_buffer BUFx4_ASAP7_75t_SL
+set clock_level_fanouts {8 8 6 6}
+set clock_level_reach {50 60}
+set clock_root_pull 0.25
+set clock_level_buffer_loads {
+  BUFx4_ASAP7_75t_SL 15 BUFx6f_ASAP7_75t_SL 22 BUFx8_ASAP7_75t_SL 30 BUFx12_ASAP7_75t_SL 45
+  BUFx16f_ASAP7_75t_SL 70 BUFx24_ASAP7_75t_SL inf
+}
+set clock_input_caps {
+  ICGx8DC* 5.94 ICG* 2.20 BUFx4_* 0.54 BUFx6f_* 1.20 BUFx8_* 0.85 BUFx12_* 1.20 BUFx16f_* 2.34 BUFx24_* 2.35
+}
+# Rounds of the slew repair after the tree, which ends when a round resizes
+# nothing
+set clock_repair_rounds 8
 # The layout tool's hooks give the builder's own options for skew, slew, gate
-# copies and inverters, and the command that keeps the leaf gates.
+# copies and inverters, and the command that keeps the gates on the clock
+# ports' nets as leaves.
 set clock_tree_options {}
 set clock_leaf_gate_command {}
 set root_clock_gate u_root_gate.u_cell
@@ -135,6 +162,9 @@ set macro_clock_buffer BUFx6f_ASAP7_75t_SL
 set macro_clock_pin clk
 set macro_clock_lead 35
 set macro_clock_distance_cost 0.2
+# A macro taps a net within this distance of its clock pin, in um, where one
+# clocks it early enough
+set macro_tap_distance 40.0
 
 # Routing
 # Global routing keeps back a share of each layer's tracks for the detailed
