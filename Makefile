@@ -363,35 +363,55 @@ own_clock_insertion:
 	$(PYTHON) signoff/checks/clock_insertion.py --def $(CLOCK_DEF) --spef '$(CLOCK_SPEF)' \
 	  --limit-ps 350 --target-ps 300 --tool '$(OPENROAD_RUN)' --work $(OWN)/clock
 
-# The clock tree script on release 1.2's placement, built from that release's
-# commit with its own scripts in a folder of its own, against this build's
-# tree: core_clk buffers and clock power within 10% of each other
-CLOCK_TRIAL_COMMIT ?= dec4f3d
+# The clock tree script on earlier placements
+# Each placement is built from its release's commit with that commit's own
+# scripts, in a folder of its own; this release's tree stage then runs on a
+# copy. The core_clk buffer counts of all of them and this build's must lie
+# within 10% of each other, highest against lowest, and each tree's estimate
+# of both clocks' power at most 5.45 mW (1.0's tree, whose sign-off figure
+# was 5.89 mW).
+CLOCK_TRIAL_RELEASES ?= 1.0:787bc81 1.2:dec4f3d 1.4:6059381
 CLOCK_TRIAL := $(BUILD)/clock_trial
-CLOCK_TRIAL_REPORTS := $(foreach corner,slow typical,$(CLOCK_TRIAL)/tree/reports/4_1_clock_$(corner).txt)
+release_commit = $(lastword $(subst :, ,$(1)))
+CLOCK_TRIAL_COMMITS := $(foreach release,$(CLOCK_TRIAL_RELEASES),$(call release_commit,$(release)))
+CLOCK_TRIAL_REPORTS := $(foreach commit,$(CLOCK_TRIAL_COMMITS),$(foreach corner,slow typical,$(CLOCK_TRIAL)/$(commit)/tree/reports/4_1_clock_$(corner).txt))
 CLOCK_TRIAL_LIMIT_PCT ?= 10
+CLOCK_TRIAL_MAX_POWER_MW ?= 5.45
+CLOCK_STAGE := flow/cts.tcl flow/clock_tree.tcl
 
-$(CLOCK_TRIAL)/placed/3_4_place.odb:
-	rm -rf $(CLOCK_TRIAL)/source $(CLOCK_TRIAL)/placed
-	mkdir -p $(CLOCK_TRIAL)/source
-	git archive $(CLOCK_TRIAL_COMMIT) | tar -x -C $(CLOCK_TRIAL)/source
+# Releases before 1.2 had no spare stage, and their last placed database is
+# 3_3_place.odb
+$(CLOCK_TRIAL)/%/placed.odb:
+	rm -rf $(CLOCK_TRIAL)/$*/source $(CLOCK_TRIAL)/$*/placed
+	mkdir -p $(CLOCK_TRIAL)/$*/source
+	git archive $* | tar -x -C $(CLOCK_TRIAL)/$*/source
 	env -u RTL_FILES -u SDC_FUNC -u SDC_SHIFT -u LIMITS -u PNR_HOOKS -u TOP \
-	  $(MAKE) -C $(CLOCK_TRIAL)/source place BUILD=$(abspath $(CLOCK_TRIAL)/placed) THREADS=$(THREADS) \
-	  > $(CLOCK_TRIAL)/place.log 2>&1
+	  $(MAKE) -C $(CLOCK_TRIAL)/$*/source place BUILD=$(abspath $(CLOCK_TRIAL)/$*/placed) THREADS=$(THREADS) \
+	  > $(CLOCK_TRIAL)/$*/place.log 2>&1
+	if [ -f $(CLOCK_TRIAL)/$*/placed/3_4_place.odb ]; then cp $(CLOCK_TRIAL)/$*/placed/3_4_place.odb $@; \
+	  else cp $(CLOCK_TRIAL)/$*/placed/3_3_place.odb $@; fi
 
-$(CLOCK_TRIAL)/tree/4_1_cts.odb: $(CLOCK_TRIAL)/placed/3_4_place.odb flow/cts.tcl $(FLOW)
-	rm -rf $(CLOCK_TRIAL)/tree
-	mkdir -p $(CLOCK_TRIAL)/tree/reports $(CLOCK_TRIAL)/tree/logs
-	cp $< $(CLOCK_TRIAL)/tree/3_4_place.odb
-	BUILD=$(CLOCK_TRIAL)/tree $(PNR) flow/cts.tcl > $(CLOCK_TRIAL)/tree/logs/4_1_cts.log 2>&1
+$(CLOCK_TRIAL)/%/tree/4_1_cts.odb: $(CLOCK_TRIAL)/%/placed.odb $(CLOCK_STAGE) $(FLOW)
+	rm -rf $(CLOCK_TRIAL)/$*/tree
+	mkdir -p $(CLOCK_TRIAL)/$*/tree/reports $(CLOCK_TRIAL)/$*/tree/logs
+	cp $< $(CLOCK_TRIAL)/$*/tree/3_4_place.odb
+	BUILD=$(CLOCK_TRIAL)/$*/tree $(PNR) flow/cts.tcl > $(CLOCK_TRIAL)/$*/tree/logs/4_1_cts.log 2>&1
 
-$(CLOCK_TRIAL)/tree/reports/4_1_clock_%.txt: $(CLOCK_TRIAL)/tree/4_1_cts.odb flow/clock_report.tcl $(FLOW)
-	BUILD=$(CLOCK_TRIAL)/tree STAGE=4_1_cts CORNER=$* REPORT=$@ $(PNR) flow/clock_report.tcl \
-	  > $(CLOCK_TRIAL)/tree/logs/4_1_clock_$*.log 2>&1
+$(CLOCK_TRIAL)/%/tree/reports/4_1_clock_slow.txt: $(CLOCK_TRIAL)/%/tree/4_1_cts.odb flow/clock_report.tcl flow/clock_tree.tcl $(FLOW)
+	BUILD=$(CLOCK_TRIAL)/$*/tree STAGE=4_1_cts CORNER=slow REPORT=$@ $(PNR) flow/clock_report.tcl \
+	  > $(CLOCK_TRIAL)/$*/tree/logs/4_1_clock_slow.log 2>&1
+
+$(CLOCK_TRIAL)/%/tree/reports/4_1_clock_typical.txt: $(CLOCK_TRIAL)/%/tree/4_1_cts.odb flow/clock_report.tcl flow/clock_tree.tcl $(FLOW)
+	BUILD=$(CLOCK_TRIAL)/$*/tree STAGE=4_1_cts CORNER=typical REPORT=$@ $(PNR) flow/clock_report.tcl \
+	  > $(CLOCK_TRIAL)/$*/tree/logs/4_1_clock_typical.log 2>&1
+
+.PRECIOUS: $(CLOCK_TRIAL)/%/placed.odb $(CLOCK_TRIAL)/%/tree/4_1_cts.odb
 
 own_clock_placements: $(CLOCK_REPORTS) $(CLOCK_TRIAL_REPORTS)
-	$(PYTHON) signoff/checks/clock_placements.py --build $(BUILD)/reports --trial $(CLOCK_TRIAL)/tree/reports \
-	  --label "placement of $(CLOCK_TRIAL_COMMIT)" --limit-pct $(CLOCK_TRIAL_LIMIT_PCT)
+	$(PYTHON) signoff/checks/clock_placements.py --tree "this build" $(BUILD)/reports \
+	  $(foreach release,$(CLOCK_TRIAL_RELEASES),--tree "$(firstword $(subst :, ,$(release))) ($(call release_commit,$(release)))" \
+	    $(CLOCK_TRIAL)/$(call release_commit,$(release))/tree/reports) \
+	  --limit-pct $(CLOCK_TRIAL_LIMIT_PCT) --max-power-mw $(CLOCK_TRIAL_MAX_POWER_MW)
 
 # Idle and full-load power of the standard cells, typical corner
 # The netlist runs the workload case for a steady window and, in a second run,

@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
-"""The clock tree stage on two placements: core_clk buffers and clock power within a share of each other."""
+"""The clock tree stage on several placements.
+
+core_clk buffer counts within a share of each other, highest against lowest,
+and on each placement an estimate of both clocks' power (the tree report's
+clock_group line) of at most a limit.
+"""
 
 import argparse
 import re
-import sys
 
 import common
 
@@ -11,37 +15,40 @@ CHECK = "clock_placements"
 
 
 def read_figures(path):
-    """core_clk buffer count and clock power of one tree's reports, slow and typical."""
+    """core_clk buffer count and both clocks' power of one tree's reports, slow and typical."""
     buffers = power = None
     for name in ("slow", "typical"):
         report = common.need_file(CHECK, f"{path}/4_1_clock_{name}.txt")
-        for number, line in enumerate(report.read_text().splitlines(), 1):
+        for line in report.read_text().splitlines():
             match = re.match(r"clock core_clk buffers (\d+) ", line)
             if match:
                 buffers = int(match.group(1))
-            match = re.match(r"clock core_clk power_mw ([0-9.]+) ", line)
+            match = re.match(r"clock_group power_mw ([0-9.]+)$", line)
             if match:
                 power = float(match.group(1))
     if buffers is None or power is None:
-        common.verdict(CHECK, False, f"cannot run: {path} lacks the core_clk buffer count or power line")
+        common.verdict(CHECK, False, f"cannot run: {path} lacks the core_clk buffer count or the clock_group power line")
     return buffers, power
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", required=True, help="reports folder of this build's tree")
-    parser.add_argument("--trial", required=True, help="reports folder of the tree on the other placement")
-    parser.add_argument("--label", default="other placement")
-    parser.add_argument("--limit-pct", type=float, required=True)
+    parser.add_argument("--tree", nargs=2, action="append", required=True, metavar=("LABEL", "REPORTS"),
+                        help="a placement's label and the reports folder of the tree stage run on it")
+    parser.add_argument("--limit-pct", type=float, required=True, help="highest count against lowest")
+    parser.add_argument("--max-power-mw", type=float, required=True, help="both clocks' estimate on each placement")
     arguments = parser.parse_args()
+    if len(arguments.tree) < 2:
+        common.verdict(CHECK, False, "cannot run: fewer than two placements")
 
-    own_buffers, own_power = read_figures(arguments.build)
-    trial_buffers, trial_power = read_figures(arguments.trial)
-    buffer_pct = 100.0 * abs(own_buffers - trial_buffers) / min(own_buffers, trial_buffers)
-    power_pct = 100.0 * abs(own_power - trial_power) / min(own_power, trial_power)
-    common.verdict(CHECK, buffer_pct <= arguments.limit_pct and power_pct <= arguments.limit_pct,
-                   f"core_clk buffers {own_buffers} here, {trial_buffers} on the {arguments.label} ({buffer_pct:.1f}%); "
-                   f"clock power {own_power:.3f} and {trial_power:.3f} mW ({power_pct:.1f}%); limit {arguments.limit_pct:.0f}%")
+    figures = [(label, *read_figures(path)) for label, path in arguments.tree]
+    counts = [buffers for _, buffers, _ in figures]
+    spread_pct = 100.0 * (max(counts) - min(counts)) / min(counts)
+    over = [label for label, _, power in figures if power > arguments.max_power_mw]
+    text = "; ".join(f"{label}: {buffers} buffers, {power:.3f} mW" for label, buffers, power in figures)
+    common.verdict(CHECK, spread_pct <= arguments.limit_pct and not over,
+                   f"{text}; counts {spread_pct:.1f}% apart (limit {arguments.limit_pct:.0f}%), "
+                   f"power over {arguments.max_power_mw} mW on {len(over)} ({', '.join(over) or 'none'})")
 
 
 if __name__ == "__main__":
