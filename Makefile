@@ -119,7 +119,7 @@ $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl | $(BUILD)/reports
 picture: $(BUILD)/reports/6_final.png $(BUILD)/reports/6_spare_cells.png $(BUILD)/reports/6_clock_tree.png
 
 # The core_clk tree highlighted, which needs the viewer's selection
-$(BUILD)/reports/6_clock_tree.png: $(BUILD)/6_final.def flow/clock_picture.tcl | $(BUILD)/reports
+$(BUILD)/reports/6_clock_tree.png: $(BUILD)/6_final.def flow/clock_picture.tcl flow/settings.tcl | $(BUILD)/reports
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash flow/clock_picture.tcl 2>&1 | tee $(LOGS)/6_clock_picture.log
 
 # The spare cells highlighted, which needs the viewer's selection

@@ -1,9 +1,11 @@
 # Picture of the routed block with the core_clk tree over the standard cells,
 # at PICTURE_RESOLUTION um a pixel (0.25 by default, the coarsest at which the
 # viewer still draws the cells). The tree's buffers and gates are in red and
-# the wires between them in yellow. The leaf wires to the registers are left
-# out, since they would cover the block.
+# the wires between them in yellow, and the spare cells are marked in their
+# own color. The leaf wires to the registers are left out, since they would
+# cover the block.
 
+source [file join [file dirname [info script]] settings.tcl]
 read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
   read_lef $lef
@@ -47,6 +49,12 @@ foreach name $nets {
 foreach name $cells {
   select -type Inst -name [string map {[ \\[ ] \\]} $name] -highlight 4
 }
+set spares [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] $spare_prefix*]]
+if {$spares == 0} {
+  error "clock picture: no spare cells named $spare_prefix*"
+}
+select -type Inst -name $spare_prefix* -highlight 2
+puts "clock picture: $spares spare cells marked"
 
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
