@@ -159,10 +159,12 @@ if {$clock_leaf_gate_command eq ""} {
 }
 {*}$clock_leaf_gate_command $leaf_gates
 # The cells of the own levels and every gate keep their sizes while the
-# builder runs, so that each gate's size is the plan's or the slew repair's
+# builder runs, so that each gate's size is the plan's or the slew repair's.
+# The spare gates keep the flag that the spare stage gave them, so they are
+# left out of this list, whose flag is taken off again after the builder.
 set kept {}
 foreach inst [$block getInsts] {
-  if {[is_gate $inst]} {
+  if {[is_gate $inst] && ![string match $spare_prefix* [$inst getName]]} {
     lappend kept [$inst getName]
   }
 }
