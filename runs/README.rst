@@ -3,7 +3,7 @@ Runs
 
 One row per layout run that decided something. WNS and TNS are setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold is at FF, both as
-the sign-off command reads them where it ran (r03 to r09, r11 to r14, r16 to r19) and as the flow
+the sign-off command reads them where it ran (r03 to r09, r11 to r14, r16 to r19, r21 to r22) and as the flow
 reads them otherwise; a positive WNS is the worst slack. Cells and area are the
 sign-off command's placed cells and standard-cell area, without macros, taps
 or fill. A dash means the stage was not reached or the figure was not
@@ -233,3 +233,37 @@ measured.
      - 53,405
      - 10,145
      - ``r19_release.rst``
+   * - r20
+     - db9563c's flow, before it was committed
+     - tree stage on four placements; routed trial to GDS
+     - +51.0
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - \-
+     - \-
+     - ``r20_clock_plan.rst``
+   * - r21
+     - 7242c0b
+     - whole sign-off with ``--record``, SIGNOFF PASS; own check
+       ``spare_cells`` FAIL (spare gates resized)
+     - +57.3
+     - 0.0
+     - +4.2
+     - 0
+     - 0
+     - 53,149
+     - 10,074
+     - ``r21_spare_flag.rst``
+   * - r22
+     - a798eef
+     - whole sign-off with ``--record``, PASS; own checks 9 of 9
+     - +72.2
+     - 0.0
+     - +4.6
+     - 0
+     - 0
+     - 53,244
+     - 10,106
+     - ``r22_closing.rst``
