@@ -11,7 +11,9 @@ the case behind its change. The plan of release 1.2, a re-implementation with
 spare cells, was reviewed too, which gave U1 and U2, and the plan of release
 1.3, a change in metal on 1.2, gave M1 to M4. The plan of release 1.4, a
 re-implementation with 1.3's function in the RTL and a clock tree planned
-for power, gave C1 to C6. No requirement was eased. The fixes are in the
+for power, gave C1 to C6. The plan of release 1.5, a re-implementation whose
+clock tree keeps its size on every placement with 50 spare groups, gave P1 to
+P4. No requirement was eased. The fixes are in the
 specification and the interface specification.
 The testbench runs named below pass on commit b1f1864 and again in the whole
 sign-off of run r05.
@@ -332,6 +334,49 @@ sign-off of run r05.
        (section Clocking) says the leaf is sized at SS and why. The release
        notes give the rule.
      - The committed cases' check in CI; r17
+
+   * - P1
+     - The draft's power bar for the tree on earlier placements rested on a
+       calibration quoted as 5 to 8% under the sign-off figure, while 1.4's
+       estimate read 4.1% under, and the check read the core_clk line where
+       the calibration was taken on both clocks: a tree estimated at 5.50 mW
+       could pass or fail by the line read.
+     - serious
+     - The bar is 5.45 mW, the estimate of 1.0's tree, on the tree report's
+       both-clocks line (``clock_group``), which ``clock_placements`` reads.
+     - ``clock_placements``: 4.76 to 4.89 mW on the four placements of run
+       r20; fails on 1.4's tree on 1.5's placement (5.76 mW)
+   * - P2
+     - The draft left 1.0's placement out of the trial because its RTL
+       differs, but 1.2's differs more, and 1.0's was the one earlier
+       placement on which 1.4's tree missed the band (385 buffers against
+       300), so the trial would have tested the tree only where it held.
+     - serious
+     - All four placements, 1.0 (787bc81), 1.2 (dec4f3d), 1.4 (6059381)
+       and 1.5's own, are built from their commits and held to one band.
+     - ``clock_placements`` in runs r20 and r22: 297, 280, 291 and 284
+       buffers, 6.1% apart
+   * - P3
+     - The draft allowed the scan chains to be stitched again after the tree
+       to keep shift links on one leaf net, but the scan shift check and the
+       floorplan check read the chains as stitched before placement, so the
+       shipped chains would go unchecked.
+     - serious
+     - The chains stay as stitched. The gate copies follow the chains
+       instead: each copy takes a run of a gate's registers in chain order.
+     - ``scan_shift`` own check and CI's floorplan check on the chains as
+       stitched; 1,303 links across leaf nets in r22 against 1,844 in 1.4
+   * - P4
+     - Gate copies and slew repairs add no buffer, so a count of buffers
+       alone misreads them; the slew repair stopped after four rounds
+       without measuring again; the release run cannot write its own record.
+     - minor
+     - The tree report counts copies and sizes beside the buffers; the repair
+       runs until a round resizes nothing and the stage ends with a
+       measurement of every clock-network pin at SS that fails over 60 ps;
+       the closing run's record is committed before the release commit.
+     - The tree stage's measurement, seen failing with the repair given no
+       rounds (run r20); the record check in the release run
 
 The review of 1.2 also noted that the kit's only flop with a reset is not
 scannable, so the spare mix holds gates for a synchronous reset term; that the

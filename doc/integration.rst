@@ -13,32 +13,33 @@ Views
 ``make signoff`` builds every view from a clean checkout into
 ``build/hamilton_wrp/views``. Nothing built is committed.
 
-Release 1.4 is implemented again from the RTL, which now holds 1.3's
-function, with a clock tree planned for power (specification, section
-Clocking). It re-issues every layer of the GDS and every view: LEF, netlist,
-Liberty, SPEF, SDC and the power views all replace 1.3's. The ports, every
-pin's layer, shape and place, the pin order and the outline are 1.3's, which
-the sign-off command's frozen check confirmed against 1.3's routed DEF (run
-r17), and the LEF abstract is byte for byte the one that a build of 1.3's release
-commit 77bc44b writes. The top's
-floorplan, grid and routing therefore need no change. The clock arrival at
-the port registers moved with the new tree (section Clocks and resets), so
-the top's clock balance to the block must be checked again with 1.4's
-Liberty views. The figures below are from run r17.
+Release 1.5 is implemented again from 1.4's RTL, constraints and bench, with
+a clock tree whose levels behind the root gate are built by the plan
+(specification, section Clocking). It re-issues every layer of the GDS and
+every view: LEF, netlist, Liberty, SPEF, SDC and the power views all replace
+1.4's. The ports, every pin's layer, shape and place, the pin order and the
+outline are 1.3's, which the sign-off command's frozen check confirmed
+against 1.3's routed DEF, and the LEF abstract is byte for byte the one that
+a build of 1.3's release commit 77bc44b writes. The top's floorplan, grid and
+routing therefore need no change. The clock arrival at the port registers
+moved again with the new tree (section Clocks and resets), so the top's clock
+balance to the block must be checked again with 1.5's Liberty views. The
+figures below are from run r22.
 
+Release 1.4 re-issued every layer and view with 1.3's ports, pins, outline and
+LEF abstract, and a clock tree planned for power.
 Release 1.3 was a change in metal on 1.2's routed block, which re-issued the
 GDS's routing and via layers and every view but the LEF. Release 1.2 was
 re-issued in full, with the ports, pins, pin order and outline of 1.1.
 
-The block holds 48 groups of spare cells (1,008 spares and 240 tie cells,
-all named ``spare_*``) for changes in metal only, two groups fewer than 1.2
-and 1.3, which is a listed miss of release 1.4. 1.3's function is now in
-the RTL, so 1.4 uses none of them. The spares are tied low, never toggle, are
-on no scan chain and have no clock, so the top sees them only as cells in the
-netlist and the GDS. A tool at the top should keep the spares: they carry the don't-touch
-flag in the block's database, and the netlist has no load on the outputs of
-those left. The specification's section Spare cells says how a change uses
-them.
+The block holds 50 groups of spare cells (1,050 spares and 250 tie cells,
+all named ``spare_*``) for changes in metal only, as 1.2 and 1.3 did. 1.3's
+function is in the RTL, so 1.5 uses none of them. The spares are tied low,
+never toggle, are on no scan chain and have no clock, so the top sees them
+only as cells in the netlist and the GDS. A tool at the top should keep the
+spares: they carry the don't-touch flag in the block's database, and the
+netlist has no load on the outputs of those left. The specification's section
+Spare cells says how a change uses them.
 
 .. list-table::
    :header-rows: 1
@@ -100,11 +101,12 @@ How the views are made and checked
      - The layout tool's timing model writer, one corner loaded per session,
        from the functional constraints without driving cells
      - ``make views_compare`` times each view in a wrapper and the block
-       flat with the same plain port constraints. In run r17 neither of
-       1.4's views reads more slack than the block at any of the 335 ports of
-       the west, east and south edges. The slow view reads up to 21.2 ps less
-       setup and 19.1 ps less hold slack, the fast view up to 15.1 and 11.4
-       ps less. The scan ports and the resets are not compared.
+       flat with the same plain port constraints. In run r22 neither of
+       1.5's views reads more slack than the block at any of the 335 ports of
+       the west, east and south edges. The slow view reads up to 28.4 ps less
+       setup and 20.6 ps less hold slack, the fast view up to 16.3 and 13.1
+       ps less (1.4: 21.2, 19.1, 15.1 and 11.4 ps). The scan ports and the
+       resets are not compared.
    * - SPEF
      - Extraction with the kit's rules, once per corner
      - The sign-off command extracts its own parasitics, and every net has
@@ -139,8 +141,8 @@ Stock DRC markers
 
 The sign-off command runs the kit's DRC deck on a sample of windows of the GDS
 and reports no error beyond the classes that stock ASAP7 blocks break too. Those
-markers stay in the GDS. In run r17 the sample held 95,654 of them, counted by
-``make drc_markers`` (1.3: 94,150 in r13).
+markers stay in the GDS. In run r22 the sample held 96,486 of them, counted by
+``make drc_markers`` (1.4: 95,654 in r17; 1.3: 94,150 in r13).
 
 .. list-table::
    :header-rows: 1
@@ -150,19 +152,19 @@ markers stay in the GDS. In run r17 the sample held 95,654 of them, counted by
      - Markers
      - Where
    * - V7.M8.AUX.2, V6.M7.AUX.2, V4.M5.AUX.2
-     - 58,925
+     - 60,472
      - Every one on the vias of the supply straps (M8, M7 and M5)
    * - V5.M6.AUX.2
-     - 12,847
-     - 1,748 on the vias under the M6 supply straps, the rest on signal vias
+     - 12,549
+     - 1,852 on the vias under the M6 supply straps, the rest on signal vias
    * - V2.M3.AUX.2
-     - 5,468
+     - 5,342
      - Every one in the supply via stacks that rise from the M2 rails
    * - M1.S.2, LIG.S.4-5, V0.S.1, LIG.LISD.S.7, LIG.SDT.S.8, V1.S.4
-     - 15,171
+     - 14,820
      - M1 and below, which only the cells and the row rails draw
    * - M4.S.5, M5.S.5, M4.S.3, M4.S.4
-     - 3,243
+     - 3,303
      - Spacing on the signal layers M4 and M5
 
 The deck ran on 98 of the die's 486 windows, so a full run at the top will
@@ -174,10 +176,10 @@ Clocks and resets
 
 ``core_clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz) are asynchronous and enter
 near the middle of the south edge. In scan shift both run at 100 MHz. The
-latest clock arrival inside the block is 286.4 ps at SS (run r17). The port
+latest clock arrival inside the block is 283.6 ps at SS (run r22). The port
 budgets of the constraints count from the mean clock arrival at the port
 registers, so the top must balance its own launching and capturing flops to
-it. That arrival moved with 1.4's clock tree:
+it. That arrival moved again with 1.5's clock tree:
 
 .. list-table:: Mean core_clk arrival at the port registers
    :header-rows: 1
@@ -186,26 +188,32 @@ it. That arrival moved with 1.4's clock tree:
      - 1.1 (r09)
      - 1.2 and 1.3
      - 1.4 (r17)
+     - 1.5 (r22)
    * - SS
      - 248.7 ps
      - 281.1 ps
      - 250.8 ps
+     - 234.9 ps
    * - TT
      - \-
      - 211.2 ps
      - 190.6 ps
+     - 178.4 ps
    * - FF
      - \-
      - 172.3 ps
      - 158.4 ps
+     - 147.5 ps
 
 1.3's TT and FF figures were read by the sign-off command's clocks check on
 1.3's layout rebuilt from 77bc44b (run r17's record), and its SS figure
 equals r13's.
 
-The 361 port registers lie within 17.4 ps of their mean at SS. The Liberty
-views carry the new arrival, and the comparison of the views with the block
-(above) was run again on 1.4.
+The 361 port registers lie within 27.1 ps of their mean at SS, 24.0 ps at TT
+and 22.1 ps at FF (1.4: 17.4 ps at SS), inside the sign-off limit of 50 ps:
+1.5's tree is balanced by structure rather than by delay. The Liberty views
+carry the new arrival, and the comparison of the views with the block (above)
+was run again on 1.5.
 
 ``reset_core_n`` and ``reset_cfg_n`` assert asynchronously and are released
 inside the block through its synchronizers. ``reset_core_n`` must be low for
@@ -226,9 +234,9 @@ constant (16-byte INCR bursts).
 
 Scan has eight chains: ``scan_in[6:0]`` and ``scan_out[6:0]`` shift on
 core_clk, and ``scan_in[7]`` and ``scan_out[7]`` on cfg_clk, with ``scan_en``
-high. In 1.4 the chains hold 2,178 to 2,180 flops on core_clk and 627 on
+high. In 1.5 the chains hold 2,178 to 2,180 flops on core_clk and 627 on
 cfg_clk, 15,875 in all, with 1.3's three flag flops as ordinary scan flops of
-the RTL, and no spare flop is on a chain (run r17). Each
+the RTL, and no spare flop is on a chain (run r22). Each
 scan flop has only an inverting output, so a chain inverts the pattern when
 its length plus its inverters is odd.
 
@@ -238,12 +246,12 @@ Power
 The block's supplies are VDD and VSS on the M9 straps. The grid assumes the
 SoC's bumps as 16 um pads on a 50 um pitch per rail, VDD pads at
 (12.5 + 50i, 12.5 + 50j) um from the block's origin and VSS pads 25 um further
-in both directions. At those pads the static drop is 1.15% on VDD and 1.60%
-on VSS (run r17), within the 3% per rail of the specification. A different bump
+in both directions. At those pads the static drop is 1.26% on VDD and 1.60%
+on VSS (run r22), within the 3% per rail of the specification. A different bump
 map at the top must be checked again, and any drop of the top's own grid adds
 to the block's.
 
-.. list-table:: Power of 1.4 in run r17, typical corner (TT)
+.. list-table:: Power of 1.5 in run r22, typical corner (TT)
    :header-rows: 1
    :widths: 26 22 26 26
 
@@ -252,24 +260,24 @@ to the block's.
      - Window
      - Activity
    * - Whole block, sign-off power check
-     - 114.7 mW: macros 98.4 mW, standard cells 16.3 mW, of which the clock
-       networks 5.58 mW (1.3: 117.5, 98.4, 19.1 and 8.34 mW)
+     - 114.2 mW: macros 98.4 mW, standard cells 15.8 mW, of which the clock
+       networks 5.05 mW (1.4: 114.7, 98.4, 16.3 and 5.58 mW)
      - The whole workload run, 64.9 us
      - The sign-off command's simulation of the routed netlist in
        ``+test=workload``
    * - Whole block, full load
-     - 46.9 mW: standard cells 18.0 mW, macros 28.9 mW
+     - 46.4 mW: standard cells 17.5 mW, macros 28.9 mW
      - Cycles 8,000 to 10,000 of the workload frame
      - ``hamilton_wrp_activity_load.vcd.gz``, report
        ``hamilton_wrp_power_load.rpt``
    * - Whole block, idle
-     - 1.92 mW: standard cells 0.63 mW, macros 1.29 mW
+     - 1.82 mW: standard cells 0.53 mW, macros 1.29 mW
      - 2,000 cycles enabled with no frame
      - ``hamilton_wrp_activity_idle.vcd.gz``, report
        ``hamilton_wrp_power_idle.rpt``
    * - Standard cells, full load and idle (``idle_power`` check)
-     - 17.96 mW and 0.629 mW, so idle is 3.5% of full load (1.3: 20.87 mW
-       and 0.698 mW)
+     - 17.47 mW and 0.535 mW, so idle is 3.1% of full load (1.4: 17.96 mW
+       and 0.629 mW)
      - The same two windows
      - The same two files
 

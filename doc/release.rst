@@ -2,6 +2,126 @@
 Hamilton-WRP release notes
 ==========================
 
+Release 1.5
+-----------
+
+Release 1.5 is a re-implementation of the block with 1.4's RTL, constraints
+and bench, whose job is a clock tree whose size is set by the plan on every
+placement of the block, with 1.2's 50 spare groups. The ports, pins, pin
+order and outline are 1.3's, and so is the LEF abstract, byte for byte. Every
+layer of the GDS and every other view is new.
+
+The cause of 1.4's miss was found first (run r20): on a placement with two
+more spare groups, 1.4's tree stage made 438 core_clk buffers where it had
+made 300, and 133 of the 138 extra buffers were leaves of the tree builder's
+clustering at the sinks; on 1.0's placement it made 385. From 1.5 the tree
+stage builds every level behind the root gate itself (specification, section
+Clocking): each stage gate that passes a leaf's load or wire is copied for
+each run of its registers along the scan chains, the registers on the root
+gate's net get leaf buffers cut the same way, and the levels above are cut by
+recursive bisection to the plan's fan-outs, so that their counts follow from
+the netlist alone. The builder builds only the two clock ports' trees. No
+gate is sized down, the slew repair holds every clock-network pin within
+60 ps at SS and the stage fails on one that is not, and each macro taps a net
+within 40 um of its clock pin. The same tree stage on the placements of 1.0,
+1.2, 1.4 and 1.5 gives 280 to 297 core_clk buffers, 6.1% apart, and 4.75 to
+4.88 mW estimated for both clocks.
+
+The closing run r22 (``runs/r22_closing.rst``) built the block from a clean
+checkout of commit a798eef, gave SIGNOFF PASS with the four planted faults
+and the clock power goal among its 29 checks, passed all nine own checks and
+wrote the record. Every target of the release is met, and the pending list
+is empty. The first closing run, r21, had passed the sign-off command but
+failed ``spare_cells``: the tree stage had taken the spare gates' don't-touch
+flag off, and the repairs sized them down (``runs/r21_spare_flag.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.2 (r11)
+     - 1.4 (r17)
+     - 1.5 (r22)
+   * - Setup at SS, hold at FF
+     - +66.1 ps, +4.2 ps
+     - +94.2 ps, +3.7 ps
+     - +72.2 ps, +4.6 ps
+   * - core_clk buffers
+     - 632
+     - 300
+     - 284
+   * - Clock power, workload, TT
+     - 8.34 mW
+     - 5.58 mW
+     - 5.05 mW
+   * - Power, workload, TT
+     - 117.48 mW
+     - 114.67 mW
+     - 114.19 mW
+   * - Latest clock arrival at SS
+     - 319.8 ps
+     - 286.4 ps
+     - 283.6 ps
+   * - Slowest register clock pin at TT
+     - 40.7 ps (1.3's layout)
+     - 42.7 ps
+     - 37.7 ps
+   * - Mean arrival at the port registers, SS and FF
+     - 281.1 ps, 172.3 ps
+     - 250.8 ps, 158.4 ps
+     - 234.9 ps, 147.5 ps
+   * - Hold buffers (SRAM, shift, other)
+     - 705, 145, 720
+     - 855, 194, 764
+     - 956, 160, 697
+   * - Spare groups, spares
+     - 50, 1,050
+     - 48, 1,008
+     - 50, 1,050
+   * - Placed cells, cell area
+     - 53,421, 10,505 um2
+     - 53,405, 10,145 um2
+     - 53,244, 10,106 um2
+   * - IR drop VDD, VSS
+     - 1.34%, 1.61%
+     - 1.15%, 1.60%
+     - 1.26%, 1.60%
+   * - SLVT share
+     - 4.4%
+     - 3.8%
+     - 3.0%
+   * - Idle power
+     - 3.3%
+     - 3.5%
+     - 3.1%
+   * - Throughput
+     - 967.6 Mpx/s per eye
+     - 967.6 Mpx/s per eye
+     - 967.6 Mpx/s per eye
+
+Setup at SS fell from +94.2 to +72.2 ps: the own levels are balanced by
+structure, not by delay, and the tree's skew is about twice 1.4's. Two
+classes of hold buffers are more than a tenth over 1.2's, both because of
+where the own levels put the clocks at FF (specification, section
+Clocking). Into the SRAMs (+36%), each
+macro's clock leads its input registers at FF by 7 to 21 ps, midway between
+early and late arrival, against 18 to 28 ps in 1.2 and 5 to 22 ps in 1.4
+(tree stage estimates): the taps take the level of the tree whose arrival
+best fits the aim at SS, and on the own levels that is the second, whose
+nets arrive later than 1.2's taps. On the shift links (+10%), fewer links
+cross from one leaf net to another (1,303 against 1,626), but the capture
+clock's lead at FF reaches 54.3 ps against 36.2 ps in 1.2. The other paths
+are 3% under 1.2's.
+
+What 1.5 leaves open: the tree's skew and the macros' lead at FF above. The
+own levels are not balanced by delay, and a trial of balancing by size
+gained little (run r20). The four-placement comparison rests on the tree
+stage's estimates with placement parasitics: power with every clock net
+toggling and every gate open, which read 4 to 8% under the workload (5.0%
+in r22), and counts that the plan fixes by construction. Mutants were 29 of
+30 and 20 of 20, number 5 surviving as before.
+
 Release 1.4
 -----------
 

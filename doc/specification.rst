@@ -1030,8 +1030,9 @@ this approach. One group gives two, and the nearest few groups to the AXI
 registers a handful, so a gating of a few data bits can be made in metal, but
 not 1.1's 128. A change of that width still needs new base layers. In run r11
 the block holds 50 groups, 1,050 spares and 250 tie cells, 2.4% of its
-53,421 standard cells. In 1.4 (run r17) it holds 48 groups, 1,008 spares
-and 240 tie cells, 2.3% of 53,405.
+53,421 standard cells. In 1.4 (run r17) it held 48 groups, 1,008 spares
+and 240 tie cells, 2.3% of 53,405. In 1.5 (run r22) it holds 50 groups,
+1,050 spares and 250 tie cells again.
 
 Where the groups sit
 --------------------
@@ -1044,12 +1045,15 @@ ports are left out, since they reach nearly every flop. It then adds groups
 one at a time, each where it reaches the most bins of logic not yet within 24
 um of a group, until every bin is reached. The 24 um leaves room inside the
 limit of 30 um (Manhattan, from a cell's centre to a group's centre) for the
-bin's size, the group's size and legalization.  On 1.4's placement the cover needed 48
-groups, two fewer than 1.2's 50, so the block holds 1,008 spares. The own
-check ``spare_cells`` asks for 50 full groups and fails on 1.4, which is a
-listed miss: a floor of 50 groups moved the placement enough to change the
-clock tree, and none of the three trees tried on it met the clock targets
-(run r15). A group is set down as a block
+bin's size, the group's size and legalization. On 1.4's placement the cover
+needed 48 groups, two fewer than 1.2's 50. From 1.5 the stage holds the
+stock at ``spare_min_groups`` (50) whatever the cover needs: each further
+group goes to the bin of logic farthest from every group, the fullest bin on
+a tie. On 1.5's placement the cover needs 48 groups and the floor adds two.
+The own check ``spare_cells`` asks for 50 full groups. In 1.4 the floor was
+left out, because it moved the placement around the new groups enough to
+change 1.4's clock tree (run r15); 1.5's tree keeps its size on that
+placement (section Clocking). A group is set down as a block
 of four rows around its centre, each tie cell ahead of the cells it feeds, and
 detailed placement legalizes it with the rest. In run r11 the farthest cell of
 the function lay 26.5 um from a full group, and no cell had to be listed for
@@ -1441,9 +1445,12 @@ Clocking
 Both clocks enter at the middle of the south edge. core_clk passes the root
 gate (``u_root_gate``) at its entry and, for most registers, one stage gate
 behind it. cfg_clk clocks 629 registers, 241 of them behind the register
-port's 16 stage gates, with a small tree of its own. The core_clk tree is
-planned from the registers behind each clock gate, and the figures below are
-from the tree stage of run r17 unless marked otherwise.
+port's 16 stage gates, with a small tree of its own. From release 1.5 every
+level of the core_clk tree behind the root gate is built by the tree stage's
+own script from the plan below, and the tree builder builds only the trees
+of the two clock ports' nets: the ungated branch of core_clk, to the root
+gate and the registers ahead of it, and cfg_clk. The figures below are from
+the tree stage of run r22 unless marked otherwise.
 
 Clock gates of core_clk
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1455,100 +1462,101 @@ activity, the counters, the root gate's control and the status responder),
 1,189 hang directly on the root gate's net with the ten macros, and 13,980
 sit behind 977 stage gates. 961 of these gates are behind the root gate and
 16 on the ungated net. A stage gate has 14.3 registers on average and 16 at
-most. The tree stage lists every gate with its registers, place, wire and load
-in ``reports/4_1_clock_gates.txt``; by unit:
+most. The tree stage lists every gate with its registers, place, wire, load
+and the number of runs it drives in ``reports/4_1_clock_gates.txt``, and
+every copy in ``reports/4_1_clock_copies.txt``; by unit:
 
-.. list-table:: Stage gates of core_clk by unit (run r17)
+.. list-table:: Stage gates of core_clk by unit (run r22)
    :header-rows: 1
    :widths: 34 11 12 11 32
 
    * - Unit
      - Gates
      - Registers
-     - Leaf gates
+     - Copies
      - Where they stand (x, y in um)
    * - Read crossbar
      - 320
      - 4,800
-     - 312
+     - 5
      - Below the bank row, 124 to 219, 56 to 96
    * - Fill unit
      - 158
      - 2,192
-     - 123
+     - 26
      - West half and the macro channels, 64 to 113, 20 to 156
    * - Tile tags
      - 131
      - 1,704
-     - 54
+     - 6
      - South middle, 146 to 169, 25 to 48
    * - Front end (walker, mesh fetch and stores, interpolators)
      - 113
      - 1,597
-     - 111
+     - 2
      - West, 23 to 76, 41 to 123
    * - Bank registers and delivery queues
      - 72
      - 1,024
-     - 70
+     - 0
      - Below the banks, 104 to 206, 69 to 104
    * - AXI read master
      - 51
      - 748
-     - 41
+     - 10
      - West edge, 21 to 25, 28 to 119
    * - Source cache control (arbiter, tile queues)
      - 41
      - 617
-     - 34
+     - 7
      - South middle, 118 to 196, 29 to 54
    * - Footprints
      - 30
      - 392
-     - 28
+     - 2
      - Middle, 106 to 119, 29 to 46
    * - Filters
      - 28
      - 404
-     - 28
+     - 0
      - East, 197 to 231, 29 to 72
    * - Output queues
      - 16
      - 256
-     - 16
+     - 0
      - East edge, 227 to 244, 37 to 53
    * - Frame control
      - 16
      - 241
-     - 15
+     - 0
      - South-west, 25 to 47, 14 to 35
    * - Top level
      - 1
      - 5
-     - 1
+     - 0
      - 66, 54
    * - Total
      - 977
      - 13,980
-     - 833
+     - 58
      -
 
-The places are the 10th and 90th percentiles of the gates' x and y. Most gates
+The places are the 10th and 90th percentiles of the gates' x and y as
+placed, before the tree stage moves each gate to its registers. Most gates
 hold their registers within a few tens of microns. The exceptions are the tag
-registers, whose gates' registers spread along the south edge (a spanning
-tree of 53 um at the median), and the fill unit's write data, which runs
-through the channels between the banks.
+registers, whose gates' registers spread along the south edge, and the fill
+unit's write data, which runs through the channels between the banks.
 
 The leaf and its load
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command holds the slew at every register's clock pin to 60 ps at
-the typical corner. The flow holds the same 60 ps at SS, which is tighter,
-and sizes the leaves for it. A slow edge costs most at SS, where the
-insertion delay and its derate take setup time, and the same load gives a
-sharper edge at TT, so a leaf sized at SS leaves the sign-off limit about a
-third of its value for the routed wire, which reads longer than the
-placement estimate. In r17 the slowest clock pin read 42.7 ps at TT.
+the typical corner. The flow holds the same 60 ps at SS on every pin of the
+clock networks, which is tighter, and sizes the leaves for it. A slow edge
+costs most at SS, where the insertion delay and its derate take setup time,
+and the same load gives a sharper edge at TT, so a leaf sized at SS leaves
+the sign-off limit about a third of its value for the routed wire, which
+reads longer than the placement estimate.
 
 The loads follow from the Liberty tables at SS with a 40 ps edge at the
 driver's input:
@@ -1577,116 +1585,146 @@ driver's input:
 
 A register's clock pin is 0.46 fF at SS (SDFHx1), and clock wire is
 estimated at 0.17 fF/um, the M5 value that the flow uses for clock nets (the
-upper levels route on M4 to M7). A cluster of 24 registers then has 11 fF of
-pins, which leaves a BUFx4 about 10 fF, or 60 um, of wire. The builder's
-clusters are therefore at most 24 sinks across at most 60 um, and a cluster
-at those bounds gets a BUFx6f, since the builder sizes each cell by its load.
+upper levels route on M4 to M7). A leaf, a stage gate or a leaf buffer with
+its registers, holds at most 17 fF of pins and wire, under the ICGx4's
+18.7 fF at SS, and a spanning tree of at most 50 um from its place. The wire
+bound stops a driver of few registers spread across a channel from driving a
+long wire, whose own resistance would slow the edge at the far registers
+more than the load estimate shows. A typical gate of 15 registers has 6.9 fF
+of pins and a tree of about 25 um (4.3 fF).
 
-A stage gate whose registers lie close together drives them itself, as a
-leaf, and needs no buffer behind it. The tree stage keeps a gate as a leaf
-when its registers' pins and a spanning tree over the gate and its registers
-come to at most 17 fF, under the ICGx4's 18.7 fF at SS, and that tree is at
-most 50 um long. The wire bound stops a gate of few registers spread across a
-channel from driving a long wire, whose own resistance would slow the edge
-at the far registers more than the load estimate shows. A typical gate of 15
-registers has 6.9 fF of pins and a tree of about 25 um (4.3 fF). 833 of the
-977 stage gates are leaves. The builder copies each of the other 144 gates
-for each cluster of its registers, so that no long wire runs behind a gate,
-and it balances every gate, leaf or not, by the gate's own delay.
+Every gate keeps the ICGx4 that synthesis gave it, and the tree stage sizes
+no gate down. A gate whose registers pass the leaf's load or wire is copied:
+its registers, in their order along the scan chains, are cut into runs that
+each stay within the leaf, and each run after the first gets a copy of the
+gate on the same clock, enable and test enable. Every gate and copy then
+moves to the middle of its run's registers. In r22 57 of the 993 gates of
+both clocks were copied, with 58 copies, where 1.4's builder made 214.
+The 1,189 registers on the root gate's own net are cut into runs in the same
+way, and each run gets a BUFx4 as its leaf buffer (77 in r22).
 
-Levels, cells and wires
-~~~~~~~~~~~~~~~~~~~~~~~
+Because a run follows the chain, the shift link from one register to the
+next stays on one clock net wherever the chain stays within one gate's
+registers. In r22 1,303 of the 15,867 shift links cross from one leaf net to
+another, against 1,844 with 1.4's tree and 1,626 with 1.2's, which copied
+gates by place and not by chain. The chains are not stitched again after the
+tree, since the scan shift check and the floorplan check read the chains as
+stitched before placement.
 
-.. list-table:: Levels of the core_clk tree (run r17, tree stage)
+Levels behind the root gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Above the leaf drivers the tree stage builds each level by recursive
+bisection: a level's nodes are cut in two along the longer side of their box,
+in proportion to the number of groups each side gets, until every group holds
+the level's fan-out at most, and each group gets one buffer at the middle of
+its box. Gates and leaf buffers are grouped apart on the first level, so that
+the drivers of a group are of one kind and load. The counts follow from the
+number of nodes and the fan-outs alone, not from where the nodes lie:
+
+.. list-table:: Levels of the core_clk tree behind the root gate
    :header-rows: 1
-   :widths: 22 14 64
+   :widths: 16 12 18 54
 
-   * - Branch
-     - Buffers
-     - Levels and cells
-   * - Ungated, from the clock pin
-     - 26
-     - Three buffers carry the whole clock to the root gate (BUFx12, BUFx24
-       and BUFx12), and four more levels of BUFx4 and BUFx8 reach the 81
-       ungated registers and 16 gates.
-   * - Root, behind the root gate
-     - 78
-     - Three levels: 3 buffers (BUFx12, BUFx6f), 23 (BUFx12, BUFx8, BUFx6f)
-       and 52 (BUFx6f, BUFx4), driving the stage gates, the 1,189 registers
-       on the root net and the macro taps.
-   * - Stage, behind a copied gate
-     - 176
-     - Up to three levels (22, 57 and 97 buffers), mostly BUFx12 at the
-       second level and BUFx6f and BUFx4 at the leaves.
+   * - Level
+     - Fan-out
+     - Buffers in r22
+     - Load, cells and reason
+   * - Leaf buffers
+     - one run
+     - 77
+     - BUFx4 for each run of the 1,189 registers on the root net
+   * - First
+     - 8
+     - 145 (128 over gates, 17 over leaf buffers)
+     - Eight gate clock pins (2.2 fF each) and their wire: 81 BUFx6f, 49
+       BUFx8, 11 BUFx4 and 4 BUFx12. A group that reaches more than 50 um
+       from its buffer is halved.
+   * - Second
+     - 8
+     - 19
+     - Eight first-level buffers across about 60 um; a group that reaches
+       more than 60 um is halved. 7 BUFx6f, 10 BUFx8, a BUFx12 and a
+       BUFx16f.
+   * - Third
+     - 6
+     - 4
+     - One buffer a quadrant, moved a quarter of the way toward the root
+       buffer, which shares the longest wire between the two levels
+       (clock_root_pull). BUFx8 to BUFx24.
+   * - Root buffer
+     - 4
+     - 1
+     - A BUFx16f at the middle of the four quadrant buffers, with the root
+       gate moved beside it, so that the root gate's own net is short
    * - Macro taps
+     - \-
      - 20
-     - Two BUFx6f for each macro, as below.
+     - Two BUFx6f for each macro, below
 
+Each buffer is first picked by its group's estimated load (BUFx4 to 15 fF,
+BUFx6f to 22, BUFx8 to 30, BUFx12 to 45, BUFx16f to 70, BUFx24 above).
 Every buffer is SLVT, which takes about 40 ps off the insertion delay at SS
-against LVT for about 300 cells, a small share of the SLVT budget. The root
-buffer is a BUFx12, and the builder picks BUFx4, BUFx6f, BUFx8 and BUFx12 by
-load. Its stage gates and their copies it sizes the same way from the kit's
-ICG cells: after the tree there are 1,208 gates of both clocks, 214 of them
-copies, mostly ICGx3 (681) with 117 in SLVT. No inverter is used, so every
-level keeps the clock's polarity.
+against LVT for about 300 cells, a small share of the SLVT budget. No
+inverter is used, so every level keeps the clock's polarity.
 
-The builder holds the registers' clock pins to the slew aim, but not the
-inputs of the stage gates or of its own buffers, and it takes a leaf gate as
-it stands. After the tree, every driver in the clock network whose load sees
-an edge slower than 60 ps at SS is given the next size of its kind, up to
-BUFx24 for buffers and through ICGx5 to ICGx8DC for gates, in up to four
-rounds. In r17 the rounds resized 161, 34, 7 and 3 drivers. The gates'
-list starts at ICGx3, so a gate that the builder sized to ICGx1 or ICGx2
-cannot be enlarged. In r17 no register behind such a gate broke the sign-off
-limit, but with a looser skew bound 41 did (run r18), and with the whole
-family of gates in the list the repair enlarged so many cells that the clock
-power rose by about a third (run r15). This is a weakness of the repair.
+The levels are as deep on every branch, but they are not balanced by delay:
+groups of one count differ in their wire, and a gate's delay follows its
+load. The tree's own skew at SS, as the builder reports it after the ports'
+trees are built, is 51 to 70 ps on the four placements of run r20, against
+27 to 29 ps for 1.4's tree. A trial that resized the levels' buffers to
+balance their groups' arrivals narrowed the spread by 4 ps only, raised the
+power and broke the slew aim, and was dropped (run r20). The skew costs setup
+slack at SS (+72.2 ps at sign-off in run r22 against +94.2 ps in 1.4) and some
+hold buffers, below.
 
-Clock nets are estimated at the M5 values during the tree stage and route on
-M4 to M7, with the short ends to the pins on M2 and M3. The upper half of the
-tree's levels gets the builder's non-default rule of double spacing, which
-keeps their coupling down on the longest wires. Nets at the registers get no
-rule, since they are short and many.
+The builder on the ports' nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Builder settings
-~~~~~~~~~~~~~~~~
+The builder builds the tree of core_clk's port net to the root gate, the 81
+ungated registers and 16 gates, and the tree of cfg_clk, each balanced by the
+time behind the gates on it, the root gate's whole tree included. While it
+runs, every gate and every buffer of the own levels is held at its size, so
+that no gate gets a size that the slew repair's list lacks; the spare gates
+keep the spare stage's own flag throughout (run r21). After it, the
+first buffer of each port's tree moves beside the port's pin. The ungated
+branch holds 18 to 26 buffers on the four placements, 3 to 6 of them chains
+that delay the ungated registers to the root gate's registers.
 
-Each setting of the tree builder that bears on the tree's size is given
-explicitly in the clock tree stage. Every figure comes from the derivation
-above or has its reason here:
-
-.. list-table::
+.. list-table:: Settings of the builder
    :header-rows: 1
    :widths: 28 16 56
 
    * - Setting
      - Value
      - Reason
+   * - Nets
+     - the two clock ports' nets
+     - Behind the root gate the tree is the script's. With the root gate's
+       net named, the builder built nothing, since it takes only registers
+       and gates for sinks (run r20).
    * - Root buffer
      - BUFx12 (SLVT)
-     - Drives the first level across the block
+     - Drives the first level of each port's tree
    * - Buffer list
      - BUFx4, BUFx6f, BUFx8, BUFx12 (SLVT)
      - Sized by load. Larger cells are left to the slew repair.
    * - Sink cluster size and diameter
      - 24, 60 um
-     - The BUFx4 leaf at SS, above
+     - A BUFx4 leaf at SS: a cluster of 24 registers has 11 fF of pins,
+       which leaves a BUFx4 about 10 fF, or 60 um, of wire
    * - Distance between buffers
      - 100 um
-     - About a third of the die's width, so the upper levels cross the block
-       in few hops, each a buffer that toggles every cycle
+     - About a third of the die's width
    * - Skew bound
      - 30 ps
-     - The builder would otherwise spend skew on timing. At 30 ps its own
-       skew is 26.6 ps. A bound of 40 ps gave fewer buffers, but the builder
-       then sized most gates down to ICGx2 and the routed clock slew broke
-       the sign-off limit (run r18).
+     - The builder would otherwise spend skew on timing
    * - Slew aim
      - 60 ps
      - The leaf at SS, above
    * - Non-default rule
      - upper half of the levels
-     - Double spacing on the long upper wires, as above
+     - Double spacing on the builder's upper wires
    * - Useful skew, intended skew, latency for late inputs
      - none
      - The plan has no skewed register. The port budgets count from the
@@ -1694,14 +1732,13 @@ above or has its reason here:
        move.
    * - Inverters
      - none
-     - One polarity throughout, so no stage of the tree can be taken for a
-       divided clock
+     - One polarity throughout
    * - Gate copies
-     - allowed
-     - The 144 stage gates that are not leaves are copied per cluster
+     - none
+     - The stage gates are copied by the tree stage, above
    * - Leaf gates
-     - 833 of 977
-     - By load and wire, above
+     - the gates on the ports' nets
+     - Taken as they stand and balanced by their own delay
    * - Wire parasitics
      - M5 for clock nets
      - The layers where the upper levels route, in place of the platform's
@@ -1711,71 +1748,192 @@ The builder's other settings are left at their defaults. The tools notes
 (``tools/README.rst``) give, for the builder in use, the reason why each of
 them leaves the tree's size to the settings above.
 
+Edges in the clock networks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the tree, with every cell at a legal place, every driver in the clock
+networks whose load sees an edge slower than 55 ps at SS is given the next
+size of its kind, up to BUFx24 for buffers and through ICGx5 to ICGx8DC for
+gates, in rounds until a round resizes nothing. Since no gate is smaller than
+ICGx4, every size that a gate can have is in that list. The aim lies 5 ps
+under the limit for the last legalization. The stage then measures every
+input pin of both clock networks at SS, from each clock port through the
+buffers and gates to the registers and macros, and fails if one is slower
+than 60 ps. In r22 the rounds resized 20, 12, 7, 5 and 2 drivers, five gates
+ended as ICGx5 and the rest as ICGx4, and the slowest of 17,251 pins read
+59.4 ps at SS.
+
+Clock nets are estimated at the M5 values during the tree stage and route on
+M4 to M7, with the short ends to the pins on M2 and M3. The own levels'
+wires get no non-default rule: their longest nets, between the root buffer
+and the quadrant buffers, reach about 80 um.
+
 Macro clock taps
 ~~~~~~~~~~~~~~~~
 
 The macros' clock pins skip the stage gates, as in earlier releases. Once the
-tree stands, each SRAM clock pin is hung through two BUFx6f on the tree net,
-behind the root gate and no stage gate, whose arrival at SS best fits a point
-35 ps ahead of the registers that drive the macro's inputs, and never after
-them. An early macro clock eases hold into the macros and gives the read more
-time. In r17 the macros were clocked 22 to 39 ps ahead of those registers at
-SS. The tree builder alone had put them 10 to 20 ps late (run r03).
+tree stands, each SRAM clock pin is hung through two BUFx6f on a net of the
+tree, behind the root gate and no stage gate. The net must lie within 40 um
+of the macro's clock pin and clock the macro, with the two buffers and their
+wire (60 ps and 0.4 ps/um at SS), no later than the registers that drive
+its inputs; among those, it is the one whose arrival best fits a point 35 ps
+ahead of those registers, with a cost of 0.2 ps/um for the distance. Where
+no net within 40 um clocks the macro early enough, the nearest net anywhere
+that does is taken, and the stage's log names the macro and the distance;
+where none does, the stage fails. In r22 every tap was within the bound.
+
+The tree report gives each macro's clock lead over its input registers,
+midway between early and late arrival, at SS and at FF (``make
+clock_report``). In r22 the leads are 13 to 31 ps at SS and 7 to 21 ps at
+FF. The lead at FF is what hold into the macros gets from the tree, and it
+is smaller than the aim at SS because the own levels reach the macros' taps
+with less delay at FF than the gates' branches.
 
 Plan and result
 ~~~~~~~~~~~~~~~
 
-The plan's figures were estimated at the tree stage, on the tree stage's own
-database with placement parasitics, before the block was routed. Clock power
+The plan's figures are estimated at the tree stage, on the tree stage's own
+database with placement parasitics, before the block is routed. Clock power
 is estimated there at TT with every clock net toggling every cycle and every
-gate open, which read 5 to 8% under the sign-off command's workload figure on
-1.0's and 1.2's trees, and the latest arrival read 6 to 19 ps above the
-routed figure. ``make clock_report`` writes these estimates.
+gate open, which read 4 to 8% under the sign-off command's workload figure
+on 1.0's, 1.2's and 1.4's trees (1.4: 5.350 against 5.576 mW), and the
+latest arrival reads about 10 to 20 ps above the routed figure. ``make
+clock_report`` writes these estimates.
 
-.. list-table:: The core_clk tree, predicted and built
+The plan predicts the count by branch from the netlist alone: 1,189 registers
+on the root net at about 15 a run give about 80 leaf buffers; 977 stage gates
+with about 60 copies and the leaf buffers give about 140 first-level
+buffers, 18 second-level, 3 or 4 third-level and one root buffer; the
+builder's ungated branch, about 20 buffers as in 1.4; and 20 macro taps:
+
+.. list-table:: core_clk buffers by branch, plan against the tree stage on four placements (runs r20 and r22)
    :header-rows: 1
-   :widths: 30 22 16 16 16
+   :widths: 26 12 12 12 12 12 14
 
-   * - Figure
-     - Plan (tree stage)
-     - 1.4 (r17)
-     - 1.3 (r13)
-     - 1.2 (r11)
-   * - core_clk buffers, macro taps included
-     - 300
-     - 300
-     - 632
-     - 632
-   * - Clock power, workload, TT
-     - 5.35 mW estimated for both clocks, so 5.6 to 5.8 mW
-     - 5.58 mW
-     - 8.34 mW
-     - 8.34 mW
-   * - Latest arrival at SS
-     - 305.3 ps estimated, so 286 to 299 ps
-     - 286.4 ps
-     - 319.8 ps
-     - 319.8 ps
-   * - Mean arrival at the port registers, SS
-     - 271.8 ps estimated
-     - 250.8 ps
-     - 281.1 ps
-     - 281.1 ps
+   * - Branch
+     - Plan
+     - 1.0
+     - 1.2
+     - 1.4
+     - 1.5 (r22)
+     - 1.4's tree on 1.5
+   * - Leaf buffers
+     - 80
+     - 79
+     - 72
+     - 77
+     - 77
+     - \-
+   * - First level
+     - 140
+     - 148
+     - 144
+     - 145
+     - 145
+     - \-
+   * - Second, third and root
+     - 22 to 23
+     - 24
+     - 22
+     - 24
+     - 24
+     - \-
+   * - Own levels together (root branch)
+     - about 243
+     - 251
+     - 238
+     - 246
+     - 246
+     - 134 root, 260 stage
+   * - Ungated branch (builder)
+     - about 20
+     - 26
+     - 22
+     - 25
+     - 18
+     - 24
+   * - Macro taps
+     - 20
+     - 20
+     - 20
+     - 20
+     - 20
+     - 20
+   * - Total
+     - about 283
+     - 297
+     - 280
+     - 291
+     - 284
+     - 438
+   * - Both clocks' power, estimate
+     - under 5.45 mW
+     - 4.76 mW
+     - 4.75 mW
+     - 4.88 mW
+     - 4.81 mW
+     - 5.76 mW
 
-The built tree's power came in 0.4% under the predicted range, and its
-latest arrival at the low end of its range.
+The placements are those of 1.0 (a build of 787bc81), 1.2 (dec4f3d), 1.4
+(6059381, run r17's) and 1.5 itself, each built with its own commit's
+scripts, and the tree is this release's tree stage on a copy of each. The
+counts by level are from the trial copies of run r20, which stop after the
+slew repair; the totals and the power are those of the full stage in run
+r22's own check, and the totals agree. The
+counts lie within 6.1% of each other, highest against lowest, and every
+estimate is under 5.45 mW, the estimate of 1.0's tree, whose sign-off figure
+was 5.89 mW. The own check ``clock_placements`` repeats this comparison in
+every sign-off run; it fails on 1.4's tree on 1.5's placement (438 buffers,
+5.76 mW).
 
-The same clock tree stage on release 1.2's placement, built from its own
-commit, gives 289 core_clk buffers and 5.24 mW, within 4% and 0.2% of 1.4's
-tree (own check ``clock_placements``). 1.2's own tree stage on that placement
-gave 632 buffers and 7.83 mW, estimated the same way.
+Why 1.4's tree followed the placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The agreement does not hold for every placement. On 1.0's placement the tree
-has 385 buffers, and on a placement of 1.4 with two more spare groups, which
-moved cells only around those groups, it had 438 buffers and 5.76 mW
-estimated for both clocks (run r15). The builder's clustering and balancing
-follow small changes of the placement, so a later placement of this block
-must be judged at the tree stage again before it is routed.
+The tree report classes each buffer by what it drives: a leaf drives
+registers, macros or gates and no buffer (the builder's clustering at the
+sinks); a chain drives one buffer and nothing else (delay inserted to balance
+a branch, or a repeater); an upper buffer drives several cells of the tree.
+On the placements of run r17 (A), of 1.4 with two more spare groups (C) and
+of 1.0 (D), 1.4's tree stage gave:
+
+.. list-table:: 1.4's tree by what made its buffers (run r20)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Buffers
+     - A, 300
+     - C, 438
+     - D, 385
+   * - Leaves (ungated, root, stage)
+     - 213 (17, 59, 137)
+     - 346 (16, 110, 220)
+     - 267 (19, 139, 109)
+   * - Leaves with 1 to 4 sinks
+     - 84
+     - 223
+     - 99
+   * - Upper (ungated, root, stage)
+     - 64 (6, 19, 39)
+     - 69 (5, 24, 40)
+     - 78 (7, 39, 32)
+   * - Chains (ungated, root, stage)
+     - 3 (3, 0, 0)
+     - 3 (3, 0, 0)
+     - 20 (19, 1, 0)
+   * - Macro taps
+     - 20
+     - 20
+     - 20
+
+The 138 buffers that C has over A are 133 leaves and 5 upper buffers: the
+builder cut the registers and gates of the same netlist into 356 leaf
+clusters of 5.6 sinks against 223 of 9.3, 223 of them with four sinks or
+fewer. On D the 85 extra buffers are 54 leaves, 14 upper buffers and 17
+chains that delay the ungated branch. The builder's gate copies and the slew
+repair's resizing add no buffer (214 copies and 161, 34, 7 and 3 resizes on
+A). The cause is the builder's clustering at the sinks, which the builder's
+settings did not hold on any placement (run r15), so 1.5 takes that level and
+every level above it out of the builder's hands.
 
 Hold repair
 ~~~~~~~~~~~
@@ -1805,21 +1963,26 @@ their chains end:
      - 1.1 (r09)
      - 1.2 (r11)
      - 1.4 (r17)
+     - 1.5 (r22)
    * - Into the SRAMs
      - 2,332
      - 705
      - 855
+     - 956
    * - Shift links
      - 416
      - 145
      - 194
+     - 160
    * - Other functional paths
      - 1,339
      - 720
      - 764
+     - 697
    * - Total
      - 4,087
      - 1,570
+     - 1,813
      - 1,813
 
 The SRAM inputs need the most. The macro's model asks for 50 ps of hold at
@@ -1835,7 +1998,7 @@ at every corner. Paths between registers meet the hold margin nearly
 everywhere, since their launch and capture share the tree's lower branches.
 
 In 1.4 two classes grew by more than a tenth, both because of where the new
-tree puts its clocks at FF. We compared 1.2's and 1.4's routed blocks at FF
+tree puts its clocks at FF. 1.2's and 1.4's routed blocks were compared at FF
 with their extracted parasitics and the derates, in a short timing session on
 each. Into the SRAMs (+21%, 835 input pins buffered against 694), each
 macro's late clock arrival lies 0 to 16 ps after the mean early arrival of the
@@ -1848,6 +2011,25 @@ against 142), the builder's gate copies split some gates' registers between
 leaves: 1,844 links cross from one leaf net to another, against 1,626 in 1.2,
 and the capture clock's lead over the launch reaches 43.0 ps against 33.3
 ps. The other functional paths grew by 6%.
+
+In 1.5 two classes are more than a tenth over 1.2's. Into the SRAMs, +36%
+(956 against 705): the tree report's lead of each macro's clock over its
+input registers, midway between early and late arrival on the tree stage's
+database, is 7 to 21 ps at FF in 1.5 (11.5 ps on average), against 18 to
+28 ps in 1.2 (23.8 ps) and 5 to 22 ps in 1.4 (16.8 ps). The taps choose
+among the tree's levels the net that best fits the aim of 35 ps at SS. The
+own levels' buffers drive their nets at 170 to 189 ps (second level) and 131
+to 139 ps (third level) at SS, so the nearest fit is the second level, which
+gives 13 to 31 ps at SS, and the third would lead by about 40 ps more than
+the aim. So the macros lead their registers by less at FF and more of their
+inputs fall under the 15 ps margin. On the shift links, +10% (160 against
+145): the gate copies follow the chains, and 1,303 links cross from one leaf
+net to another against 1,626 in 1.2, but the own levels are not balanced by
+delay, so the capture clock's late arrival leads the launch clock's early
+arrival at FF by up to 54.3 ps on those links, against 36.2 ps in 1.2 and
+46.6 ps in 1.4 (tree stage databases, placement parasitics); 942 links lead
+by more than 20 ps against 1,427 in 1.2. Fewer links miss, and those that do
+miss by more. The other paths are 3% under 1.2's.
 
 The kit's hold buffers (HB1xp67 to HB4xp67) are barred by the don't-use
 list's ``*xp*`` pattern. Hold misses only appear once the tree is built, so
@@ -2105,8 +2287,8 @@ shapes, pin order and outline with the previous release's routed DEF by the
 sign-off command's frozen check (``make pins_frozen PINS_BASE=FOLDER``, with
 the routed build folder of a build of that release's commit). It is run once
 for each new implementation, since ``make signoff`` does not rebuild earlier
-releases. For 1.4 it compared with 1.3's routed DEF, from a build of
-77bc44b.
+releases. For 1.4 and for 1.5 it compared with 1.3's routed DEF, from a
+build of 77bc44b.
 
 Releases
 --------
@@ -2142,3 +2324,10 @@ Release 1.4 carries 1.3's function in the RTL and is implemented again from
 it, as 1.2 was, with a clock tree planned for power (section Clocking). The
 ports, pins, pin order and outline are 1.3's. The faults of 1.3's bench are
 planted against the RTL itself, and the bench is 1.3's.
+
+Release 1.5 has 1.4's RTL, constraints and bench and is implemented again,
+with the levels of the clock tree behind the root gate built by the tree
+stage's script from the plan, so that the tree's size follows the netlist and
+not the placement, and with the spare stage held at 50 groups (sections
+Clocking and Spare cells). The ports, pins, pin order, outline and LEF
+abstract are 1.3's.
