@@ -34,6 +34,11 @@ wrote the record. Every target of the release is met, and the pending list
 is empty. The first closing run, r21, had passed the sign-off command but
 failed ``spare_cells``: the tree stage had taken the spare gates' don't-touch
 flag off, and the repairs sized them down (``runs/r21_spare_flag.rst``).
+The release run r23 (``runs/r23_release.rst``), ``make signoff
+SIGNOFF_RELEASE=1`` on a clean checkout of the release commit 04c7ab3 into an
+empty build folder, gave SIGNOFF PASS under the release bars with the record
+among its 30 checks, rebuilt r22's netlists, layout and views byte for byte,
+and passed all nine own checks. Release 1.5 is signed off.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Runs
 
 One row per layout run that decided something. WNS and TNS are setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold is at FF, both as
-the sign-off command reads them where it ran (r03 to r09, r11 to r14, r16 to r19, r21 to r22) and as the flow
+the sign-off command reads them where it ran (r03 to r09, r11 to r14, r16 to r19, r21 to r23) and as the flow
 reads them otherwise; a positive WNS is the worst slack. Cells and area are the
 sign-off command's placed cells and standard-cell area, without macros, taps
 or fill. A dash means the stage was not reached or the figure was not
@@ -267,3 +267,15 @@ measured.
      - 53,244
      - 10,106
      - ``r22_closing.rst``
+   * - r23
+     - 04c7ab3
+     - release run from a clean checkout, SIGNOFF PASS under the release
+       bars; own checks 9 of 9
+     - +72.2
+     - 0.0
+     - +4.6
+     - 0
+     - 0
+     - 53,244
+     - 10,106
+     - ``r23_release.rst``
