@@ -1,7 +1,7 @@
 # Hamilton-WRP, functional mode (ps, fF)
 
 # Clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period 833 [get_ports core_clk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -71,14 +71,14 @@ set_output_delay {*}$cfg_edge -min 0 [get_ports {scan_out[7]}]
 # synchronizer in each domain, and reset_core_n also enters a two-flop
 # synchronizer on cfg_clk. The bound keeps the reset wires within a core_clk
 # period, and the release has no hold relation to either clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports reset_*]
+set_max_delay 833 -ignore_clock_latency -from [get_ports reset_*]
 set_false_path -hold -from [get_ports reset_*]
 
 # Crossings between core_clk and cfg_clk
 # The clocks are asynchronous. Every path between them ends in a two-flop
 # synchronizer or is held data that a synchronized handshake qualifies, so it
 # is bounded to one core_clk period and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -47,14 +47,14 @@ set_output_delay {*}$cfg_edge -min 0 $cfg_outputs
 # Both resets assert asynchronously and are released through a reset
 # synchronizer in each domain, so they are bounded as in functional mode and
 # have no hold relation to either clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports reset_*]
+set_max_delay 833 -ignore_clock_latency -from [get_ports reset_*]
 set_false_path -hold -from [get_ports reset_*]
 
 # Crossings between core_clk and cfg_clk
 # Chains 0 to 6 shift on core_clk and chain 7 on cfg_clk, so no shift path
 # crosses. The functional crossings keep their functional bound and have no
 # hold check, as the tester does not relate the two clock pins.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -33,8 +33,14 @@ fails = "bench"
 patch = "tests/faults/one_error_flag.patch"
 fails = "bench"
 
-# Release 1.4's target on the clock networks' power in the workload, both
-# clocks' trees and gates (1.1: 5.89 mW; 1.2: 8.34 mW)
+# The 1.2 GHz grade: the period that the layout is timed at, so that a run at
+# a slower clock cannot pass as the grade
+[[goal]]
+figure = "period_ns"
+max = 0.8334
+
+# Clock networks' power in the workload at 1.2 GHz, both clocks' trees and
+# gates (1.5: 5.05 mW at 1.0 GHz, 6.06 mW at the same energy per cycle)
 [[goal]]
 figure = "clock_power_mw"
-max = 5.9
+max = 6.5
