@@ -193,6 +193,46 @@ foreach clock {core_clk cfg_clk} {
   place_at [[lindex $loads 0] getInst] [list [microns $x] [microns $y]]
 }
 
+# A moved port buffer whose loads now see a slower edge than the repair's aim,
+# even at the largest size, gets a second buffer at the centre of its loads.
+# The builder placed its first buffer among the loads, and on one placement of
+# 1.6 the cfg_clk buffer at the pin drove four leaf buffers 95 um away at
+# 66 ps.
+detailed_placement
+estimate_parasitics -placement
+set largest_buffer [lindex $clock_repair_buffers end]
+foreach clock {core_clk cfg_clk} {
+  set bterm [$block findBTerm $clock]
+  set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set first [[lindex $loads 0] getInst]
+  set size [[$first getMaster] getName]
+  $first swapMaster [[ord::get_db] findMaster $largest_buffer]
+  set net [[$first findITerm Y] getNet]
+  set pins {}
+  set points {}
+  set slowest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [sta_pin $iterm]
+      lappend points [inst_center [$iterm getInst]]
+      set slowest [expr {max($slowest, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  $first swapMaster [[ord::get_db] findMaster $size]
+  if {$slowest <= $clock_repair_slew} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_port_$clock -net_name clock_port_$clock]
+  puts [format "cts: %s port buffer drives %d pins at %.1f ps at its largest size, buffer added at %.1f %.1f" \
+    $clock [llength $pins] $slowest $x $y]
+}
+
 # Macro clock pins on the tree
 # Each macro should be clocked a stage gate's delay ahead of the registers
 # that drive its inputs. It takes the net of the tree, behind the root gate
