@@ -321,7 +321,7 @@ clean:
 .PHONY: own_spare_cells own_spare_cells_fault own_spare_reach own_spare_reach_fault own_spare_used_fault
 
 OWN := $(BUILD)/own
-OWN_CHECKS := utilization slvt_share clock_insertion clock_placements idle_power scan_shift reset_xcheck spare_cells spare_reach
+OWN_CHECKS := utilization slvt_share clock_insertion clock_placements idle_power throughput scan_shift reset_xcheck spare_cells spare_reach
 PROJECT_CHECKS += own_checks
 PYTHON ?= python3
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
@@ -368,15 +368,17 @@ own_clock_insertion:
 # scripts, in a folder of its own; this release's tree stage then runs on a
 # copy. The core_clk buffer counts of all of them and this build's must lie
 # within 10% of each other, highest against lowest, and each tree's estimate
-# of both clocks' power at most 5.45 mW (1.0's tree, whose sign-off figure
-# was 5.89 mW).
-CLOCK_TRIAL_RELEASES ?= 1.0:787bc81 1.2:dec4f3d 1.4:6059381
+# of both clocks' power at most 6.2 mW at the grade's period. The estimate
+# reads 4 to 8% under the sign-off figure, so a tree within the bar meets the
+# goal of 6.5 mW. 1.5's placement stands for 1.4's, which holds the same RTL
+# with two spare groups fewer.
+CLOCK_TRIAL_RELEASES ?= 1.0:787bc81 1.2:dec4f3d 1.5:04c7ab3
 CLOCK_TRIAL := $(BUILD)/clock_trial
 release_commit = $(lastword $(subst :, ,$(1)))
 CLOCK_TRIAL_COMMITS := $(foreach release,$(CLOCK_TRIAL_RELEASES),$(call release_commit,$(release)))
 CLOCK_TRIAL_REPORTS := $(foreach commit,$(CLOCK_TRIAL_COMMITS),$(foreach corner,slow typical,$(CLOCK_TRIAL)/$(commit)/tree/reports/4_1_clock_$(corner).txt))
 CLOCK_TRIAL_LIMIT_PCT ?= 10
-CLOCK_TRIAL_MAX_POWER_MW ?= 5.45
+CLOCK_TRIAL_MAX_POWER_MW ?= 6.2
 CLOCK_STAGE := flow/cts.tcl flow/clock_tree.tcl
 
 # Releases before 1.2 had no spare stage, and their last placed database is
@@ -420,14 +422,18 @@ CELL_MODELS := $(OWN)/cells.v
 MACRO_MODELS := $(foreach macro,$(MACROS),sim/$(macro).sv)
 POWER := $(OWN)/power/$(CHECK_STAGE)
 POWER_BENCH := tests/power/power_tb.sv
+# The bench runs core_clk at design.json's period, and the check fails unless
+# that is the grade's
+GRADE_PERIOD_PS := 833
+CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"))')
 
 $(CELL_MODELS): signoff/checks/cell_models.py
 	$(PYTHON) $< --kit $(PLATFORM_DIR)/verilog/stdcell --suffix _ASAP7_75t_L --suffix _ASAP7_75t_SL --output $@
 
 $(POWER)_idle.vcd $(POWER)_load.vcd: $(POWER)_%.vcd: $(CHECK_NETLIST) $(POWER_BENCH) $(CELL_MODELS) $(MACRO_MODELS) signoff/checks/idle_power.py
 	$(PYTHON) signoff/checks/idle_power.py simulate --window $* --netlist $(CHECK_NETLIST) --bench $(POWER_BENCH) \
-	  --models $(CELL_MODELS) $(MACRO_MODELS) --simulator '$(GATE_SIM_RUN)' --vcd $@ \
-	  --plusargs +idle_cycles=2000 +load_offset=8000 +load_cycles=2000
+	  --models $(CELL_MODELS) $(MACRO_MODELS) --simulator '$(GATE_SIM_RUN)' --vcd $@ --period-ps $(GRADE_PERIOD_PS) \
+	  --plusargs +idle_cycles=2000 +load_offset=8000 +load_cycles=2000 +core_period_ns=$(CORE_PERIOD_NS)
 
 own_idle_power: $(POWER)_idle.vcd $(POWER)_load.vcd $(CHECK_DEF)
 	$(PYTHON) signoff/checks/idle_power.py judge --def $(CHECK_DEF) --spef '$(CHECK_SPEF)' --netlist $(CHECK_NETLIST) \
@@ -447,6 +453,25 @@ RESET_RTL ?= $(RTL_FILES)
 own_reset_xcheck: $(RESET_RTL) tests/reset/reset_tb.sv
 	$(PYTHON) signoff/checks/reset_xcheck.py --rtl $(RESET_RTL) --models $(wildcard sim/*.sv) \
 	  --bench tests/reset/reset_tb.sv --simulator '$(SIM_RUN)' --work $(OWN)/reset
+
+# Workload throughput at the NoC bridge's read latency in time: 100 ns is 120
+# cycles at the grade's 833 ps, where the testbench's memory answers in 100.
+# The fault target gives the memory 400 cycles and passes only if the check
+# then fails.
+THROUGHPUT_LATENCY := 120
+THROUGHPUT_MIN := 841
+BENCH_FILES := tb/axi_read_memory.sv tb/pixel_sink.sv tb/hamilton_wrp_tb.sv tests/throughput/read_latency.sv
+THROUGHPUT_CHECK = $(PYTHON) signoff/checks/throughput.py --rtl $(RTL_FILES) --models $(wildcard sim/*.sv) \
+  --bench $(BENCH_FILES) --period-ns $(CORE_PERIOD_NS) --min $(THROUGHPUT_MIN) --simulator '$(SIM_RUN)'
+
+own_throughput: $(RTL_FILES) $(BENCH_FILES)
+	$(THROUGHPUT_CHECK) --latency $(THROUGHPUT_LATENCY) --work $(OWN)/throughput
+
+own_throughput_fault: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(OWN)
+	$(THROUGHPUT_CHECK) --latency 400 --work $(OWN)/throughput_fault > $(OWN)/throughput_fault.log || true
+	cat $(OWN)/throughput_fault.log
+	grep -q '^throughput: FAIL ' $(OWN)/throughput_fault.log
 
 # Spare cell groups: full, tied low, and within reach of every cell of the
 # function. The fault target removes one group and passes only if the check

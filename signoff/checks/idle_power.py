@@ -31,6 +31,13 @@ def simulate(arguments):
     if status != 0 or result != "POWER_TB PASS" or not vcd.is_file():
         common.verdict(CHECK, False, f"{arguments.window} simulation: {result or 'no result'} (exit {status}); log {log}")
     values = common.figures(log)
+    period = values.get("core_period_ps")
+    print(f"{CHECK}: {arguments.window} window simulated with a core_clk period of "
+          f"{'none' if period is None else '%.1f ps' % period}")
+    if period is None or abs(period - arguments.period_ps) > 0.05:
+        common.verdict(CHECK, False, f"{arguments.window} simulation ran core_clk at "
+                                     f"{'no stated period' if period is None else '%.1f ps' % period}, "
+                                     f"not the grade's {arguments.period_ps:.1f} ps; log {log}")
     print(f"{CHECK}: {arguments.window} window {values.get(arguments.window + '_from_ns', 0):.0f} to "
           f"{values.get(arguments.window + '_to_ns', 0):.0f} ns, {vcd}")
 
@@ -98,6 +105,7 @@ def main():
     simulation.add_argument("--simulator", required=True, help="command with {files}, {top} and {plusargs}")
     simulation.add_argument("--vcd", required=True)
     simulation.add_argument("--plusargs", nargs="*", default=[])
+    simulation.add_argument("--period-ps", type=float, required=True, help="core_clk period of the grade")
 
     analysis = commands.add_parser("judge")
     analysis.add_argument("--def", dest="layout", required=True)

@@ -128,11 +128,24 @@ module power_tb;
   endfunction
 
   // clocks
+  // core_clk runs at the period that the run is given. The high phase is
+  // rounded down to the picosecond, so that the two phases add up to the
+  // period exactly (416 and 417 ps at 833 ps).
+  real core_period_ns = 0.0;
+  real core_high_ns;
+
   initial begin
+    if (!$value$plusargs("core_period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+      $display("POWER_TB FAIL no core_clk period given (+core_period_ns)");
+      $finish;
+    end
+    core_high_ns = $floor(core_period_ns * 500.0 + 0.001) / 1000.0;
     #0.1;
     forever begin
-      #0.5;
-      core_clk = ~core_clk;
+      #(core_period_ns - core_high_ns);
+      core_clk = 1'b1;
+      #(core_high_ns);
+      core_clk = 1'b0;
     end
   end
 
@@ -256,6 +269,8 @@ module power_tb;
     $display("FIGURE %s_pixels %0d", name, left_taken - left_before + right_taken - right_before);
   endtask
 
+  realtime edge_time;
+
   initial begin
     void'($value$plusargs("case_root=%s", case_root));
     void'($value$plusargs("case=%s", case_name));
@@ -275,6 +290,12 @@ module power_tb;
     #1.25;
     reset_cfg_n = 1'b1;
     repeat (4) @(posedge cfg_clk);
+
+    // Period as simulated
+    @(posedge core_clk);
+    edge_time = $realtime;
+    @(posedge core_clk);
+    $display("FIGURE core_period_ps %0.1f", 1000.0 * ($realtime - edge_time));
 
     // Registers of the case, CONTROL.enable last
     for (int index = 0; index < MAX_WRITES && !$isunknown(writes[index]); index++)
