@@ -439,6 +439,16 @@ own_idle_power: $(POWER)_idle.vcd $(POWER)_load.vcd $(CHECK_DEF)
 	$(PYTHON) signoff/checks/idle_power.py judge --def $(CHECK_DEF) --spef '$(CHECK_SPEF)' --netlist $(CHECK_NETLIST) \
 	  --idle-vcd $(POWER)_idle.vcd --load-vcd $(POWER)_load.vcd --limit-pct 15 --tool '$(OPENROAD_RUN)' --work $(OWN)/power
 
+# The idle window at 1.0 GHz, to see the check fail on a period other than
+# the grade's
+own_idle_power_fault: $(CHECK_NETLIST) $(POWER_BENCH) $(CELL_MODELS) $(MACRO_MODELS)
+	mkdir -p $(OWN)/power_fault
+	$(PYTHON) signoff/checks/idle_power.py simulate --window idle --netlist $(CHECK_NETLIST) --bench $(POWER_BENCH) \
+	  --models $(CELL_MODELS) $(MACRO_MODELS) --simulator '$(GATE_SIM_RUN)' --vcd $(OWN)/power_fault/idle.vcd \
+	  --period-ps $(GRADE_PERIOD_PS) --plusargs +idle_cycles=2000 +core_period_ns=1.0 > $(OWN)/power_fault/idle.log || true
+	cat $(OWN)/power_fault/idle.log
+	grep -q '^idle_power: FAIL idle simulation ran core_clk at 1000.0 ps' $(OWN)/power_fault/idle.log
+
 # Scan shift through every chain of the layout netlist
 SCAN_STITCHED ?= $(BUILD)/3_2_scan_stitch.odb
 SCAN_CHAINS ?= $(BUILD)/reports/3_2_scan_chains.txt
