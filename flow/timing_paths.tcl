@@ -69,6 +69,46 @@ foreach path_end [lrange $ends 0 4] {
   write_path [format "%s_%d" [expr {$delay eq "max" ? "setup" : "hold"}] [incr rank]] $path_end
 }
 
+# What the clock takes from the near-critical paths at SS
+# Capture minus launch arrival plus the common-path credit, over every path
+# from a register that ends within 60 ps of failing. Clock gate enables are
+# counted apart, since the gates are clocked ahead of their registers by
+# design. The specification's section Timing budgets allows the clock 45 ps
+# of a register path at 833 ps.
+if {$corner eq "slow" && $mode eq "func"} {
+  set near [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 60]
+  # clk_skew holds the setup uncertainty of the SDC, which is taken off
+  set setup_uncertainty 30.0
+  foreach kind {registers gates} {
+    set costs($kind) {}
+    set worst_cost($kind) -1e9
+    set worst_end($kind) ""
+  }
+  foreach path_end $near {
+    if {![$path_end is_check]} {
+      continue
+    }
+    set end [get_full_name [[$path_end path] pin]]
+    if {[string first / [get_full_name [[[$path_end path] start_path] pin]]] < 0} {
+      continue
+    }
+    set kind [expr {[string match */ENA $end] ? "gates" : "registers"}]
+    set cost [expr {[sta::time_sta_ui [$path_end clk_skew]] - $setup_uncertainty}]
+    lappend costs($kind) $cost
+    if {$cost > $worst_cost($kind)} {
+      set worst_cost($kind) $cost
+      set worst_end($kind) $end
+    }
+  }
+  foreach kind {registers gates} {
+    set count [llength $costs($kind)]
+    set mean [expr {$count > 0 ? [tcl::mathop::+ {*}$costs($kind)] / $count : 0.0}]
+    puts $report [format "clock_cost %s endpoints %d within 60 ps, mean %.1f ps, largest %.1f ps at %s" \
+      $kind $count $mean $worst_cost($kind) $worst_end($kind)]
+  }
+}
+
 puts $json "\]"
 close $json
 close $report
