@@ -164,7 +164,7 @@ check_floorplan: $(BUILD)/2_3_power_grid.odb $(BUILD)/3_4_place.odb flow/check_f
 	CHECK_DB=$(BUILD)/2_3_power_grid.odb $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	CHECK_DB=$(BUILD)/3_4_place.odb $(PNR) flow/check_floorplan.tcl 2>&1 | tee -a $(LOGS)/check_floorplan.log
 
-ci: signoff_bench cases counters report check_floorplan equiv early
+ci: signoff_bench cases counters own_throughput report check_floorplan equiv early
 
 # Clock tree and repair at both corners
 # The tree is saved also before its hold repair, as the start of hold trials.
