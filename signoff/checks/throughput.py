@@ -37,6 +37,7 @@ def main():
     result = common.last_word_line(log, "BENCH ")
     values = common.figures(log)
     applied = re.search(r"^read_latency: every burst of the workload answers (\d+) cycles", text, re.M)
+    beats = re.search(r"^read_latency: (\d+) read beats returned", text, re.M)
     rate = values.get("eye_mpix_per_s")
     cycles = values.get("cycles")
     if not applied or int(applied.group(1)) != arguments.latency:
@@ -46,6 +47,10 @@ def main():
     figure = (f"{rate:.1f} pixels per eye in 1,000 cycles over {cycles:.0f} cycles, "
               f"{rate / arguments.period_ns:.1f} Mpx/s at {arguments.period_ns} ns, read latency "
               f"{arguments.latency} cycles ({arguments.latency * arguments.period_ns:.0f} ns)")
+    if beats:
+        # 16 bytes a beat, over the cycles from frame start to the last pixel
+        bandwidth = int(beats.group(1)) * 16 / (cycles * arguments.period_ns)
+        figure += f", {beats.group(1)} read beats, {bandwidth:.2f} GB/s on average"
     if status != 0 or result != "BENCH PASS":
         common.verdict(CHECK, False, f"{result or 'no result'} (exit {status}) with {figure}; log {log}")
     common.verdict(CHECK, rate >= arguments.min, f"{figure}, at least {arguments.min:.0f} needed")

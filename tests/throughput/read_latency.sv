@@ -1,7 +1,9 @@
 // Read latency of the memory model, for the workload at the NoC bridge's
 // latency in time at the grade's period
 module read_latency (
-  input logic clk
+  input logic clk,
+  input logic rvalid,
+  input logic rready
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -25,6 +27,17 @@ module read_latency (
       end
     end
   end
+
+  // Read beats, for the fill bandwidth
+  longint beats = 0;
+
+  always @(posedge clk) begin
+    if (rvalid && rready)
+      beats++;
+  end
+
+  final
+    $display("read_latency: %0d read beats returned", beats);
 endmodule
 
-bind axi_read_memory read_latency u_read_latency (.clk(clk));
+bind axi_read_memory read_latency u_read_latency (.clk(clk), .rvalid(rvalid), .rready(rready));
