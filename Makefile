@@ -116,7 +116,11 @@ $(BUILD)/reports/3_place.rpt $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)
 $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl | $(BUILD)/reports
 	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/$*_picture.log
 
-picture: $(BUILD)/reports/6_final.png $(BUILD)/reports/6_spare_cells.png $(BUILD)/reports/6_clock_tree.png
+picture: $(BUILD)/reports/6_final.png $(BUILD)/reports/6_final_small.png $(BUILD)/reports/6_spare_cells.png $(BUILD)/reports/6_clock_tree.png
+
+# The routed block at 800 pixels and 64 colours, for the README
+$(BUILD)/reports/6_final_small.png: $(BUILD)/reports/6_final.png
+	convert $< -resize 800x -colors 64 -strip $@
 
 # The core_clk tree highlighted, which needs the viewer's selection
 $(BUILD)/reports/6_clock_tree.png: $(BUILD)/6_final.def flow/clock_picture.tcl flow/settings.tcl | $(BUILD)/reports
