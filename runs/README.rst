@@ -3,7 +3,7 @@ Runs
 
 One row per layout run that decided something. WNS and TNS are setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold is at FF, both as
-the sign-off command reads them where it ran (r03 to r09, r11 to r14, r16 to r19, r21 to r23) and as the flow
+the sign-off command reads them where it ran (r03 to r09, r11 to r14, r16 to r19, r21 to r23, r25) and as the flow
 reads them otherwise; a positive WNS is the worst slack. Cells and area are the
 sign-off command's placed cells and standard-cell area, without macros, taps
 or fill. A dash means the stage was not reached or the figure was not
@@ -279,3 +279,27 @@ measured.
      - 53,244
      - 10,106
      - ``r23_release.rst``
+   * - r24
+     - r22's layout at 833 ps; 56e56f9's flow on the RTL synthesized for 833 ps
+     - timing of 1.5's routed block at 833 ps; whole flow to the final
+       block at 833 ps
+     - -102.0 on r22's layout; +28.4 after synthesis at 833 ps
+     - -9,600; 0.0
+     - +5.5 (flow)
+     - 0
+     - 0
+     - 53,864
+     - 10,120
+     - ``r24_grade_cause.rst``
+   * - r25
+     - bfc1c29
+     - whole sign-off at 833 ps with ``--record``, SIGNOFF PASS; own checks
+       10 of 10
+     - +34.8
+     - 0.0
+     - +5.2
+     - 0
+     - 0
+     - 53,864
+     - 10,120
+     - ``r25_closing.rst``
