@@ -13,7 +13,8 @@ spare cells, was reviewed too, which gave U1 and U2, and the plan of release
 re-implementation with 1.3's function in the RTL and a clock tree planned
 for power, gave C1 to C6. The plan of release 1.5, a re-implementation whose
 clock tree keeps its size on every placement with 50 spare groups, gave P1 to
-P4. No requirement was eased. The fixes are in the
+P4, and the plan of release 1.6, the 1.2 GHz speed grade of the same function,
+gave G1 to G5. No requirement was eased. The fixes are in the
 specification and the interface specification.
 The testbench runs named below pass on commit b1f1864 and again in the whole
 sign-off of run r05.
@@ -377,6 +378,59 @@ sign-off of run r05.
        the closing run's record is committed before the release commit.
      - The tree stage's measurement, seen failing with the repair given no
        rounds (run r20); the record check in the release run
+   * - G1
+     - With design.json and the SDC at 833 ps, the power bench behind the idle
+       check still toggled core_clk every 0.5 ns, so full load would read
+       about 17.5 mW against a cap of 22.0 mW even if the energy per cycle
+       grew by a quarter, and the hand-off power and activity views would be
+       1.0 GHz figures.
+     - serious
+     - The power bench runs core_clk at design.json's period, which make
+       passes, and prints the period it simulated. The check fails unless
+       that is 833 ps.
+     - ``idle_power``, seen failing on a run at 1.0 GHz (``make
+       own_idle_power_fault``); the power views of run r25
+   * - G2
+     - The draft let a grade missed after three attempts be signed off at a
+       slower period, though its own period goal and the release bars
+       forbid that, and its power caps and throughput bar hold only at
+       1.2 GHz.
+     - serious
+     - The SDC and the goal stay at 833 ps, and a miss is listed with its
+       best slack and the period that it supports, released as not signed
+       off.
+     - The goal ``period_ns`` at most 0.8334 ns in every sign-off run;
+       run r25 met the grade
+   * - G3
+     - The static drop took 8 and 3 mW per macro, the 1.0 GHz figures, about
+       17% under the grade's current.
+     - serious
+     - The limits hold 9.6 and 3.6 mW, scaled with the clock, so 1.5's
+       checkout no longer passes the lock check and runs r22 and r23 stand
+       as its sign-off.
+     - The sign-off command's IR check in run r25
+   * - G4
+     - The testbench's memory answers 100 cycles after the address, 83 ns at
+       1.2 GHz against the NoC bridge's 100 ns, so the bench's throughput
+       overstates what the SoC sees.
+     - serious
+     - An own check runs the workload with the memory at 120 cycles and needs
+       841 pixels per eye in 1,000 cycles.
+     - ``throughput``: 960.4 at 120 cycles, fails at 400 (``make
+       own_throughput_fault``, 739.4)
+   * - G5
+     - The placement check's power bar had no link to the new goal, and
+       dropped 1.4's placement without a reason; the SDC's bounds of one
+       period on resets and crossings were not restated; a period goal of
+       0.834 ns would pass 834 ps; starting utilization was dropped as a
+       target.
+     - minor
+     - The bar is 6.2 mW on the estimate, which reads 4 to 8% under
+       sign-off, to fit the 6.5 mW goal; 1.5's placement stands for 1.4's,
+       with the same RTL and two spare groups fewer; the bounds move to
+       833 ps; the goal is 0.8334 ns; utilization stays at 50% within two
+       points.
+     - ``clock_placements`` and ``utilization`` in run r25
 
 The review of 1.2 also noted that the kit's only flop with a reset is not
 scannable, so the spare mix holds gates for a synchronous reset term; that the

@@ -13,19 +13,22 @@ Views
 ``make signoff`` builds every view from a clean checkout into
 ``build/hamilton_wrp/views``. Nothing built is committed.
 
-Release 1.5 is implemented again from 1.4's RTL, constraints and bench, with
-a clock tree whose levels behind the root gate are built by the plan
-(specification, section Clocking). It re-issues every layer of the GDS and
-every view: LEF, netlist, Liberty, SPEF, SDC and the power views all replace
-1.4's. The ports, every pin's layer, shape and place, the pin order and the
-outline are 1.3's, which the sign-off command's frozen check confirmed
-against 1.3's routed DEF, and the LEF abstract is byte for byte the one that
-a build of 1.3's release commit 77bc44b writes. The top's floorplan, grid and
-routing therefore need no change. The clock arrival at the port registers
-moved again with the new tree (section Clocks and resets), so the top's clock
-balance to the block must be checked again with 1.5's Liberty views. The
-figures below are from run r22.
+Release 1.6 is the block's 1.2 GHz speed grade: core_clk runs at 833 ps, with
+1.5's RTL, function, bench, pins and tree plan, and the netlist synthesized
+for that period. It re-issues every layer of the GDS and every view: LEF,
+netlist, Liberty, SPEF, SDC and the power views all replace 1.5's, and the
+timing and power views are those of the grade. The ports, every pin's layer,
+shape and place, the pin order and the outline are 1.3's, which the sign-off
+command's frozen check confirmed against 1.3's routed DEF, and the LEF
+abstract is byte for byte the one that a build of 1.3's release commit 77bc44b
+writes. The top's floorplan, grid and routing therefore need no change. The
+clock arrival at the port registers moved with the new netlist (section
+Clocks and resets), so the top's clock balance to the block must be checked
+again with 1.6's Liberty views. The figures below are from run r25.
 
+Release 1.5 was implemented again from 1.4's RTL with a clock tree whose
+levels behind the root gate are built by the plan, and re-issued every layer
+and view at 1.0 GHz.
 Release 1.4 re-issued every layer and view with 1.3's ports, pins, outline and
 LEF abstract, and a clock tree planned for power.
 Release 1.3 was a change in metal on 1.2's routed block, which re-issued the
@@ -34,7 +37,7 @@ re-issued in full, with the ports, pins, pin order and outline of 1.1.
 
 The block holds 50 groups of spare cells (1,050 spares and 250 tie cells,
 all named ``spare_*``) for changes in metal only, as 1.2 and 1.3 did. 1.3's
-function is in the RTL, so 1.5 uses none of them. The spares are tied low,
+function is in the RTL, so 1.6 uses none of them. The spares are tied low,
 never toggle, are on no scan chain and have no clock, so the top sees them
 only as cells in the netlist and the GDS. A tool at the top should keep the
 spares: they carry the don't-touch flag in the block's database, and the
@@ -101,11 +104,11 @@ How the views are made and checked
      - The layout tool's timing model writer, one corner loaded per session,
        from the functional constraints without driving cells
      - ``make views_compare`` times each view in a wrapper and the block
-       flat with the same plain port constraints. In run r22 neither of
-       1.5's views reads more slack than the block at any of the 335 ports of
-       the west, east and south edges. The slow view reads up to 28.4 ps less
-       setup and 20.6 ps less hold slack, the fast view up to 16.3 and 13.1
-       ps less (1.4: 21.2, 19.1, 15.1 and 11.4 ps). The scan ports and the
+       flat with the same plain port constraints. In run r25 neither of
+       1.6's views reads more slack than the block at any of the 335 ports of
+       the west, east and south edges. The slow view reads up to 21.2 ps less
+       setup and 19.6 ps less hold slack, the fast view up to 12.4 and 12.1
+       ps less (1.5: 28.4, 20.6, 16.3 and 13.1 ps). The scan ports and the
        resets are not compared.
    * - SPEF
      - Extraction with the kit's rules, once per corner
@@ -141,8 +144,9 @@ Stock DRC markers
 
 The sign-off command runs the kit's DRC deck on a sample of windows of the GDS
 and reports no error beyond the classes that stock ASAP7 blocks break too. Those
-markers stay in the GDS. In run r22 the sample held 96,486 of them, counted by
-``make drc_markers`` (1.4: 95,654 in r17; 1.3: 94,150 in r13).
+markers stay in the GDS. In run r25 the sample held 99,304 of them in 16
+rules, counted by ``make drc_markers`` (1.5: 96,486 in r22; 1.4: 95,654 in
+r17; 1.3: 94,150 in r13).
 
 .. list-table::
    :header-rows: 1
@@ -152,19 +156,20 @@ markers stay in the GDS. In run r22 the sample held 96,486 of them, counted by
      - Markers
      - Where
    * - V7.M8.AUX.2, V6.M7.AUX.2, V4.M5.AUX.2
-     - 60,472
+     - 60,150
      - Every one on the vias of the supply straps (M8, M7 and M5)
    * - V5.M6.AUX.2
-     - 12,549
-     - 1,852 on the vias under the M6 supply straps, the rest on signal vias
+     - 14,292
+     - 1,863 on the vias under the M6 supply straps, the rest on signal vias
    * - V2.M3.AUX.2
-     - 5,342
+     - 5,387
      - Every one in the supply via stacks that rise from the M2 rails
-   * - M1.S.2, LIG.S.4-5, V0.S.1, LIG.LISD.S.7, LIG.SDT.S.8, V1.S.4
-     - 14,820
+   * - M1.S.2, LIG.S.4-5, V0.S.1, LIG.LISD.S.7, GATE.S.1, V1.S.4,
+       LIG.SDT.S.8
+     - 15,189
      - M1 and below, which only the cells and the row rails draw
    * - M4.S.5, M5.S.5, M4.S.3, M4.S.4
-     - 3,303
+     - 4,286
      - Spacing on the signal layers M4 and M5
 
 The deck ran on 98 of the die's 486 windows, so a full run at the top will
@@ -174,46 +179,45 @@ any other rule is the top's own.
 Clocks and resets
 -----------------
 
-``core_clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz) are asynchronous and enter
-near the middle of the south edge. In scan shift both run at 100 MHz. The
-latest clock arrival inside the block is 283.6 ps at SS (run r22). The port
-budgets of the constraints count from the mean clock arrival at the port
-registers, so the top must balance its own launching and capturing flops to
-it. That arrival moved again with 1.5's clock tree:
+``core_clk`` (1.2 GHz, 833 ps, from release 1.6) and ``cfg_clk`` (200 MHz)
+are asynchronous and enter near the middle of the south edge. In scan shift
+both run at 100 MHz. The latest clock arrival inside the block is 290.5 ps at
+SS (run r25). The port budgets of the constraints count from the mean clock
+arrival at the port registers, so the top must balance its own launching and
+capturing flops to it. That arrival moved again with 1.6's netlist:
 
 .. list-table:: Mean core_clk arrival at the port registers
    :header-rows: 1
 
    * - Corner
-     - 1.1 (r09)
      - 1.2 and 1.3
      - 1.4 (r17)
      - 1.5 (r22)
+     - 1.6 (r25)
    * - SS
-     - 248.7 ps
      - 281.1 ps
      - 250.8 ps
      - 234.9 ps
+     - 243.6 ps
    * - TT
-     - \-
      - 211.2 ps
      - 190.6 ps
      - 178.4 ps
+     - 184.8 ps
    * - FF
-     - \-
      - 172.3 ps
      - 158.4 ps
      - 147.5 ps
+     - 152.4 ps
 
-1.3's TT and FF figures were read by the sign-off command's clocks check on
-1.3's layout rebuilt from 77bc44b (run r17's record), and its SS figure
-equals r13's.
+1.1's arrival was 248.7 ps at SS (run r09). 1.3's TT and FF figures were read
+by the sign-off command's clocks check on 1.3's layout rebuilt from 77bc44b
+(run r17's record), and its SS figure equals r13's.
 
-The 361 port registers lie within 27.1 ps of their mean at SS, 24.0 ps at TT
-and 22.1 ps at FF (1.4: 17.4 ps at SS), inside the sign-off limit of 50 ps:
-1.5's tree is balanced by structure rather than by delay. The Liberty views
-carry the new arrival, and the comparison of the views with the block (above)
-was run again on 1.5.
+The 361 port registers lie within 26.1 ps of their mean at SS, 20.2 ps at TT
+and 17.2 ps at FF (1.5: 27.1 ps at SS), inside the sign-off limit of 5% of the
+period, 41.7 ps at 833 ps. The Liberty views carry the new arrival, and the
+comparison of the views with the block (above) was run again on 1.6.
 
 ``reset_core_n`` and ``reset_cfg_n`` assert asynchronously and are released
 inside the block through its synchronizers. ``reset_core_n`` must be low for
@@ -232,11 +236,22 @@ edge with 2.5 ns on cfg_clk. Every input expects a driver as strong as
 and 10 fF on the east edge. ``m_axi_arsize`` and ``m_axi_arburst`` are
 constant (16-byte INCR bursts).
 
+The budgets are the same in time at 1.2 GHz as at 1.0 GHz, so the NoC bridge
+and the compositor see the same port timing as before, and the block keeps
+less of each cycle inside (specification, section Timing budgets). A cycle is
+833 ps, so a pixel leaves 15 cycles, 12.5 ns, after its issue when nothing
+stalls, within the compositor's 20 cycles. The grade assumes that the NoC
+bridge returns the first read beat 100 ns after the address, 120 cycles,
+and then one 16-byte beat a cycle, which is 19.2 GB/s at the peak. On the
+throughput workload at 120 cycles the block keeps 960.4 pixels per eye in
+every 1,000 cycles and reads 5.43 GB/s on average (own check
+``throughput``). The 144 Hz display of the grade needs 841.
+
 Scan has eight chains: ``scan_in[6:0]`` and ``scan_out[6:0]`` shift on
 core_clk, and ``scan_in[7]`` and ``scan_out[7]`` on cfg_clk, with ``scan_en``
-high. In 1.5 the chains hold 2,178 to 2,180 flops on core_clk and 627 on
+high. In 1.6 the chains hold 2,178 to 2,180 flops on core_clk and 627 on
 cfg_clk, 15,875 in all, with 1.3's three flag flops as ordinary scan flops of
-the RTL, and no spare flop is on a chain (run r22). Each
+the RTL, and no spare flop is on a chain (run r25). Each
 scan flop has only an inverting output, so a chain inverts the pattern when
 its length plus its inverters is odd.
 
@@ -246,12 +261,13 @@ Power
 The block's supplies are VDD and VSS on the M9 straps. The grid assumes the
 SoC's bumps as 16 um pads on a 50 um pitch per rail, VDD pads at
 (12.5 + 50i, 12.5 + 50j) um from the block's origin and VSS pads 25 um further
-in both directions. At those pads the static drop is 1.26% on VDD and 1.60%
-on VSS (run r22), within the 3% per rail of the specification. A different bump
-map at the top must be checked again, and any drop of the top's own grid adds
-to the block's.
+in both directions. At those pads the static drop is 1.47% on VDD and 1.91%
+on VSS (run r25), within the 3% per rail of the specification, with the macros
+at 9.6 and 3.6 mW, the grade's figures (1.5: 1.26% and 1.60% at 8 and 3 mW).
+A different bump map at the top must be checked again, and any drop of the
+top's own grid adds to the block's.
 
-.. list-table:: Power of 1.5 in run r22, typical corner (TT)
+.. list-table:: Power of 1.6 in run r25 at 1.2 GHz, typical corner (TT)
    :header-rows: 1
    :widths: 26 22 26 26
 
@@ -260,29 +276,31 @@ to the block's.
      - Window
      - Activity
    * - Whole block, sign-off power check
-     - 114.2 mW: macros 98.4 mW, standard cells 15.8 mW, of which the clock
-       networks 5.05 mW (1.4: 114.7, 98.4, 16.3 and 5.58 mW)
-     - The whole workload run, 64.9 us
+     - 136.8 mW: macros 117.7 mW, standard cells 19.1 mW, of which the clock
+       networks 6.16 mW (1.5 at 1.0 GHz: 114.2, 98.4, 15.8 and 5.05 mW)
+     - The whole workload run, 54.2 us
      - The sign-off command's simulation of the routed netlist in
        ``+test=workload``
    * - Whole block, full load
-     - 46.4 mW: standard cells 17.5 mW, macros 28.9 mW
+     - 55.7 mW: standard cells 21.3 mW, macros 34.4 mW
      - Cycles 8,000 to 10,000 of the workload frame
      - ``hamilton_wrp_activity_load.vcd.gz``, report
        ``hamilton_wrp_power_load.rpt``
    * - Whole block, idle
-     - 1.82 mW: standard cells 0.53 mW, macros 1.29 mW
+     - 1.90 mW: standard cells 0.61 mW, macros 1.29 mW
      - 2,000 cycles enabled with no frame
      - ``hamilton_wrp_activity_idle.vcd.gz``, report
        ``hamilton_wrp_power_idle.rpt``
    * - Standard cells, full load and idle (``idle_power`` check)
-     - 17.47 mW and 0.535 mW, so idle is 3.1% of full load (1.4: 17.96 mW
-       and 0.629 mW)
+     - 21.21 mW and 0.612 mW, so idle is 2.9% of full load (1.5 at 1.0 GHz:
+       17.47 mW and 0.535 mW)
      - The same two windows
      - The same two files
 
+Both windows and the sign-off command's workload run core_clk at 833 ps.
+
 The sign-off command counts each macro at its Liberty power plus the
-specification's assumed 8 mW per 256x128 macro and 3 mW per 256x64 macro,
+assumed 9.6 mW per 256x128 macro and 3.6 mW per 256x64 macro of the grade,
 while the two window reports take the macros' Liberty power alone, which is
 why the macro figures differ. The standard-cell figures of the two window
 reports come from the layout tool and those of the ``idle_power`` check from

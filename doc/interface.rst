@@ -6,9 +6,10 @@ Hamilton-WRP reads a camera frame and two lens meshes over an AXI4 read master
 on its west edge, and sends the left and right eye views as two valid/ready
 pixel streams on its east edge. Software programs it through a request and
 acknowledge register port on the south edge and starts each frame with a pulse
-there. Everything on the west and east edges runs on ``core_clk`` (1.0 GHz), and
-the register port and frame start run on ``cfg_clk`` (200 MHz), asynchronous to
-it. How the block works inside is described in the specification.
+there. Everything on the west and east edges runs on ``core_clk`` (1.2 GHz from
+release 1.6, 1.0 GHz before), and the register port and frame start run on
+``cfg_clk`` (200 MHz), asynchronous to it. How the block works inside is
+described in the specification.
 
 Ports
 =====
@@ -220,7 +221,7 @@ South edge (2.5 ns input and output delay on cfg_clk)
      - in
      - 1
      -
-     - 1.0 GHz core clock (100 MHz in shift)
+     - 1.2 GHz core clock (100 MHz in shift)
    * - ``cfg_clk``
      - in
      - 1

@@ -2,6 +2,127 @@
 Hamilton-WRP release notes
 ==========================
 
+Release 1.6
+-----------
+
+Release 1.6 is the block's 1.2 GHz speed grade: the function, RTL, bench,
+pins and clock tree plan of 1.5, with core_clk at 833 ps at SS, 0.63 V, 100 C.
+At that clock the block carries a 144 Hz display of the same size and fovea,
+1,008.6 Mpx/s per eye, which is again 841 pixels per eye in every 1,000
+cycles. The uncertainties, derates, repair margins and port budgets in time
+are 1.5's, cfg_clk stays at 200 MHz and scan shift at 100 MHz, and the bounds
+of one core_clk period on the resets and crossings move to 833 ps. The ports,
+pins, pin order and outline are 1.3's, and so is the LEF abstract, byte for
+byte. Every layer of the GDS and every other view is new.
+
+The cause was found first (run r24). 1.5's routed layout, timed at 833 ps with
+its extracted parasitics, missed setup by 102.0 ps on 332 endpoints in 26
+classes between units, all of them logic: 17 to 32 cells, with 2 to 25 ps of
+wire in 716 to 872 ps of data, and the clock taking 22 ps on average. The
+gates had been mapped for 1000 ps. Synthesized for 833 ps, the unchanged RTL
+met the grade in layout with setup +28.4 ps in the flow's own extraction, so
+the release has no RTL, floorplan or exception change. The latency stays at
+15 cycles, and the throughput at 967.6 pixels per eye in 1,000 cycles on
+the testbench's workload, 1,161.6 Mpx/s at 1.2 GHz. With the memory
+answering after 120 cycles, the NoC bridge's 100 ns at the grade, the same
+RTL keeps 960.4 (1,152.9 Mpx/s), so the whole loss of 7.2 is the latency's.
+
+The tree is 1.5's, with one change: a clock port's first buffer, moved to
+its pin, gets a second buffer among its loads where they would see more
+than the slew aim at its largest size, which the grade's placement needed on
+cfg_clk. The clock takes 19.8 ps on average and 40.8 ps at most from the
+register paths within 60 ps of failing, inside the 45 ps that the 833 ps
+budget allows it (specification, section Timing budgets), so the own levels
+keep their balance by structure and no useful skew is scheduled.
+
+The idle check's power bench now runs core_clk at the grade's period and the
+check fails on any other (seen failing at 1.0 GHz), and a new own check,
+``throughput``, runs the workload at 120 cycles of read latency (seen
+failing at 400).
+
+The closing run r25 (``runs/r25_closing.rst``) built the block from a clean
+checkout of commit bfc1c29, gave SIGNOFF PASS with the four planted faults
+and the goals on the period, the clock power and the die area among its 29
+checks, passed all ten own checks and wrote the record. Every target of the
+release is met, and the pending list is empty.
+The release run, ``make signoff SIGNOFF_RELEASE=1`` on a clean checkout of the
+release commit into an empty build folder, is recorded in ``runs/`` once it
+has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.4 (r17), 1.0 GHz
+     - 1.5 (r22), 1.0 GHz
+     - 1.6 (r25), 1.2 GHz
+   * - Setup at SS, hold at FF
+     - +94.2 ps, +3.7 ps
+     - +72.2 ps, +4.6 ps
+     - +34.8 ps, +5.2 ps
+   * - Throughput, pixels per eye in 1,000 cycles
+     - 967.6
+     - 967.6
+     - 967.6 (1,161.6 Mpx/s); 960.4 at 120 cycles of read latency
+   * - core_clk buffers
+     - 300
+     - 284
+     - 283
+   * - Clock power, workload, TT
+     - 5.58 mW
+     - 5.05 mW
+     - 6.16 mW
+   * - Standard cells at full load, idle share
+     - 17.96 mW, 3.5%
+     - 17.47 mW, 3.1%
+     - 21.21 mW, 2.9%
+   * - Power, workload, TT
+     - 114.67 mW
+     - 114.19 mW
+     - 136.82 mW
+   * - Latest clock arrival at SS
+     - 286.4 ps
+     - 283.6 ps
+     - 290.5 ps
+   * - core_clk skew (own check)
+     - 27 ps
+     - 54.5 ps
+     - 65.5 ps
+   * - Mean arrival at the port registers, SS and FF
+     - 250.8 ps, 158.4 ps
+     - 234.9 ps, 147.5 ps
+     - 243.6 ps, 152.4 ps
+   * - Hold buffers (SRAM, shift, other)
+     - 855, 194, 764
+     - 956, 160, 697
+     - 951, 179, 839
+   * - Synthesized cells, placed cells, cell area
+     - 47,273, 53,405, 10,145 um2
+     - 47,273, 53,244, 10,106 um2
+     - 47,391, 53,864, 10,120 um2
+   * - IR drop VDD, VSS
+     - 1.15%, 1.60%
+     - 1.26%, 1.60%
+     - 1.47%, 1.91% (macros at 9.6 and 3.6 mW)
+   * - SLVT share
+     - 3.8%
+     - 3.0%
+     - 6.4%
+
+What 1.6 leaves open: the setup slack at SS is half of 1.5's, and the
+worst classes are the same logic with 16 to 27 cells, so a faster grade
+would need RTL changes there (the walker's ``w_y`` into M1, the tile queue's
+row address, the mesh stores' cross terms, the filters' F2 into the output
+queues). core_clk's skew grew to 65.5 ps, since the own levels are balanced
+by structure; the register paths near failing lose at most 40.8 ps to the
+clock, inside the 45 ps that the budget gives it. Two hold classes grew by
+more than a tenth over 1.5's, from later capture clocks at FF on the new
+placement. The clock power estimate of the tree stage read 12.3% under the
+sign-off figure, more than the calibration of 4 to 8% that the placement
+check's bar assumes. Mutants were 29 of 30 and 20 of 20, number 5 surviving
+as before; no RTL changed.
+
 Release 1.5
 -----------
 

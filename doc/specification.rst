@@ -8,9 +8,9 @@ position, a mesh interpolator turns it into a source coordinate, a source cache
 supplies the 2x2 source pixels around that coordinate, and a bilinear filter
 blends them. Both eyes travel through one pipeline of 15 stages that advances or
 stalls as a whole, and each eye leaves on a 32-bit valid/ready stream to the
-compositor. The block is one flat level on ASAP7 at 1.0 GHz, with about 48,500
-standard cells after synthesis, eight 256x128 cache banks and two 256x64 mesh
-memories.
+compositor. The block is one flat level on ASAP7 at 1.2 GHz (release 1.6;
+1.0 GHz up to release 1.5), with about 48,500 standard cells after synthesis,
+eight 256x128 cache banks and two 256x64 mesh memories.
 
 What is seen at the ports and registers, and the outcome wherever requests meet,
 is given in the interface specification. This document explains how the block
@@ -1225,7 +1225,10 @@ of 840 would take 8,338 us, longer than the period, so the next frame start
 would arrive during the frame.
 
 At 1.0 GHz the pixels alone take 84.05% of the cycles. We share the other
-15.95% out between lockstep loss, misses and conflicts:
+15.95% out between lockstep loss, misses and conflicts. The 1.2 GHz grade
+carries a 144 Hz display of the same size and fovea, 1,008.6 Mpx/s per eye,
+which is again 84.05% of its cycles, so the same 841 pixels per eye in every
+1,000 cycles hold for both:
 
 .. list-table::
    :header-rows: 1
@@ -1438,6 +1441,14 @@ and ``frame_start`` to the west of them, and the resets, ``scan_en`` and the
 scan pins to the east, the scan pins in chain order. The pins were placed so
 by edge regions up to release 1.1 and are frozen since, because the top level
 is built against them (section Releases).
+
+The floorplan was revisited for the 1.2 GHz grade. When 1.5's layout was
+timed at 833 ps (run r24), wire took 2 to 25 ps of 716 to 872 ps of data on
+every failing path class, and the classes ran between neighbouring units
+(start and end within 20 um of each other on the worst ten). No class is
+bound by distance, so the outline, the pins, the macros and their
+orientation stay as they are, and the placement settings too. Starting utilization is 50.4% on the grade's
+netlist, against 50.3% in 1.5.
 
 Clocking
 --------
@@ -1935,6 +1946,70 @@ A). The cause is the builder's clustering at the sinks, which the builder's
 settings did not hold on any placement (run r15), so 1.5 takes that level and
 every level above it out of the builder's hands.
 
+The tree at 833 ps
+~~~~~~~~~~~~~~~~~~
+
+Release 1.6 builds the tree as 1.5 does, on the netlist synthesized for
+833 ps. The clock took 4 to 38 ps from the failing path classes when 1.5's
+layout was timed at 833 ps (run r24), 22 ps on average, about 10 ps of it
+the derates on the branches below the common point. The budget of section
+Timing budgets allows the clock 45 ps of a register path, so the own levels
+keep their balance by structure and no offset for useful skew is scheduled,
+which leaves no hold cost to state. The paths report of every sign-off run
+measures what the clock takes from every register path within 60 ps of
+failing. In run r25 that was 19.8 ps on average and 40.8 ps at most, and
+53.3 ps on average on the two stage-gate enables within 60 ps, which the
+stall budget allows for.
+
+One step changed. The builder places each clock port's first buffer among
+its loads, and the stage then moves it beside the port's pin. On the grade's
+placement, cfg_clk's first buffer then drove three leaf buffers and a
+second-level buffer 95 um away at 66 ps, over the limit at any size. The
+stage now measures each moved buffer at the largest size and, where its
+loads still see more than the repair's aim of 55 ps, adds a root buffer at
+the centre of the loads. On core_clk the moved buffer drives the root gate
+and the ungated branch within the aim, and nothing is added.
+
+.. list-table:: core_clk tree at 833 ps (tree stage, run r25)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.6 (r25)
+     - 1.5 (r22)
+   * - core_clk buffers
+     - 283 (73 leaf, 146 first level, 19, 4, 1; 20 ungated; 20 macro taps)
+     - 284
+   * - Gate copies
+     - 91
+     - 58
+   * - Slowest clock-network pin at SS
+     - 54.1 ps of 17,282 pins
+     - 59.4 ps of 17,251
+   * - Latest arrival at SS, estimate
+     - 300.8 ps
+     - 292.1 ps
+   * - Macro lead over input registers at FF
+     - 4.6 to 14.7 ps
+     - 7 to 21 ps
+   * - Shift links across leaf nets
+     - 1,325
+     - 1,303
+   * - Both clocks' power, estimate
+     - 5.40 mW at 1.2 GHz
+     - 4.81 mW at 1.0 GHz
+
+The own check ``clock_placements`` runs the tree stage on the placements of
+1.0 (787bc81), 1.2 (dec4f3d) and 1.5 (04c7ab3) and on the build's own, at the
+grade's period. 1.5's placement stands for 1.4's, which holds the same RTL
+with two spare groups fewer. In run r25 the core_clk buffer counts were 283,
+297, 277 and 284, 7.2% apart against a band of 10%, and the estimates of both
+clocks' power 5.40, 5.64, 5.61 and 5.76 mW against a bar of 6.2 mW. The bar
+assumes that the estimate reads 4 to 8% under the sign-off figure, as it did
+on the trees of 1.0 to 1.5. On r25's tree it read 12.3% under (5.40 against
+6.16 mW), so a tree near the bar could miss the goal of 6.5 mW, and the bar
+has less room than it was given.
+
 Hold repair
 ~~~~~~~~~~~
 
@@ -1964,26 +2039,31 @@ their chains end:
      - 1.2 (r11)
      - 1.4 (r17)
      - 1.5 (r22)
+     - 1.6 (r25)
    * - Into the SRAMs
      - 2,332
      - 705
      - 855
      - 956
+     - 951
    * - Shift links
      - 416
      - 145
      - 194
      - 160
+     - 179
    * - Other functional paths
      - 1,339
      - 720
      - 764
      - 697
+     - 839
    * - Total
      - 4,087
      - 1,570
      - 1,813
      - 1,813
+     - 1,969
 
 The SRAM inputs need the most. The macro's model asks for 50 ps of hold at
 every corner, while the path from the registers that drive its inputs shrinks
@@ -2030,6 +2110,19 @@ arrival at FF by up to 54.3 ps on those links, against 36.2 ps in 1.2 and
 46.6 ps in 1.4 (tree stage databases, placement parasitics); 942 links lead
 by more than 20 ps against 1,427 in 1.2. Fewer links miss, and those that do
 miss by more. The other paths are 3% under 1.2's.
+
+In 1.6 two classes are more than a tenth over 1.5's, both from the clock at
+FF on the new placement. The other functional paths grew by 20% (839 against
+697 buffers, 683 end pins against 562): 84 more end pins lie in the source
+cache's stage registers (the sideband of stages Q to X) and 58 more in the
+crossbar's quad registers. On the 233 buffered end pins of those two groups,
+timed at FF on both routed blocks with their extracted parasitics, the
+capture clock now arrives 27.6 ps after the launch clock on average against
+16.6 ps in 1.5, and 30.1 against 12.6 ps from the delivery queues to the quad
+registers. The shift links grew by 12% (179 against 160), with 1,325 links
+crossing from one leaf net to another against 1,303. Into the SRAMs the
+count stayed (951), with the macros' lead at FF of 4.6 to 14.7 ps on the tree
+stage's database.
 
 The kit's hold buffers (HB1xp67 to HB4xp67) are barred by the don't-use
 list's ``*xp*`` pattern. Hold misses only appear once the tree is built, so
@@ -2095,8 +2188,9 @@ analysis: 72 for VDD and 45 for VSS, since the die holds 24 VDD pads and 15
 VSS pads.
 
 The block is one flat level, so the whole 3% per rail (21 mV at 0.7 V) applies
-to it. The macro row draws 8 x 8 mW + 2 x 3 mW = 70 mW in about 200 x 84 um, a
-density of 4.2 W/mm2, plus each macro's own clock power from its Liberty view
+to it. The macro row draws 8 x 8 mW + 2 x 3 mW = 70 mW in about 200 x 84 um at
+1.0 GHz (8 x 9.6 + 2 x 3.6 = 84 mW at 1.2 GHz), a density of 4.2 W/mm2 (5.0
+at 1.2 GHz), plus each macro's own clock power from its Liberty view
 (about 2.8 mW each). The first grid fed each pad's current along a thin M9
 strap to an M8 strap up to 9 um away and reached the macros through few M7
 vias; sign-off then read 3.23% on VSS (run r04). The grid above measures
@@ -2113,28 +2207,110 @@ the estimate cannot see.
 Timing budgets at SS, 0.63 V, 100 C
 -----------------------------------
 
-.. list-table::
+Release 1.6 is the block's 1.2 GHz speed grade: core_clk has a period of
+833 ps, with the same function, uncertainties, derates and port budgets in
+absolute time as the 1.0 GHz releases. cfg_clk stays at 200 MHz and scan shift
+at 100 MHz. The table takes a register-to-register path apart at both periods,
+with the figures of the grade's closing run where they are measured.
+
+.. list-table:: A register path at SS
    :header-rows: 1
-   :widths: 25 75
+   :widths: 46 18 18 18
+
+   * - Item
+     - 1000 ps
+     - 833 ps
+     - Note
+   * - Setup uncertainty
+     - 30
+     - 30
+     - specification
+   * - Repair margin (setup at SS)
+     - 10
+     - 10
+     - flow settings
+   * - Scan flop clock to output, late derate
+     - 60 to 66
+     - 60 to 66
+     - SDFHx at SS
+   * - Scan flop setup
+     - 13 to 25
+     - 13 to 25
+     - library
+   * - What the clock may take (capture minus launch, after the common-path
+       credit, 5% derates on both branches included)
+     - 45
+     - 45
+     - tree's balance target
+   * - Left for logic and wire, with their 5% late derate
+     - 824
+     - 657
+     - worst case of all the above
+   * - The same at the libraries' delays
+     - 785
+     - 626
+     - \-
+
+The deepest classes of 1.5's logic, mapped for 1000 ps, had 790 to 872 ps of
+data (clock to output included) in 17 to 32 cells, with 2 to 25 ps of it in
+wire. Synthesized for 833 ps, the same RTL gives 700 to 740 ps in 16 to 27
+cells, and the clock took 20 ps on average and 41 ps at most from the
+register paths within 60 ps of failing (run r25). The clock's share is the
+tree's balance target, checked in the paths report of every sign-off run
+(``clock_cost`` in ``reports/6_paths_func_slow.rpt``): 45 ps is what the
+deepest class (724 ps of data) leaves at 833 ps after the uncertainty, a
+setup time of 24 ps and the repair margin, so the tree keeps the balance of
+1.5 and the logic gives the rest.
+
+.. list-table:: Other path classes
+   :header-rows: 1
+   :widths: 18 41 41
 
    * - Path
-     - Budget
+     - 1000 ps
+     - 833 ps
    * - Stall
-     - Flag flop 60 ps, OR 25 ps, buffer tree to the stage gates 150 ps, wire
-       80 ps, gate setup 40 ps, about 50 ps lost because a gate is clocked
-       ahead of its flops: about 400 ps of 970
+     - Flag flop 60 ps, OR 25 ps, buffer tree to the stage gates 150 ps,
+       wire 80 ps, gate setup 40 ps, about 50 ps lost because a gate is
+       clocked ahead of its flops: about 400 ps of 970
+     - The same 400 ps of 803. The enables of the stage gates keep the
+       largest share of the clock, 53 ps, since the gates are clocked ahead
+       of their registers by design.
    * - SRAM read
      - 218 ps clock to output, plus 10% because the macro's model is typical
        only, then a short wire into the bank data register
+     - The same 240 ps, then about 530 ps for the wire, the macro's lead and
+       the register's setup
+   * - SRAM inputs
+     - Register clock to output, wire to the macro's pins, 50 ps of macro
+       setup, and the macro's lead over its registers (13 to 31 ps at SS)
+     - The same, in about 650 ps
    * - Delivery
-     - Bank data register to queue and quad register: a select and up to 180 um
-       of buffered wire, a full cycle
+     - Bank data register to queue and quad register: a select and up to 180
+       um of buffered wire, a full cycle
+     - The same, in 704 ps after the clock to output and setup
    * - Lerp
      - Seven-term carry-save sum and shift in one stage (section Filter)
+     - The same stage, mapped for speed
+   * - West port
+     - 400 ps outside, 570 ps inside after the uncertainty
+     - 400 ps outside, 403 ps inside
+   * - East port
+     - 550 ps outside, 420 ps inside
+     - 550 ps outside, 253 ps inside
+   * - South port
+     - 2.5 ns outside on cfg_clk, 2.47 ns inside
+     - unchanged
 
-In run r03 the routed block met setup at SS with a worst slack of +90.4 ps and
-hold at FF with +9.3 ps, both in sign-off. LVT is the base library. SLVT is
-used where a path needs it and in the clock tree, up to 35% of the cells.
+The port budgets count from the mean clock arrival at the port registers
+(section Clocking), and since they are fixed in time, the grade leaves the
+east edge's registers 167 ps less. The output queues' registers drive
+``pix_*`` through three cells, 193 ps in the closing run.
+
+In run r03 the routed block met setup at SS with a worst slack of +90.4 ps
+and hold at FF with +9.3 ps, both in sign-off, at 1000 ps. LVT is the base
+library. SLVT is used where a path needs it and in the clock tree, up to 35%
+of the cells.
 
 Targets
 =======
@@ -2157,7 +2333,8 @@ Targets
      - Signals M1 to M7, M8 and M9 supply only
      - Sign-off command, floorplan check
    * - Static IR drop
-     - 3% per rail, with 8 mW per 256x128 macro and 3 mW per 256x64 macro
+     - 3% per rail, with 9.6 mW per 256x128 macro and 3.6 mW per 256x64
+       macro, the specification's 8 and 3 mW at 1.0 GHz scaled to 1.2 GHz
      - Sign-off command
    * - Vt mix
      - SLVT at most 35% of the standard cells of the layout netlist, with taps,
@@ -2175,11 +2352,14 @@ Targets
        frame ever started, from 500 cycles after the last register write.
        Full load is cycles 8,000 to 10,000 after the start of the workload
        frame, with a read latency of 100 cycles and a compositor that is
-       always ready. The activity must reach 95% of the pins.
+       always ready. The activity must reach 95% of the pins. core_clk runs
+       at the grade's period of 833 ps.
      - ``idle_power``
    * - Throughput
-     - ``eye_mpix_per_s`` at least 841 on the throughput workload
-     - Workload run, read by the sign-off command
+     - ``eye_mpix_per_s`` at least 841 on the throughput workload, and at
+       least 841 pixels per eye in 1,000 cycles with a read latency of 120
+       cycles, the NoC bridge's 100 ns at 1.2 GHz
+     - Workload run, read by the sign-off command; ``throughput``
    * - Latency
      - A pixel leaves at most 20 cycles after its issue when nothing stalls
      - Pipeline checks in every bench run, which print the largest figure
@@ -2225,7 +2405,9 @@ the gate-level runs do without it.
 
 The project's own checks in ``signoff/checks`` cover what the sign-off command
 does not measure. ``utilization``, ``slvt_share``, ``clock_insertion``,
-``idle_power`` and ``spare_cells`` measure the targets above. ``utilization``
+``idle_power``, ``throughput`` and ``spare_cells`` measure the targets above.
+``clock_placements`` runs the tree stage on earlier releases' placements
+(section Clocking). ``utilization``
 also reports every later stage that was built, with fill and decap cells left
 out, since they only close the gaps after placement. ``scan_shift`` simulates
 the layout netlist in shift mode and sends a 128-bit pattern through all eight
@@ -2235,7 +2417,18 @@ RTL in which no control output (``m_axi_arvalid``, ``m_axi_rready``, both
 pixel valids and ``cfg_ack``) may be unknown from the third edge of each reset
 on. ``spare_reach`` is the routed trial of section Spare cells. Each check is
 a make target (``make own_utilization`` and so on), ``make own_checks`` runs
-all eight, and a check that cannot run fails.
+all ten, and a check that cannot run fails.
+
+``idle_power`` simulates the layout netlist in its own power bench, which
+runs core_clk at design.json's period (416 and 417 ps phases at 833 ps) and
+prints the period it simulated. The check fails unless that is 833 ps, and
+``make own_idle_power_fault`` runs the idle window at 1.0 GHz and passes only
+if the check then fails. ``throughput`` runs the testbench's workload on the
+RTL with the memory model's read latency raised from 100 to 120 cycles by a
+module bound into it (``tests/throughput/read_latency.sv``), since the NoC
+bridge answers in fixed time and 100 ns is 120 cycles at 833 ps. ``make
+own_throughput_fault`` gives it 400 cycles and passes only if the check then
+fails.
 
 ``spare_cells`` reads the spare stage's list of groups, the layout's DEF and
 the synthesized netlist. The cells of the function are the layout's standard
@@ -2275,10 +2468,12 @@ SIGNOFF_RELEASE=1``) needs that list empty. The configuration holds four
 faults, which the bench must fail: a copy of the R queue that takes an error
 beat's data as returned, and three faults of the burst error count (a count
 that ignores the last beat's response, one error flag for all IDs, and flags
-without their reset). It also holds the goal of at most 5.9 mW of clock
-power in the workload. CI runs the sign-off command's lock, design, bench and mutant
-checks, the check of the committed cases against the model, the counter
-bench, the flow through placement with the floorplan check, equivalence of
+without their reset). It also holds two goals of the 1.2 GHz grade: a
+core_clk period of at most 0.8334 ns, so that a run at a slower clock cannot
+pass as the grade, and at most 6.5 mW of clock power in the workload. CI runs
+the sign-off command's lock, design, bench and mutant checks, the check of the
+committed cases against the model, the counter bench, the throughput check at
+120 cycles, the flow through placement with the floorplan check, equivalence of
 the placed netlist with the RTL, and the sign-off command's early run on the
 placed DEF.
 
@@ -2287,7 +2482,7 @@ shapes, pin order and outline with the previous release's routed DEF by the
 sign-off command's frozen check (``make pins_frozen PINS_BASE=FOLDER``, with
 the routed build folder of a build of that release's commit). It is run once
 for each new implementation, since ``make signoff`` does not rebuild earlier
-releases. For 1.4 and for 1.5 it compared with 1.3's routed DEF, from a
+releases. For 1.4, 1.5 and 1.6 it compared with 1.3's routed DEF, from a
 build of 77bc44b.
 
 Releases
@@ -2331,3 +2526,13 @@ stage's script from the plan, so that the tree's size follows the netlist and
 not the placement, and with the spare stage held at 50 groups (sections
 Clocking and Spare cells). The ports, pins, pin order, outline and LEF
 abstract are 1.3's.
+
+Release 1.6 is the 1.2 GHz speed grade of 1.5: the same RTL, bench, pins and
+tree plan, with core_clk at 833 ps in design.json and both modes' SDC, the
+netlist synthesized for that period, and every layer and view made again.
+Its function and its latency of 15 cycles are 1.5's. The bounds of one
+core_clk period on the reset inputs and on the crossings between core_clk
+and cfg_clk move to 833 ps, since each stands for one period of the faster
+clock, which is now 833 ps. The macro powers behind the static drop are
+scaled with the clock (section Targets), so 1.5's checkout no longer passes
+the lock check of this limits file, and runs r22 and r23 stay its sign-off.
