@@ -120,8 +120,12 @@ clock, inside the 45 ps that the budget gives it. Two hold classes grew by
 more than a tenth over 1.5's, from later capture clocks at FF on the new
 placement. The clock power estimate of the tree stage read 12.3% under the
 sign-off figure, more than the calibration of 4 to 8% that the placement
-check's bar assumes. Mutants were 29 of 30 and 20 of 20, number 5 surviving
-as before; no RTL changed.
+check's bar assumes. The bench's ``registers`` run takes 19.2% more core_clk
+cycles than in 1.5, because it is paced by the register port on cfg_clk,
+which stays at 200 MHz; in time it is 0.7% shorter, and the other eleven runs
+are within 2% in cycles (``runs/r25_closing.rst``). The limit of 2% on every
+run is unmet by that run as counted in cycles. Mutants were 29 of 30 and 20
+of 20, number 5 surviving as before; no RTL changed.
 
 Release 1.5
 -----------

@@ -138,6 +138,78 @@ of 6.2 mW has about 0.3 mW less room than the review assumed. The standard
 cells at full load (21.21 mW) are 1.2% over 1.5's 17.47 mW scaled to
 1.2 GHz (20.96 mW), inside the cap of 22.0 mW.
 
+Bench run lengths
+-----------------
+
+The RTL is 1.5's, so its cycles per pixel and per burst are unchanged, but
+the bench runs cfg_clk at 200 MHz at either grade, so a cfg_clk cycle is 6.0
+core_clk cycles at 833 ps against 5.0 at 1000 ps. Each run's core_clk
+cycles, as the testbench prints them at its end, in runs r22 and r25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 1.5 (r22)
+     - 1.6 (r25)
+     - Change
+   * - ``test=axi,seed=3``
+     - 272,925
+     - 274,103
+     - +0.4%
+   * - ``test=backpressure,seed=1``
+     - 23,470
+     - 23,613
+     - +0.6%
+   * - ``test=conflicts,seed=2``
+     - 37,791
+     - 38,157
+     - +1.0%
+   * - ``test=disparity_40``
+     - 65,672
+     - 65,812
+     - +0.2%
+   * - ``test=disparity_44``
+     - 65,257
+     - 65,344
+     - +0.1%
+   * - ``test=edges,seed=6``
+     - 570,804
+     - 571,411
+     - +0.1%
+   * - ``test=fovea,seed=7``
+     - 16,667
+     - 16,914
+     - +1.5%
+   * - ``test=frame_starts,seed=4``
+     - 37,936
+     - 38,254
+     - +0.8%
+   * - ``test=registers,seed=8``
+     - 9,219
+     - 10,988
+     - +19.2%
+   * - ``test=resets,seed=5``
+     - 34,219
+     - 34,892
+     - +2.0%
+   * - ``test=stride,seed=9``
+     - 98,880
+     - 100,652
+     - +1.8%
+   * - ``test=workload``
+     - 64,851
+     - 64,997
+     - +0.2%
+
+Eleven runs are within 2% of 1.5's, ``resets`` at +1.97%, and the runs with
+more register traffic grew the most. The ``registers`` run is 19.2% longer in
+core_clk cycles: it moves no pixel and is paced by the register port's
+handshakes on cfg_clk, and in time it is 0.7% shorter (9,153 ns against
+9,219 ns). The limit of 2% on every run is therefore met by the RTL, whose
+share of every change is nil, but not by the ``registers`` run as counted in
+core_clk cycles, which the release lists as unmet.
+
 Paths
 -----
 
@@ -146,7 +218,8 @@ The worst setup path at SS runs from ``u_front.u_walker.w_y[1]`` to
 data in 20 cells against 852 ps in 24, and its clock costs it 26 ps after the
 common-path credit (launch at 265.5 ps, capture at 227.5 ps). The worst hold
 at FF, +5.2 ps, is a shift link in a crossbar queue
-(``g_eye[1].g_parity[0].u_queue.entry[1][65]`` to ``entry[3][63]``'s SI).
+(``g_eye[1].g_parity[0].u_queue.entry[1][65]`` to ``entry[3][63]``'s SI),
+as 1.5's was (+4.6 ps, ``entry[3][29]`` to ``entry[0][29]``'s SI).
 The stall broadcast keeps +55.0 ps from ``miss_flag`` to the stage gates, and
 the east outputs +40.6 ps.
 
