@@ -45,9 +45,12 @@ checkout of commit bfc1c29, gave SIGNOFF PASS with the four planted faults
 and the goals on the period, the clock power and the die area among its 29
 checks, passed all ten own checks and wrote the record. Every target of the
 release is met, and the pending list is empty.
-The release run, ``make signoff SIGNOFF_RELEASE=1`` on a clean checkout of the
-release commit into an empty build folder, is recorded in ``runs/`` once it
-has run.
+The release run r26 (``runs/r26_release.rst``), ``make signoff
+SIGNOFF_RELEASE=1`` on a clean checkout of the release commit 19f5b0f into an
+empty build folder, gave SIGNOFF PASS under the release bars with the record
+among its 30 checks, rebuilt r25's netlists, layout and views byte for byte
+(the GDS but for its dates), and passed all ten own checks. Release 1.6 is
+signed off.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Runs
 
 One row per layout run that decided something. WNS and TNS are setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold is at FF, both as
-the sign-off command reads them where it ran (r03 to r09, r11 to r14, r16 to r19, r21 to r23, r25) and as the flow
+the sign-off command reads them where it ran (r03 to r09, r11 to r14, r16 to r19, r21 to r23, r25, r26) and as the flow
 reads them otherwise; a positive WNS is the worst slack. Cells and area are the
 sign-off command's placed cells and standard-cell area, without macros, taps
 or fill. A dash means the stage was not reached or the figure was not
@@ -303,3 +303,15 @@ measured.
      - 53,864
      - 10,120
      - ``r25_closing.rst``
+   * - r26
+     - 19f5b0f
+     - release run from a clean checkout, SIGNOFF PASS under the release
+       bars; own checks 10 of 10
+     - +34.8
+     - 0.0
+     - +5.2
+     - 0
+     - 0
+     - 53,864
+     - 10,120
+     - ``r26_release.rst``
