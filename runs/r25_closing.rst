@@ -246,6 +246,25 @@ The farthest cell of the function lies 29.7 um from a full spare group,
 0.3 um inside the limit (1.5: 26.8 um), on the east edge beside the right
 output queue, so this target has almost no margin left on this placement.
 
+New and changed checks seen failing
+-----------------------------------
+
+Each was run once on a bad input, on the same build, before this run::
+
+    $ make own_idle_power_fault      # the idle window at 1.0 GHz
+    idle_power: idle window simulated with a core_clk period of 1000.0 ps
+    idle_power: FAIL idle simulation ran core_clk at 1000.0 ps, not the grade's 833.0 ps
+
+    $ make own_throughput_fault      # the memory at 400 cycles
+    throughput: FAIL BENCH FAIL workload: 1 error(s) (exit 0) with 739.4 pixels per eye in
+      1,000 cycles over 84079 cycles, 887.6 Mpx/s at 0.833 ns, read latency 400 cycles (333 ns)
+
+The power bench also stops without a period (``+core_period_ns`` missing),
+and the throughput check fails when the bound module's line that states the
+latency is missing from the log. At 100 cycles the throughput check gives
+967.6, the testbench's own workload figure, so the bound module changes
+nothing but the latency.
+
 Not checked
 -----------
 
