@@ -259,9 +259,10 @@ Each was run once on a bad input, on the same build, before this run::
     throughput: FAIL BENCH FAIL workload: 1 error(s) (exit 0) with 739.4 pixels per eye in
       1,000 cycles over 84079 cycles, 887.6 Mpx/s at 0.833 ns, read latency 400 cycles (333 ns)
 
-The power bench also stops without a period (``+core_period_ns`` missing),
-and the throughput check fails when the bound module's line that states the
-latency is missing from the log. At 100 cycles the throughput check gives
+Run without ``+core_period_ns``, the power bench stops with ``POWER_TB FAIL
+no core_clk period given``, and run without the bound module, the
+throughput check fails with ``the memory's latency of 120 cycles was not
+applied``. At 100 cycles the throughput check gives
 967.6, the testbench's own workload figure, so the bound module changes
 nothing but the latency.
 
