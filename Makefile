@@ -168,7 +168,7 @@ check_floorplan: $(BUILD)/2_3_power_grid.odb $(BUILD)/3_4_place.odb flow/check_f
 	CHECK_DB=$(BUILD)/2_3_power_grid.odb $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	CHECK_DB=$(BUILD)/3_4_place.odb $(PNR) flow/check_floorplan.tcl 2>&1 | tee -a $(LOGS)/check_floorplan.log
 
-ci: signoff_bench cases counters own_throughput report check_floorplan equiv early
+ci: signoff_bench cases counters own_throughput own_schedule report check_floorplan equiv early
 
 # Clock tree and repair at both corners
 # The tree is saved also before its hold repair, as the start of hold trials.
@@ -325,7 +325,7 @@ clean:
 .PHONY: own_spare_cells own_spare_cells_fault own_spare_reach own_spare_reach_fault own_spare_used_fault
 
 OWN := $(BUILD)/own
-OWN_CHECKS := utilization slvt_share clock_insertion clock_placements idle_power throughput scan_shift reset_xcheck spare_cells spare_reach
+OWN_CHECKS := utilization slvt_share clock_insertion clock_placements idle_power macro_clocking throughput schedule scan_shift reset_xcheck spare_cells spare_reach
 PROJECT_CHECKS += own_checks
 PYTHON ?= python3
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
@@ -453,6 +453,34 @@ own_idle_power_fault: $(CHECK_NETLIST) $(POWER_BENCH) $(CELL_MODELS) $(MACRO_MOD
 	cat $(OWN)/power_fault/idle.log
 	grep -q '^idle_power: FAIL idle simulation ran core_clk at 1000.0 ps' $(OWN)/power_fault/idle.log
 
+# Clocking of the SRAM macros
+# Each macro's clock gate is enabled by its ce_in, so a macro must see an edge
+# in exactly the cycles in which it reads or writes. The netlist runs the
+# workload frame from its start for 5,000 cycles. The window holds the mesh
+# rows of the frame start (written from cycle 122) and of the first band start
+# (from cycle 4,492), and the first fills and reads of every cache bank. The
+# fault target enables one bank's gate by we_in, so that its reads get no
+# edge, and passes only if the check then fails on them.
+.PHONY: own_macro_clocking own_macro_clocking_fault
+
+MACRO_CLOCKING_CYCLES ?= 5000
+MACRO_CLOCKING_BENCH := tests/power/power_tb.sv tests/power/macro_clock_tb.sv
+MACRO_CLOCKING_FAULT ?= u_cache.g_bank[3].u_bank.u_sram.u_macro
+MACRO_CLOCKING_CHECK = $(PYTHON) signoff/checks/macro_clocking.py --netlist $(CHECK_NETLIST) \
+  --bench $(MACRO_CLOCKING_BENCH) --models $(CELL_MODELS) $(MACRO_MODELS) --simulator '$(GATE_SIM_RUN)' \
+  --cycles $(MACRO_CLOCKING_CYCLES) --period-ps $(GRADE_PERIOD_PS) --plusargs +core_period_ns=$(CORE_PERIOD_NS)
+
+own_macro_clocking: $(CHECK_NETLIST) $(MACRO_CLOCKING_BENCH) $(CELL_MODELS) $(MACRO_MODELS)
+	$(MACRO_CLOCKING_CHECK) --work $(OWN)/macro_clocking
+
+own_macro_clocking_fault: $(CHECK_NETLIST) $(MACRO_CLOCKING_BENCH) $(CELL_MODELS) $(MACRO_MODELS)
+	mkdir -p $(OWN)
+	$(MACRO_CLOCKING_CHECK) --miss-reads '$(MACRO_CLOCKING_FAULT)' --work $(OWN)/macro_clocking_fault \
+	  > $(OWN)/macro_clocking_fault.log || true
+	cat $(OWN)/macro_clocking_fault.log
+	grep -F 'macro_clocking: fault: $(MACRO_CLOCKING_FAULT): ' $(OWN)/macro_clocking_fault.log | grep -q ' accesses without an edge$$'
+	grep -q '^macro_clocking: FAIL ' $(OWN)/macro_clocking_fault.log
+
 # Scan shift through every chain of the layout netlist
 SCAN_STITCHED ?= $(BUILD)/3_2_scan_stitch.odb
 SCAN_CHAINS ?= $(BUILD)/reports/3_2_scan_chains.txt
@@ -486,6 +514,36 @@ own_throughput_fault: $(RTL_FILES) $(BENCH_FILES)
 	$(THROUGHPUT_CHECK) --latency 400 --work $(OWN)/throughput_fault > $(OWN)/throughput_fault.log || true
 	cat $(OWN)/throughput_fault.log
 	grep -q '^throughput: FAIL ' $(OWN)/throughput_fault.log
+
+# Cycle schedule against a reference release
+# Every bench run simulates both this RTL and the reference commit's at the
+# grade's period, with a monitor bound into the block. A run that fails, or
+# differs in core_clk cycles or in any pixel or read address transfer, fails
+# the check. The fault target sends the first mesh read address after each
+# core reset one cycle late, in a copy of this RTL, and passes only if the
+# check then fails on the workload run's transfers.
+.PHONY: own_schedule own_schedule_fault
+
+SCHEDULE_BASE ?= 19f5b0f
+SCHEDULE_JOBS ?= 4
+SCHEDULE_MONITOR := tests/schedule/transfers.sv
+SCHEDULE_FAULT := tests/faults/schedule_mesh_address_late.patch
+SCHEDULE_CHECK = $(PYTHON) signoff/checks/schedule.py --design design.json --base $(SCHEDULE_BASE) \
+  --monitor $(SCHEDULE_MONITOR) --period-ns $(CORE_PERIOD_NS) --simulator '$(SIM_RUN)' --jobs $(SCHEDULE_JOBS)
+SCHEDULE_FAULT_RTL := $(OWN)/schedule_fault/rtl
+
+own_schedule: $(RTL_FILES) $(SCHEDULE_MONITOR)
+	$(SCHEDULE_CHECK) --rtl $(RTL_FILES) --models $(wildcard sim/*.sv) --work $(OWN)/schedule
+
+own_schedule_fault: $(RTL_FILES) $(SCHEDULE_MONITOR) $(SCHEDULE_FAULT)
+	rm -rf $(OWN)/schedule_fault
+	mkdir -p $(SCHEDULE_FAULT_RTL)
+	cp $(RTL_FILES) $(SCHEDULE_FAULT_RTL)/
+	patch -s -p1 -d $(OWN)/schedule_fault < $(SCHEDULE_FAULT)
+	$(SCHEDULE_CHECK) --rtl $(addprefix $(SCHEDULE_FAULT_RTL)/,$(notdir $(RTL_FILES))) --models $(wildcard sim/*.sv) \
+	  --work $(OWN)/schedule_fault/check > $(OWN)/schedule_fault.log || true
+	cat $(OWN)/schedule_fault.log
+	grep -q '^schedule: FAIL .* runs differ from .*, first [0-9]*_test_workload: .*transfers differ at line' $(OWN)/schedule_fault.log
 
 # Spare cell groups: full, tied low, and within reach of every cell of the
 # function. The fault target removes one group and passes only if the check

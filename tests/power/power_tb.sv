@@ -93,6 +93,7 @@ module power_tb;
   int     idle_cycles = 2000;
   int     load_offset = 8000;
   int     load_cycles = 2000;
+  int     frame_cycles = 5000;
   int     errors = 0;
   longint core_cycle = 0;
 
@@ -279,6 +280,7 @@ module power_tb;
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     void'($value$plusargs("load_offset=%d", load_offset));
     void'($value$plusargs("load_cycles=%d", load_cycles));
+    void'($value$plusargs("frame_cycles=%d", frame_cycles));
     load_case();
 
     // Power-on reset
@@ -317,6 +319,19 @@ module power_tb;
       record("load", load_cycles);
       if (left_taken >= int'(counts[0]) || right_taken >= int'(counts[1]))
         fail("the frame ended inside the window");
+    end else if (window == "frame") begin
+      // The frame window dumps nothing here. A bench around this one dumps
+      // the signals it needs from the frame start on.
+      @(negedge cfg_clk);
+      $display("FIGURE frame_from_ns %0.1f", $realtime);
+      frame_start = 1'b1;
+      @(negedge cfg_clk);
+      frame_start = 1'b0;
+      wait_core_cycles(frame_cycles);
+      $display("FIGURE frame_to_ns %0.1f", $realtime);
+      $display("FIGURE frame_cycles %0d", frame_cycles);
+      if (left_taken == 0 || right_taken == 0)
+        fail($sformatf("no pixels within %0d cycles of the frame start", frame_cycles));
     end else begin
       fail({"unknown window ", window});
     end
