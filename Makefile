@@ -321,7 +321,7 @@ clean:
 # one target each; own_checks runs them all. They judge the routed layout
 # once it exists, else the placed one.
 
-.PHONY: own_checks own_utilization own_slvt_share own_clock_insertion own_clock_placements own_idle_power own_scan_shift own_reset_xcheck
+.PHONY: own_checks own_utilization own_slvt_share own_clock_insertion own_clock_placements own_clock_placements_fault own_idle_power own_scan_shift own_reset_xcheck
 .PHONY: own_spare_cells own_spare_cells_fault own_spare_reach own_spare_reach_fault own_spare_used_fault
 
 OWN := $(BUILD)/own
@@ -372,17 +372,18 @@ own_clock_insertion:
 # scripts, in a folder of its own; this release's tree stage then runs on a
 # copy. The core_clk buffer counts of all of them and this build's must lie
 # within 10% of each other, highest against lowest, and each tree's estimate
-# of both clocks' power at most 6.2 mW at the grade's period. The estimate
-# reads 4 to 8% under the sign-off figure, so a tree within the bar meets the
-# goal of 6.5 mW. 1.5's placement stands for 1.4's, which holds the same RTL
-# with two spare groups fewer.
-CLOCK_TRIAL_RELEASES ?= 1.0:787bc81 1.2:dec4f3d 1.5:04c7ab3
+# of both clocks' power at most the goal of 6.5 mW times the ratio of this
+# build's estimate to its sign-off figure. The ratio is read from the
+# sign-off run of the same build, so the check runs after it. 1.6's placement
+# stands for 1.5's, which holds the same RTL synthesized for 1000 ps.
+CLOCK_TRIAL_RELEASES ?= 1.0:787bc81 1.2:dec4f3d 1.6:19f5b0f
 CLOCK_TRIAL := $(BUILD)/clock_trial
 release_commit = $(lastword $(subst :, ,$(1)))
 CLOCK_TRIAL_COMMITS := $(foreach release,$(CLOCK_TRIAL_RELEASES),$(call release_commit,$(release)))
 CLOCK_TRIAL_REPORTS := $(foreach commit,$(CLOCK_TRIAL_COMMITS),$(foreach corner,slow typical,$(CLOCK_TRIAL)/$(commit)/tree/reports/4_1_clock_$(corner).txt))
 CLOCK_TRIAL_LIMIT_PCT ?= 10
-CLOCK_TRIAL_MAX_POWER_MW ?= 6.2
+CLOCK_POWER_GOAL_MW ?= 6.5
+CLOCK_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 CLOCK_STAGE := flow/cts.tcl flow/clock_tree.tcl
 
 # Releases before 1.2 had no spare stage, and their last placed database is
@@ -413,15 +414,32 @@ $(CLOCK_TRIAL)/%/tree/reports/4_1_clock_typical.txt: $(CLOCK_TRIAL)/%/tree/4_1_c
 
 .PRECIOUS: $(CLOCK_TRIAL)/%/placed.odb $(CLOCK_TRIAL)/%/tree/4_1_cts.odb
 
+clock_placements = $(PYTHON) signoff/checks/clock_placements.py --tree "this build" $(BUILD)/reports \
+  $(foreach release,$(CLOCK_TRIAL_RELEASES),--tree "$(firstword $(subst :, ,$(release))) ($(call release_commit,$(release)))" \
+    $(CLOCK_TRIAL)/$(call release_commit,$(release))/tree/reports) \
+  --limit-pct $(CLOCK_TRIAL_LIMIT_PCT) --goal-mw $(CLOCK_POWER_GOAL_MW) --signoff-report $(1)
+
 own_clock_placements: $(CLOCK_REPORTS) $(CLOCK_TRIAL_REPORTS)
-	$(PYTHON) signoff/checks/clock_placements.py --tree "this build" $(BUILD)/reports \
-	  $(foreach release,$(CLOCK_TRIAL_RELEASES),--tree "$(firstword $(subst :, ,$(release))) ($(call release_commit,$(release)))" \
-	    $(CLOCK_TRIAL)/$(call release_commit,$(release))/tree/reports) \
-	  --limit-pct $(CLOCK_TRIAL_LIMIT_PCT) --max-power-mw $(CLOCK_TRIAL_MAX_POWER_MW)
+	$(call clock_placements,$(CLOCK_SIGNOFF_REPORT))
+
+# A sign-off report whose clock power reads 30% higher lowers the bar under
+# every tree, so the check must fail on it
+own_clock_placements_fault: $(CLOCK_REPORTS) $(CLOCK_TRIAL_REPORTS)
+	mkdir -p $(OWN)
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["clock_power_mw"] *= 1.3; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(CLOCK_SIGNOFF_REPORT) $(OWN)/clock_placements_fault.json
+	$(call clock_placements,$(OWN)/clock_placements_fault.json) > $(OWN)/clock_placements_fault.log || true
+	cat $(OWN)/clock_placements_fault.log
+	grep -q '^clock_placements: FAIL .*power over [0-9.]* mW on [1-9]' $(OWN)/clock_placements_fault.log
 
 # Idle and full-load power of the standard cells, typical corner
 # The netlist runs the workload case for a steady window and, in a second run,
-# sits enabled with no frame started. Each run dumps only its window.
+# sits enabled with no frame started. Each run dumps only its window. Release
+# 1.7 also caps full load: the standard cells at 21.6 mW (1.6's 21.21 mW and
+# 2% for the spread between runs) and the block with the macros' Liberty power
+# at 40.0 mW.
+FULL_LOAD_CELLS_MW := 21.6
+FULL_LOAD_BLOCK_MW := 40.0
 CELL_MODELS := $(OWN)/cells.v
 MACRO_MODELS := $(foreach macro,$(MACROS),sim/$(macro).sv)
 POWER := $(OWN)/power/$(CHECK_STAGE)
@@ -441,7 +459,8 @@ $(POWER)_idle.vcd $(POWER)_load.vcd: $(POWER)_%.vcd: $(CHECK_NETLIST) $(POWER_BE
 
 own_idle_power: $(POWER)_idle.vcd $(POWER)_load.vcd $(CHECK_DEF)
 	$(PYTHON) signoff/checks/idle_power.py judge --def $(CHECK_DEF) --spef '$(CHECK_SPEF)' --netlist $(CHECK_NETLIST) \
-	  --idle-vcd $(POWER)_idle.vcd --load-vcd $(POWER)_load.vcd --limit-pct 15 --tool '$(OPENROAD_RUN)' --work $(OWN)/power
+	  --idle-vcd $(POWER)_idle.vcd --load-vcd $(POWER)_load.vcd --limit-pct 15 \
+	  --cells-max-mw $(FULL_LOAD_CELLS_MW) --block-max-mw $(FULL_LOAD_BLOCK_MW) --tool '$(OPENROAD_RUN)' --work $(OWN)/power
 
 # The idle window at 1.0 GHz, to see the check fail on a period other than
 # the grade's

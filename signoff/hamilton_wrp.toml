@@ -44,3 +44,10 @@ max = 0.8334
 [[goal]]
 figure = "clock_power_mw"
 max = 6.5
+
+# Power of the whole block in the workload, standard cells and macros, with
+# each SRAM clocked only in its access cycles (1.6: 136.82 mW, of which
+# 84.0 mW is the assumed macro power of the grade)
+[[goal]]
+figure = "power_mw"
+max = 125.0

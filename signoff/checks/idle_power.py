@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle power against full-load power, standard cells only, from simulation activity."""
+"""Idle power against full-load power of the standard cells, and full-load power with the macros, from simulation activity."""
 
 import argparse
 import json
@@ -67,7 +67,7 @@ def analyze(arguments, window, vcd):
     parts = ", ".join("%s %.3f" % (group.lower(), groups[group]["total"] * 1e3) for group in GROUPS)
     print(f"{CHECK}: {window}: standard cells {cells:.3f} mW ({parts}), "
           f"macros {macros:.3f} mW not counted, activity on {100 * share:.1f}% of pins")
-    return cells, share
+    return cells, macros, share
 
 
 def judge(arguments):
@@ -78,19 +78,26 @@ def judge(arguments):
     load_vcd = common.need_file(CHECK, arguments.load_vcd)
     pathlib.Path(arguments.work).mkdir(parents=True, exist_ok=True)
 
-    idle, idle_share = analyze(arguments, "idle", idle_vcd)
-    load, load_share = analyze(arguments, "load", load_vcd)
+    idle, _, idle_share = analyze(arguments, "idle", idle_vcd)
+    load, load_macros, load_share = analyze(arguments, "load", load_vcd)
     low = min(idle_share, load_share)
     if low < arguments.min_annotated:
         common.verdict(CHECK, False, f"activity reaches only {100 * low:.1f}% of the pins, "
                                      f"{100 * arguments.min_annotated:.0f}% needed")
-    if load <= 0:
-        common.verdict(CHECK, False, f"full-load power reads {load:.3f} mW")
+    if load <= 0 or load_macros <= 0:
+        common.verdict(CHECK, False, f"full-load power reads {load:.3f} mW in the standard cells "
+                                     f"and {load_macros:.3f} mW in the macros")
     ratio = 100.0 * idle / load
+    block = load + load_macros
+    print(f"{CHECK}: full load: block {block:.3f} mW (standard cells {load:.3f}, macros {load_macros:.3f}), "
+          f"limits {arguments.block_max_mw} and {arguments.cells_max_mw} mW")
     stage = "" if arguments.spef else ", an estimate on the placed layout with parasitics from placement"
-    common.verdict(CHECK, ratio <= arguments.limit_pct,
+    passed = ratio <= arguments.limit_pct and load <= arguments.cells_max_mw and block <= arguments.block_max_mw
+    common.verdict(CHECK, passed,
                    f"idle {idle:.3f} mW is {ratio:.1f}% of full load {load:.3f} mW, limit {arguments.limit_pct:.0f}%; "
-                   f"standard cells at the typical corner{stage}; activity of {arguments.netlist} on {arguments.layout}")
+                   f"full load {load:.3f} mW in the standard cells (limit {arguments.cells_max_mw}) and "
+                   f"{block:.3f} mW with the macros (limit {arguments.block_max_mw}); "
+                   f"typical corner{stage}; activity of {arguments.netlist} on {arguments.layout}")
 
 
 def main():
@@ -115,6 +122,8 @@ def main():
     analysis.add_argument("--load-vcd", required=True)
     analysis.add_argument("--scope", default="power_tb/dut")
     analysis.add_argument("--limit-pct", type=float, required=True)
+    analysis.add_argument("--cells-max-mw", type=float, required=True, help="standard cells at full load")
+    analysis.add_argument("--block-max-mw", type=float, required=True, help="standard cells and macros at full load")
     analysis.add_argument("--min-annotated", type=float, default=0.95)
     analysis.add_argument("--tool", required=True, help="command that runs an OpenROAD Tcl script")
     analysis.add_argument("--work", required=True)
