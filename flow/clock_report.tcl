@@ -54,6 +54,19 @@ proc made_by {net} {
   expr {$cells == 1 && $sinks == 0 ? "chain" : "upper"}
 }
 
+proc drives_macro {inst} {
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc walk {net branch depth} {
   global census gates
   set buffers 0
@@ -72,6 +85,11 @@ proc walk {net branch depth} {
       incr sinks
       set below [expr {[$inst getName] eq $::root_clock_gate ? "root" : "stage"}]
       lappend gates $inst
+      # A macro's own gate stands in its stub where a buffer stands on a
+      # placement without macro gates, and is counted with the stub's cells
+      if {[drives_macro $inst]} {
+        dict lappend census cells [list $inst macro [expr {$depth + 1}] leaf]
+      }
       walk [output_net $inst] $below 0
       continue
     }

@@ -10,19 +10,36 @@ set root_net [[$root_gate findITerm GCLK] getNet]
 # Macro clock pins off the net
 # As sinks of the tree the macros would be clocked with the registers behind
 # the stage gates. Their pins are taken off until the tree stands and are then
-# hung on it ahead of those gates.
+# hung on it ahead of those gates. A macro behind its own clock gate is taken
+# off with the gate, whose clock pin is then the tap. Placements of releases
+# before 1.7 have no macro gates.
 set macros {}
+set macro_gates [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set clock_pin [$inst findITerm $macro_clock_pin]
-  if {[$clock_pin getNet] ne $root_net} {
-    error "cts: [$inst getName] is not clocked behind $root_clock_gate"
+  set net [$clock_pin getNet]
+  if {$net eq $root_net} {
+    $clock_pin disconnect
+    lappend macros $inst
+    continue
   }
-  $clock_pin disconnect
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || [[$gate findITerm CLK] getNet] ne $root_net || [llength [$net getITerms]] != 2} {
+    error "cts: [$inst getName] is clocked neither behind $root_clock_gate nor by a gate of its own on its net"
+  }
+  [$gate findITerm CLK] disconnect
+  dict set macro_gates [$inst getName] $gate
   lappend macros $inst
 }
+puts "cts: [llength $macros] macros off the tree, [dict size $macro_gates] of them with their own clock gate"
 
 # Own levels behind the root gate (flow/clock_tree.tcl)
 source [file join [file dirname [info script]] clock_tree.tcl]
@@ -42,8 +59,12 @@ set copy_report [open $env(BUILD)/reports/4_1_clock_copies.txt w]
 puts $copy_report [format "%-44s %-52s %4s %8s %8s" gate copy flops x_um y_um]
 set gates 0
 set copies 0
+set macro_gate_names [lmap gate [dict values $macro_gates] {$gate getName}]
 foreach inst [$block getInsts] {
   if {![is_gate $inst] || $inst eq $root_gate || [string match $spare_prefix* [$inst getName]]} {
+    continue
+  }
+  if {[$inst getName] in $macro_gate_names} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
@@ -240,6 +261,11 @@ foreach clock {core_clk cfg_clk} {
 # the distance, and never one that would clock it after those registers. A
 # buffer beside the nearest pin of that net keeps the wire off the tree, and
 # another beside the clock pin at the macro's north end drives its 25 fF.
+# A macro's own gate takes the place of the buffer beside its clock pin, at
+# a size and Vt whose delay into the pin is no more than that buffer's, so
+# that the tree's nets carry the same taps as before. No macro taps a net
+# driven by the largest buffer, since the slew repair could not enlarge its
+# driver to carry the tap.
 proc driver_pin {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -308,7 +334,11 @@ estimate_parasitics -placement
 set candidates {}
 foreach net [$block getNets] {
   set source [driver_pin $net]
-  if {$source eq "" || [[[$source getInst] getMaster] getName] ni $clock_repair_buffers} {
+  if {$source eq ""} {
+    continue
+  }
+  set source_master [[[$source getInst] getMaster] getName]
+  if {$source_master ni $clock_repair_buffers || $source_master eq [lindex $clock_repair_buffers end]} {
     continue
   }
   if {[behind_root $net]} {
@@ -367,7 +397,7 @@ foreach inst $macros {
       }
     }
     set delay [expr {$stub_delay + $stub_delay_per_um * $distance}]
-    if {$arrival + $delay > $register_arrival} {
+    if {$arrival + $delay > $register_arrival - $macro_clock_min_lead} {
       continue
     }
     if {$distance < $fallback_distance} {
@@ -392,7 +422,13 @@ foreach inst $macros {
     set best $fallback
   }
   lassign $best net arrival distance x y
-  $clock_pin connect $net
+  set gate ""
+  if {[dict exists $macro_gates [$inst getName]]} {
+    set gate [dict get $macro_gates [$inst getName]]
+    [$gate findITerm CLK] connect $net
+  } else {
+    $clock_pin connect $net
+  }
 
   set macro_box [$inst getBBox]
   set offset [expr {$macro_halo + 1.0}]
@@ -402,9 +438,16 @@ foreach inst $macros {
     set buffer_x [expr {[microns [$macro_box xMax]] + $offset}]
   }
   set buffer_y [expr {[microns $pin_y] - $offset}]
-  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/$macro_clock_pin] \
-    -location [list $buffer_x $buffer_y] -buffer_name macro_clock -net_name macro_clock]
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [get_full_name $buffer]/A] \
+  if {$gate ne ""} {
+    $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+    place_at $gate [list $buffer_x $buffer_y]
+    set tap_load [get_pins [$gate getName]/CLK]
+  } else {
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/$macro_clock_pin] \
+      -location [list $buffer_x $buffer_y] -buffer_name macro_clock -net_name macro_clock]
+    set tap_load [get_pins [get_full_name $buffer]/A]
+  }
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins $tap_load \
     -location [list [microns $x] [microns $y]] -buffer_name macro_clock_tap -net_name macro_clock_tap
   lappend hung [list $inst $net $arrival $register_arrival $distance]
 }

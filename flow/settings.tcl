@@ -131,17 +131,21 @@ set leaf_gate_max_wire 50.0
 # Own levels behind the root gate (specification, section Clocking)
 # Registers on the root gate's net get leaf buffers with a stage gate's load
 # and wire. Above the leaf drivers, each level's fan-out sets its count; a
-# group on the first two levels that reaches farther from its buffer than
+# group on the first three levels that reaches farther from its buffer than
 # the level's bound is halved. The root buffer's loads move a share of the
 # way toward it. A level's buffer is picked by its group's estimated load in
 # fF, and the clock input capacitance of each clock cell is the libraries'
-# figure at SS.
+# figure at SS. On 1.7's placement one third-level group reached 61 um, and
+# its buffer, of the largest size and pulled toward the root, drove the far
+# pins at 77 ps. The third level's bound splits such a group. That left seven
+# third-level buffers, so the root buffer takes up to eight, and they move 35%
+# of the way toward it, since at 25% the root's net reached 61 ps.
 set clock_leaf_max_load 17.0
 set clock_leaf_max_wire 50.0
 set clock_leaf_buffer BUFx4_ASAP7_75t_SL
-set clock_level_fanouts {8 8 6 6}
-set clock_level_reach {50 60}
-set clock_root_pull 0.25
+set clock_level_fanouts {8 8 6 8}
+set clock_level_reach {50 60 60}
+set clock_root_pull 0.35
 set clock_level_buffer_loads {
   BUFx4_ASAP7_75t_SL 15 BUFx6f_ASAP7_75t_SL 22 BUFx8_ASAP7_75t_SL 30 BUFx12_ASAP7_75t_SL 45
   BUFx16f_ASAP7_75t_SL 70 BUFx24_ASAP7_75t_SL inf
@@ -161,6 +165,13 @@ set root_clock_gate u_root_gate.u_cell
 set macro_clock_buffer BUFx6f_ASAP7_75t_SL
 set macro_clock_pin clk
 set macro_clock_lead 35
+# A tap is never taken whose estimate clocks the macro within this many ps of
+# its registers, since the estimate of a stub reads up to 7 ps short
+set macro_clock_min_lead 10
+# A macro's own clock gate stands in place of the buffer beside its pin. At
+# SS into the pin's 25 fF with a 40 ps edge, it takes 29 ps against the
+# buffer's 37 ps (ICGx4 LVT: 59 ps).
+set macro_clock_gate ICGx8DC_ASAP7_75t_SL
 set macro_clock_distance_cost 0.2
 # A macro taps a net within this distance of its clock pin, in um, where one
 # clocks it early enough
