@@ -323,9 +323,10 @@ clean:
 
 .PHONY: own_checks own_utilization own_slvt_share own_clock_insertion own_clock_placements own_clock_placements_fault own_idle_power own_scan_shift own_reset_xcheck
 .PHONY: own_spare_cells own_spare_cells_fault own_spare_reach own_spare_reach_fault own_spare_used_fault
+.PHONY: own_hold_buffers own_hold_buffers_fault
 
 OWN := $(BUILD)/own
-OWN_CHECKS := utilization slvt_share clock_insertion clock_placements idle_power macro_clocking throughput schedule scan_shift reset_xcheck spare_cells spare_reach
+OWN_CHECKS := utilization slvt_share clock_insertion clock_placements idle_power macro_clocking hold_buffers throughput schedule scan_shift reset_xcheck spare_cells spare_reach
 PROJECT_CHECKS += own_checks
 PYTHON ?= python3
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
@@ -499,6 +500,21 @@ own_macro_clocking_fault: $(CHECK_NETLIST) $(MACRO_CLOCKING_BENCH) $(CELL_MODELS
 	cat $(OWN)/macro_clocking_fault.log
 	grep -F 'macro_clocking: fault: $(MACRO_CLOCKING_FAULT): ' $(OWN)/macro_clocking_fault.log | grep -q ' accesses without an edge$$'
 	grep -q '^macro_clocking: FAIL ' $(OWN)/macro_clocking_fault.log
+
+# Hold buffers into the SRAMs
+# Release 1.7 caps them at a tenth over 1.6's 951, since each macro's own gate
+# stands in its clock path. The fault target sets the cap under the count.
+HOLD_SRAM_MAX := 1046
+HOLD_CHECK = $(PYTHON) signoff/checks/hold_buffers.py --report $(BUILD)/reports/hold_buffers.txt
+
+own_hold_buffers: $(BUILD)/reports/hold_buffers.txt
+	$(HOLD_CHECK) --sram-max $(HOLD_SRAM_MAX)
+
+own_hold_buffers_fault: $(BUILD)/reports/hold_buffers.txt
+	mkdir -p $(OWN)
+	$(HOLD_CHECK) --sram-max 0 > $(OWN)/hold_buffers_fault.log || true
+	cat $(OWN)/hold_buffers_fault.log
+	grep -q '^hold_buffers: FAIL .*into the SRAMs at most 0' $(OWN)/hold_buffers_fault.log
 
 # Scan shift through every chain of the layout netlist
 SCAN_STITCHED ?= $(BUILD)/3_2_scan_stitch.odb
