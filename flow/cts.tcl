@@ -515,6 +515,81 @@ for {set round 0} {$round < $clock_repair_rounds} {incr round} {
 
 detailed_placement
 
+# Latest arrival
+# The latest core_clk register's branch is made faster, a cell at a time,
+# until the latest arrival at SS is within the aim. Each round takes the
+# slowest cell on that register's clock path from the root gate down that
+# has a larger size of its kind. On 1.7's placement the tree stage read
+# 304.3 ps at a west AXI register, and the routed block 300.8 ps, against
+# the target of 300 ps.
+proc clock_path_cells {iterm} {
+  global root_gate
+  set cells {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set inst [driver $net]
+    if {$inst eq "" || $inst eq $root_gate} {
+      break
+    }
+    lappend cells $inst
+    set input [expr {[is_gate $inst] ? [$inst findITerm CLK] : [lindex [lmap term [$inst getITerms] \
+      {expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}] 0]}]
+    set net [$input getNet]
+  }
+  return $cells
+}
+proc cell_delay {inst} {
+  set output ""
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && (![is_gate $inst] || [[$iterm getMTerm] getName] eq "CLK")} {
+      set input $iterm
+    }
+  }
+  expr {[late_arrival $output] - [late_arrival $input]}
+}
+estimate_parasitics -placement
+set clock_pins [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins]
+for {set round 0} {$round < $clock_latest_rounds} {incr round} {
+  set latest ""
+  set latest_arrival 0.0
+  foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $latest_arrival} {
+      set latest_arrival $arrival
+      set latest $pin
+    }
+  }
+  if {$latest_arrival <= $clock_latest_aim} {
+    break
+  }
+  set register [$block findInst [get_full_name [get_cells -of_objects $latest]]]
+  set slowest ""
+  set slowest_delay 0.0
+  foreach inst [clock_path_cells [$register findITerm CLK]] {
+    if {[next_size [$inst getMaster]] eq ""} {
+      continue
+    }
+    set delay [cell_delay $inst]
+    if {$delay > $slowest_delay} {
+      set slowest $inst
+      set slowest_delay $delay
+    }
+  }
+  if {$slowest eq ""} {
+    puts [format "cts: latest arrival %.1f ps at %s, and no cell on its path can grow" $latest_arrival [get_full_name $latest]]
+    break
+  }
+  set larger [next_size [$slowest getMaster]]
+  puts [format "cts: latest arrival %.1f ps at %s; %s (%.1f ps) made %s" $latest_arrival [get_full_name $latest] \
+    [$slowest getName] $slowest_delay $larger]
+  $slowest swapMaster [$db findMaster $larger]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Timing repair behind the tree
 estimate_parasitics -placement
 read_clocked_constraints

@@ -156,6 +156,12 @@ set clock_input_caps {
 # Rounds of the slew repair after the tree, which ends when a round resizes
 # nothing
 set clock_repair_rounds 8
+# Latest core_clk arrival at SS that the tree stage aims at, in ps, and the
+# rounds of resizing that it may take. The routed block read 3.5 to 10.3 ps
+# under the tree stage in 1.6 and in 1.7's first build, so the aim lies 8 ps
+# under the target of 300 ps.
+set clock_latest_aim 292.0
+set clock_latest_rounds 24
 # The layout tool's hooks give the builder's own options for skew, slew, gate
 # copies and inverters, and the command that keeps the gates on the clock
 # ports' nets as leaves.
