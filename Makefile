@@ -326,7 +326,7 @@ clean:
 .PHONY: own_hold_buffers own_hold_buffers_fault
 
 OWN := $(BUILD)/own
-OWN_CHECKS := utilization slvt_share clock_insertion clock_placements idle_power macro_clocking hold_buffers throughput schedule scan_shift reset_xcheck spare_cells spare_reach
+OWN_CHECKS := utilization slvt_share clock_insertion clock_placements idle_power macro_clocking macro_power hold_buffers throughput schedule scan_shift reset_xcheck spare_cells spare_reach
 PROJECT_CHECKS += own_checks
 PYTHON ?= python3
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
@@ -662,5 +662,72 @@ $(VIEWS)/$(TOP)_activity_%.vcd.gz: $(OWN)/power/6_final_%.vcd | $(VIEWS)
 
 $(VIEWS)/$(TOP)_power_%.rpt: $(OWN)/power/6_final_%.vcd $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views_power.tcl $(FLOW) | $(VIEWS)
 	WINDOW=$* POWER_VCD=$< POWER_SCOPE=power_tb/dut REPORT=$@ $(PNR) flow/views_power.tcl 2>&1 | tee $(LOGS)/7_views_power_$*.log
+
+# Power of the routed block by kind, by unit and by macro, from the full-load
+# window of the idle power check, with the macros' power once each is clocked
+# only in its access cycles. The whole-workload columns come from a sign-off
+# run's power table and activity, where POWER_SIGNOFF names its folder. On a
+# build without macro clock gates, MACRO_POWER_WRITE names a file for the
+# prediction of each macro and MACRO_POWER_LABEL the release and run it comes
+# from.
+.PHONY: power_breakdown
+
+POWER_BREAKDOWN ?= $(OWN)/power_breakdown
+POWER_BREAKDOWN_REPORT ?= $(BUILD)/reports/power_breakdown.txt
+POWER_LOAD_VCD ?= $(OWN)/power/6_final_load.vcd
+POWER_SIGNOFF ?= $(if $(wildcard $(SIGNOFF_OUT)/power/instances.tsv),$(SIGNOFF_OUT))
+POWER_BREAKDOWN_TABLES := $(foreach table,instances.tsv pins.tsv groups.json,$(POWER_BREAKDOWN)/$(table))
+POWER_BREAKDOWN_ARGS = --instances $(POWER_BREAKDOWN)/instances.tsv --pins $(POWER_BREAKDOWN)/pins.tsv \
+  --groups $(POWER_BREAKDOWN)/groups.json --netlist $(BUILD)/6_final.v --vcd $(POWER_LOAD_VCD) --scope power_tb/dut \
+  --clock core_clk --period-ps $(GRADE_PERIOD_PS) --liberty $(TYPICAL_LIBS) --limits $(LIMITS) \
+  $(if $(POWER_SIGNOFF),--signoff-dir $(POWER_SIGNOFF))
+MACRO_POWER_WRITE ?=
+MACRO_POWER_LABEL ?=
+
+power_breakdown: $(POWER_BREAKDOWN_REPORT)
+
+$(POWER_BREAKDOWN_TABLES) &: $(BUILD)/6_final.def $(BUILD)/6_final.spef $(POWER_LOAD_VCD) flow/power_breakdown.tcl
+	mkdir -p $(POWER_BREAKDOWN)
+	POWER_DEF=$(BUILD)/6_final.def POWER_SPEF=$(BUILD)/6_final.spef POWER_VCD=$(POWER_LOAD_VCD) POWER_SCOPE=power_tb/dut \
+	  POWER_INSTANCES=$(POWER_BREAKDOWN)/instances.tsv POWER_PINS=$(POWER_BREAKDOWN)/pins.tsv \
+	  POWER_GROUPS=$(POWER_BREAKDOWN)/groups.json \
+	  $(OPENROAD_RUN) flow/power_breakdown.tcl > $(POWER_BREAKDOWN)/power_breakdown.log 2>&1
+	grep -qx 'POWER BREAKDOWN WRITTEN' $(POWER_BREAKDOWN)/power_breakdown.log
+
+$(POWER_BREAKDOWN_REPORT): $(POWER_BREAKDOWN_TABLES) $(BUILD)/6_final.v flow/power_breakdown.py $(LIMITS)
+	mkdir -p $(dir $@)
+	$(PYTHON) flow/power_breakdown.py $(POWER_BREAKDOWN_ARGS) \
+	  $(if $(MACRO_POWER_WRITE),--write-prediction $(MACRO_POWER_WRITE) --run-label '$(MACRO_POWER_LABEL)') \
+	  > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+# SRAM macros at full load against their prediction
+# The prediction holds each macro's full-load power on release 1.6's routed
+# block, clocked in every cycle, and the power predicted once its clock is
+# gated. Each macro of a gated build must come within 5% of it, with the same
+# read, write and idle cycles in the window. The fault target scales every
+# predicted power to 0.8, so that each macro reads a quarter over, and passes
+# only if the check then fails.
+.PHONY: own_macro_power own_macro_power_fault
+
+MACRO_POWER_PREDICTION ?= signoff/macro_power_prediction.tsv
+MACRO_POWER_TOLERANCE_PCT := 5
+MACRO_POWER ?= $(OWN)/macro_power
+MACRO_POWER_CHECK = $(PYTHON) flow/power_breakdown.py $(POWER_BREAKDOWN_ARGS) --prediction $(1) \
+  --tolerance-pct $(MACRO_POWER_TOLERANCE_PCT)
+
+own_macro_power: $(POWER_BREAKDOWN_TABLES) $(BUILD)/6_final.v flow/power_breakdown.py $(LIMITS)
+	mkdir -p $(MACRO_POWER)
+	$(call MACRO_POWER_CHECK,$(MACRO_POWER_PREDICTION)) | tee $(MACRO_POWER)/report.txt
+
+own_macro_power_fault: $(POWER_BREAKDOWN_TABLES) $(BUILD)/6_final.v flow/power_breakdown.py $(LIMITS)
+	mkdir -p $(MACRO_POWER)
+	awk 'BEGIN { FS = OFS = "\t" } /^#/ || $$1 == "instance" || $$1 == "standard_cells" || $$1 == "block" { print; next } \
+	  { $$6 = sprintf("%.4f", 0.8 * $$6); print }' $(MACRO_POWER_PREDICTION) > $(MACRO_POWER)/fault_prediction.tsv
+	$(call MACRO_POWER_CHECK,$(MACRO_POWER)/fault_prediction.tsv) > $(MACRO_POWER)/fault.txt || true
+	grep -A 100 '^Macros at full load against ' $(MACRO_POWER)/fault.txt || tail -n 3 $(MACRO_POWER)/fault.txt
+	grep -q '^macro_power: FAIL [1-9][0-9]* of [0-9]* macros more than $(MACRO_POWER_TOLERANCE_PCT)% off' \
+	  $(MACRO_POWER)/fault.txt
 
 include eco/eco.mk
