@@ -481,39 +481,43 @@ proc next_size {master} {
   }
   return [lindex $clock_gate_sizes [expr {$size + 1}]]$flavour
 }
-detailed_placement
-estimate_parasitics -placement
-set db [ord::get_db]
-for {set round 0} {$round < $clock_repair_rounds} {incr round} {
-  set resized 0
-  foreach net [$block getNets] {
-    set source [driver_pin $net]
-    if {$source eq ""} {
-      continue
-    }
-    set larger [next_size [[$source getInst] getMaster]]
-    if {$larger eq ""} {
-      continue
-    }
-    set slowest 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set slowest [expr {max($slowest, [get_property [sta_pin $iterm] slew_max])}]
+proc repair_clock_slew {} {
+  global block clock_repair_rounds clock_repair_slew
+  set db [ord::get_db]
+  detailed_placement
+  estimate_parasitics -placement
+  for {set round 0} {$round < $clock_repair_rounds} {incr round} {
+    set resized 0
+    foreach net [$block getNets] {
+      set source [driver_pin $net]
+      if {$source eq ""} {
+        continue
+      }
+      set larger [next_size [[$source getInst] getMaster]]
+      if {$larger eq ""} {
+        continue
+      }
+      set slowest 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set slowest [expr {max($slowest, [get_property [sta_pin $iterm] slew_max])}]
+        }
+      }
+      if {$slowest > $clock_repair_slew} {
+        [$source getInst] swapMaster [$db findMaster $larger]
+        incr resized
       }
     }
-    if {$slowest > $clock_repair_slew} {
-      [$source getInst] swapMaster [$db findMaster $larger]
-      incr resized
+    puts "cts: $resized clock buffers and gates made larger for slew"
+    if {$resized == 0} {
+      break
     }
+    estimate_parasitics -placement
   }
-  puts "cts: $resized clock buffers and gates made larger for slew"
-  if {$resized == 0} {
-    break
-  }
-  estimate_parasitics -placement
+  detailed_placement
 }
-
-detailed_placement
+repair_clock_slew
+set db [ord::get_db]
 
 # Latest arrival
 # The latest core_clk register's branch is made faster, a cell at a time,
@@ -589,6 +593,9 @@ for {set round 0} {$round < $clock_latest_rounds} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+# A larger cell loads its driver more, so the slew repair runs again. On
+# 1.6's placement the rounds had left seven gates' clock pins at 66 to 70 ps.
+repair_clock_slew
 
 # Timing repair behind the tree
 estimate_parasitics -placement
