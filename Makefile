@@ -323,10 +323,10 @@ clean:
 
 .PHONY: own_checks own_utilization own_slvt_share own_clock_insertion own_clock_placements own_clock_placements_fault own_idle_power own_scan_shift own_reset_xcheck
 .PHONY: own_spare_cells own_spare_cells_fault own_spare_reach own_spare_reach_fault own_spare_used_fault
-.PHONY: own_hold_buffers own_hold_buffers_fault
+.PHONY: own_hold_buffers own_hold_buffers_fault own_clock_cost
 
 OWN := $(BUILD)/own
-OWN_CHECKS := utilization slvt_share clock_insertion clock_placements idle_power macro_clocking macro_power hold_buffers throughput schedule scan_shift reset_xcheck spare_cells spare_reach
+OWN_CHECKS := utilization slvt_share clock_insertion clock_cost clock_placements idle_power macro_clocking macro_power hold_buffers throughput schedule scan_shift reset_xcheck spare_cells spare_reach
 PROJECT_CHECKS += own_checks
 PYTHON ?= python3
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
@@ -500,6 +500,15 @@ own_macro_clocking_fault: $(CHECK_NETLIST) $(MACRO_CLOCKING_BENCH) $(CELL_MODELS
 	cat $(OWN)/macro_clocking_fault.log
 	grep -F 'macro_clocking: fault: $(MACRO_CLOCKING_FAULT): ' $(OWN)/macro_clocking_fault.log | grep -q ' accesses without an edge$$'
 	grep -q '^macro_clocking: FAIL ' $(OWN)/macro_clocking_fault.log
+
+# What the clock takes from register paths near failing
+# The specification's timing budget at 833 ps allows the clock 45 ps of a
+# register path, counted on every path that ends within 60 ps of failing at
+# SS, from the paths report of the routed block.
+CLOCK_COST_LIMIT_PS := 45
+
+own_clock_cost: $(BUILD)/reports/6_paths_func_slow.json
+	$(PYTHON) signoff/checks/clock_cost.py --report $(BUILD)/reports/6_paths_func_slow.rpt --limit-ps $(CLOCK_COST_LIMIT_PS)
 
 # Hold buffers into the SRAMs
 # Release 1.7 caps them at a tenth over 1.6's 951, since each macro's own gate
