@@ -606,6 +606,73 @@ write_stage_report 4_1_cts_tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
+# What the clock takes from register paths near failing
+# The timing budget at 833 ps allows the clock 45 ps of a register path that
+# ends within 60 ps of failing at SS (capture less launch arrival with the
+# common-path credit, the setup uncertainty left out). In each round the
+# worst such path's launch register gets the slowest resizable cell on its
+# own clock path, below where the capture path branches off, one size larger.
+# On 1.7's placement the 60 um bound of the third level left a BUFx8 with
+# five loads over the launch registers of the right filter's F1 and a BUFx6f
+# with three over its F2, and the routed block read 52.0 ps (run r30).
+proc worst_clock_cost {} {
+  global clock_cost_window setup_uncertainty_ps
+  set worst ""
+  set worst_cost -1e9
+  foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $clock_cost_window] {
+    if {![$path_end is_check]} {
+      continue
+    }
+    set end [[$path_end path] pin]
+    set start [[[$path_end path] start_path] pin]
+    if {[string match */ENA [get_full_name $end]] || [string first / [get_full_name $start]] < 0} {
+      continue
+    }
+    set cost [expr {[sta::time_sta_ui [$path_end clk_skew]] - $setup_uncertainty_ps}]
+    if {$cost > $worst_cost} {
+      set worst_cost $cost
+      set worst [list $start $end]
+    }
+  }
+  return [list $worst_cost {*}$worst]
+}
+for {set round 0} {$round < $clock_cost_rounds} {incr round} {
+  lassign [worst_clock_cost] cost start end
+  if {$cost <= $clock_cost_aim} {
+    break
+  }
+  set launch [$block findInst [get_full_name [get_cells -of_objects $start]]]
+  set capture [$block findInst [get_full_name [get_cells -of_objects $end]]]
+  set shared [lmap inst [clock_path_cells [$capture findITerm CLK]] {$inst getName}]
+  set slowest ""
+  set slowest_delay 0.0
+  foreach inst [clock_path_cells [$launch findITerm CLK]] {
+    if {[$inst getName] in $shared || [next_size [$inst getMaster]] eq ""} {
+      continue
+    }
+    set delay [cell_delay $inst]
+    if {$delay > $slowest_delay} {
+      set slowest $inst
+      set slowest_delay $delay
+    }
+  }
+  if {$slowest eq ""} {
+    puts [format "cts: the clock takes %.1f ps from %s to %s, and no cell of the launch's own path can grow" \
+      $cost [get_full_name $start] [get_full_name $end]]
+    break
+  }
+  set larger [next_size [$slowest getMaster]]
+  puts [format "cts: the clock takes %.1f ps from %s to %s; %s (%.1f ps) made %s" $cost [get_full_name $start] \
+    [get_full_name $end] \
+    [$slowest getName] $slowest_delay $larger]
+  $slowest swapMaster [$db findMaster $larger]
+  detailed_placement
+  estimate_parasitics -placement
+}
+repair_clock_slew
+estimate_parasitics -placement
+
 # Start of a hold trial
 write_db $env(BUILD)/4_1_cts_tree.odb
 
