@@ -162,13 +162,6 @@ set clock_repair_rounds 8
 # under the target of 300 ps.
 set clock_latest_aim 292.0
 set clock_latest_rounds 24
-# The clock's share of a register path that ends within the window of
-# failing at SS, in ps: the tree stage aims 5 ps under the budget's 45 ps,
-# for what routing moves. The SDC's setup uncertainty is taken off the skew.
-set clock_cost_window 60.0
-set clock_cost_aim 40.0
-set clock_cost_rounds 24
-set setup_uncertainty_ps 30.0
 # The layout tool's hooks give the builder's own options for skew, slew, gate
 # copies and inverters, and the command that keeps the gates on the clock
 # ports' nets as leaves.
