@@ -315,3 +315,39 @@ measured.
      - 53,864
      - 10,120
      - ``r26_release.rst``
+   * - r27
+     - r25's build of bfc1c29
+     - power breakdown of 1.6 by kind, unit and macro, and the prediction
+       for gated SRAM clocks
+     - +34.8
+     - 0.0
+     - +5.2
+     - 0
+     - 0
+     - 53,864
+     - 10,120
+     - ``r27_power_cause.rst``
+   * - r28
+     - c49565b, 0d04680
+     - tree stage trials with the macros' gates, then sign-off on the first
+       routed build: all but the record pass; latest arrival 300.8 ps
+     - +46.1
+     - 0.0
+     - +4.5
+     - 0
+     - 0
+     - 53,980
+     - 10,115
+     - ``r28_gated_trials.rst``
+   * - r29
+     - 51cf7b1
+     - closing run from a clean checkout, SIGNOFF PASS; own check
+       ``clock_placements`` fails at the tree stage on 1.6's placement
+     - +44.5
+     - 0.0
+     - +4.4
+     - 0
+     - 0
+     - 54,002
+     - 10,128
+     - ``r29_closing_failed.rst``
