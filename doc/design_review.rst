@@ -14,7 +14,8 @@ re-implementation with 1.3's function in the RTL and a clock tree planned
 for power, gave C1 to C6. The plan of release 1.5, a re-implementation whose
 clock tree keeps its size on every placement with 50 spare groups, gave P1 to
 P4, and the plan of release 1.6, the 1.2 GHz speed grade of the same function,
-gave G1 to G5. No requirement was eased. The fixes are in the
+gave G1 to G5. The plan of release 1.7, the same grade with each SRAM clocked
+only when it is accessed, gave E1 to E4. No requirement was eased. The fixes are in the
 specification and the interface specification.
 The testbench runs named below pass on commit b1f1864 and again in the whole
 sign-off of run r05.
@@ -431,6 +432,54 @@ sign-off of run r05.
        833 ps; the goal is 0.8334 ns; utilization stays at 50% within two
        points.
      - ``clock_placements`` and ``utilization`` in run r25
+   * - E1
+     - Gating only the two mesh memories, which are accessed in under 1% of
+       cycles and save about 6.4 mW, met both draft bars (50.0 mW at full
+       load, 132.0 mW for ``power_mw``), so the eight banks could have stayed
+       clocked in every cycle.
+     - serious
+     - An own check holds every macro to a clock edge in exactly its access
+       cycles, each macro's power at full load must come within 5% of its
+       prediction from the access counts, and the bars are 40.0 mW at full
+       load and 125.0 mW for ``power_mw``.
+     - ``macro_clocking``, seen failing on 1.6's netlist and on a gate that
+       misses reads (``make own_macro_clocking_fault``); ``macro_power``,
+       seen failing at 0.8 of the prediction; ``idle_power`` and the goal in
+       run r30
+   * - E2
+     - The placement check's bar of 6.2 mW assumed that the tree stage's
+       estimate reads 4 to 8% under sign-off, but in r25 it read 12.3% under,
+       so a tree at the bar would be about 7.1 mW at sign-off, over the
+       6.5 mW goal.
+     - serious
+     - The bar is 6.5 mW times the ratio of the estimate to the sign-off
+       figure on this build's own tree in the same run, and the check prints
+       the ratio.
+     - ``clock_placements`` in run r30, and seen failing on a sign-off
+       figure raised by 30% (``make own_clock_placements_fault``)
+   * - E3
+     - A cap on the standard cells 0.01 mW under 1.6's 21.21 mW would pass or
+       fail on run-to-run spread (0.5% between two power tools, 1.2% after
+       synthesizing unchanged RTL again).
+     - serious
+     - The cap is 21.6 mW, 2% over 1.6, with the predicted change in the
+       cells beside the measured one.
+     - ``idle_power`` in run r30, and seen failing on 1.6's layout at the
+       40.0 mW bar
+   * - E4
+     - The draft mixed the full-load window's figures with the whole
+       workload's; the hold buffers into the SRAMs were only reported; the
+       clocking check could have counted over a window with no mesh write;
+       whether the equivalence check takes a macro behind a gate was not
+       known.
+     - minor
+     - The documents name the window of every figure; the hold buffers into
+       the SRAMs are capped at 1,046; the clocking check's window holds mesh
+       writes; equivalence was tried first.
+     - ``hold_buffers``; ``macro_clocking`` (50 mesh writes per mesh memory
+       in its window); the project's equivalence check and the sign-off
+       command's ``equiv`` both pass with the ten macros behind their gates
+       (runs r28 and r30)
 
 The review of 1.2 also noted that the kit's only flop with a reset is not
 scannable, so the spare mix holds gates for a synchronous reset term; that the

@@ -1662,16 +1662,28 @@ number of nodes and the fan-outs alone, not from where the nodes lie:
      - 4
      - One buffer a quadrant, moved a quarter of the way toward the root
        buffer, which shares the longest wire between the two levels
-       (clock_root_pull). BUFx8 to BUFx24.
+       (clock_root_pull). BUFx8 to BUFx24. From 1.7 a group that reaches
+       more than 60 um is halved, and the buffers move 35% of the way, which
+       gave 7 buffers on 1.7's placement.
    * - Root buffer
-     - 4
+     - 4 (8 from 1.7)
      - 1
      - A BUFx16f at the middle of the four quadrant buffers, with the root
        gate moved beside it, so that the root gate's own net is short
    * - Macro taps
      - \-
      - 20
-     - Two BUFx6f for each macro, below
+     - Two BUFx6f for each macro, below. From 1.7 a macro's own gate stands
+       in place of the second, and counts with the stub's cells.
+
+On 1.7's placement one third-level group reached 61 um, and its buffer, of
+the largest size and pulled a quarter of the way toward the root, drove its
+far pins at 77 ps at SS, over the stage's limit of 60 ps, which no resizing
+could mend (run r28). Bounding the third level at 60 um split that group and
+two others, so the root buffer takes up to eight third-level buffers, and at
+a pull of 25% its own net then reached 61 ps. A pull of 35% brought both
+under the limit (58.1 ps at the slowest pin). The same settings on 1.6's
+placement give 284 buffers against 1.6's own 283.
 
 Each buffer is first picked by its group's estimated load (BUFx4 to 15 fF,
 BUFx6f to 22, BUFx8 to 30, BUFx12 to 45, BUFx16f to 70, BUFx24 above).
@@ -1774,6 +1786,20 @@ than 60 ps. In r22 the rounds resized 20, 12, 7, 5 and 2 drivers, five gates
 ended as ICGx5 and the rest as ICGx4, and the slowest of 17,251 pins read
 59.4 ps at SS.
 
+From 1.7 the stage then holds the latest core_clk arrival at SS to an aim
+of 292 ps, 8 ps under the target of 300 ps, since the routed block read 3.5
+to 10.3 ps under the tree stage in 1.6 and in 1.7's first build (run r28).
+In each round the latest register's clock path, from the root gate down,
+gives its slowest cell that has a larger size of its kind one size more,
+and the cells are legalized again, for at most 24 rounds. On 1.7's placement
+the 24 rounds took the latest arrival from 304.3 to 296.9 ps at the tree
+stage, mostly by stage gates at the west AXI and fill registers made ICGx5 or
+ICGx8DC, and the routed block read 290.6 ps. The latest register moves from
+round to round, so the rounds do not settle under the aim, and they stop at
+their count. A larger cell loads its driver more, so the slew repair then
+runs again: on 1.6's placement the rounds had left seven gates' clock pins at
+66 to 70 ps, and the stage failed (run r29).
+
 Clock nets are estimated at the M5 values during the tree stage and route on
 M4 to M7, with the short ends to the pins on M2 and M3. The own levels'
 wires get no non-default rule: their longest nets, between the root buffer
@@ -1782,23 +1808,54 @@ and the quadrant buffers, reach about 80 um.
 Macro clock taps
 ~~~~~~~~~~~~~~~~
 
-The macros' clock pins skip the stage gates, as in earlier releases. Once the
-tree stands, each SRAM clock pin is hung through two BUFx6f on a net of the
-tree, behind the root gate and no stage gate. The net must lie within 40 um
-of the macro's clock pin and clock the macro, with the two buffers and their
-wire (60 ps and 0.4 ps/um at SS), no later than the registers that drive
-its inputs; among those, it is the one whose arrival best fits a point 35 ps
-ahead of those registers, with a cost of 0.2 ps/um for the distance. Where
+The macros' clock pins skip the stage gates, as in earlier releases, but from
+release 1.7 each SRAM has a clock gate of its own in its wrapper
+(``u_sram.u_clock_gate``), enabled by the same register output as the
+macro's ``ce_in``. The macro therefore sees a rising edge exactly in the
+cycles in which it reads or writes, and its clock pin, which the kit's
+Liberty view charges 1.345 pJ at each edge whether ``ce_in`` is high or not,
+draws nothing in the others (section Power). Synthesis maps the gate to an
+ICGx4, and its test enable joins ``scan_en`` at the scan swap, as for every
+inferred gate.
+
+Once the tree stands, the stage takes the gate's clock pin off the root
+gate's net with the macro, as it took the macro's pin in earlier releases,
+and hangs it on a net of the tree, behind the root gate and no stage gate.
+The gate stands where 1.6's second buffer stood, beside the macro's clock pin
+at the north end, and one BUFx6f beside the chosen net drives the wire to it.
+The gate is made an ICGx8DC in SLVT there, which drives the pin's 25 fF with
+a 40 ps edge in 29 ps at SS against the buffer's 37 ps (an ICGx4 in LVT
+takes 59 ps). The stub thus keeps 1.6's delay, and the tree's nets carry the
+same loads as before. On a placement without macro gates, such as those of
+the ``clock_placements`` check, the stage builds 1.6's stub of two BUFx6f.
+
+The net must lie within 40 um of the macro's clock pin and, with the stub
+(60 ps and 0.4 ps/um at SS), clock the macro at least 10 ps before the
+registers that drive its inputs. Among those, the stage takes the one whose
+arrival best fits a point 35 ps ahead of those registers, with a cost of
+0.2 ps/um for the distance. A net driven by the largest buffer is never
+taken, since the slew repair could not enlarge its driver for the tap. Where
 no net within 40 um clocks the macro early enough, the nearest net anywhere
 that does is taken, and the stage's log names the macro and the distance;
-where none does, the stage fails. In r22 every tap was within the bound.
+where none does, the stage fails. The 10 ps margin came with 1.7, whose
+estimate of a stub read up to 7 ps short, which had left bank 6 clocked
+after its registers.
+
+The aim of 35 ps at SS stands at 833 ps. It is hold, not setup, that sets
+it. The registers at the macro's pins launch at the register arrival and the
+macro captures 35 ps earlier, so setup into the macro loses 35 ps of a period
+in which the pins' paths use under 100 ps. The read path gains them, from the
+macro's clock to the bank data register (436.8 ps of slack in run r30).
+Hold into the macro (the kit's fakeram needs about 50 ps at every corner)
+gains the lead, which at FF is smaller, and the hold buffers make up the
+rest. The gate's enable is timed like a register's data: it is launched at
+the register arrival and checked at the gate's clock pin in the next cycle,
+some 40 to 80 ps earlier, so it has nearly a period to spare.
 
 The tree report gives each macro's clock lead over its input registers,
 midway between early and late arrival, at SS and at FF (``make
-clock_report``). In r22 the leads are 13 to 31 ps at SS and 7 to 21 ps at
-FF. The lead at FF is what hold into the macros gets from the tree, and it
-is smaller than the aim at SS because the own levels reach the macros' taps
-with less delay at FF than the gates' branches.
+clock_report``). In run r30 the leads are 12 to 48 ps at SS and 7 to 27 ps
+at FF, and the record lists each macro's tap.
 
 Plan and result
 ~~~~~~~~~~~~~~~
@@ -2204,6 +2261,283 @@ limit less a margin of 0.5 points. On the final grid it reads 1.03% on VDD and
 1.87% on VSS, since the worst VDD spot after placement is a clock buffer that
 the estimate cannot see.
 
+Power
+-----
+
+At full load the block draws 28.43 mW at the typical corner, 21.14 mW in
+the standard cells and 7.29 mW in the macros' Liberty power (1.6:
+54.85, 21.21 and 33.64 mW). Full load is the idle check's window, cycles
+8,000 to 10,000 of the workload frame, simulated on the layout netlist with
+its extracted parasitics. The sign-off command's ``power_mw`` over its whole
+workload run is 108.80 mW (1.6: 136.82), of which 84.0 mW is the assumed
+power of the grade that the sign-off configuration adds to the macros, and
+no design change lowers.
+
+The kit's Liberty view of both macros charges 1.345 pJ at each edge of the
+clock pin, 2.69 pJ a cycle or 3.23 mW at 833 ps, whether ``ce_in`` is high or
+not. Every other input costs 0.013 pJ a toggle and each macro leaks 0.13 mW.
+Up to 1.6 the macros' clock pins hung on the root gate's net behind no stage
+gate, so each was clocked in every cycle of a frame, and the ten clock pins
+took 32.3 mW, 59% of the block at full load. From 1.7 each macro is clocked
+only in the cycles in which it reads or writes (section Clocking, Macro clock
+taps).
+
+.. list-table:: Power by kind at full load and over the sign-off workload (mW;
+   ``make power_breakdown``, 1.6 from run r25, 1.7 from run r30)
+   :header-rows: 1
+
+   * - Kind
+     - 1.6 full load
+     - 1.7 full load
+     - 1.6 workload
+     - 1.7 workload
+   * - Macro clock pins
+     - 32.293
+     - 5.948
+     - 31.903
+     - 4.245
+   * - Macro data and control pins
+     - 0.053
+     - 0.053
+     - 0.532
+     - 0.292
+   * - Macro leakage
+     - 1.289
+     - 1.289
+     - 1.289
+     - 1.289
+   * - Clock networks (tree buffers, macro taps)
+     - 4.275
+     - 4.095
+     - 4.171
+     - 3.991
+   * - Clock gates
+     - 2.185
+     - 2.243
+     - 1.976
+     - 2.022
+   * - Registers
+     - 8.697
+     - 8.695
+     - 7.878
+     - 7.841
+   * - Combinational logic and repair buffers
+     - 5.833
+     - 5.856
+     - 4.868
+     - 4.895
+   * - Hold buffers
+     - 0.098
+     - 0.109
+     - 0.078
+     - 0.086
+   * - Standard-cell leakage
+     - 0.124
+     - 0.146
+     - 0.121
+     - 0.144
+   * - Assumed macro power of the grade
+     - \-
+     - \-
+     - 84.000
+     - 84.000
+   * - Total
+     - 54.846
+     - 28.433
+     - 136.816
+     - 108.803
+
+Hold buffers are those that the hold repair named, and the clock networks
+hold the tree's buffers and the macros' tap buffers. Registers count their
+clock pins, so the stage gates' loads fall under registers and the gates'
+own power under clock gates.
+
+.. list-table:: Power by unit at full load (mW, standard cells and macros; 1.6
+   from run r25, 1.7 from run r30)
+   :header-rows: 1
+
+   * - Unit
+     - 1.6
+     - 1.7
+   * - Walker
+     - 0.175
+     - 0.176
+   * - Interpolators
+     - 1.591
+     - 1.605
+   * - Mesh stores and fetch
+     - 6.902
+     - 0.525
+   * - Fill-ahead
+     - 0.088
+     - 0.088
+   * - Tags
+     - 0.775
+     - 0.783
+   * - Fill unit
+     - 1.353
+     - 1.313
+   * - AXI master
+     - 0.647
+     - 0.662
+   * - Arbiter
+     - 0.003
+     - 0.003
+   * - Banks (macros and their registers)
+     - 27.912
+     - 8.016
+   * - Crossbar and quad registers
+     - 2.880
+     - 2.866
+   * - Footprints
+     - 0.897
+     - 0.883
+   * - Cache pipeline and lookup
+     - 2.330
+     - 2.383
+   * - Filters
+     - 3.257
+     - 3.276
+   * - Output queues
+     - 1.406
+     - 1.398
+   * - Register port
+     - 0.104
+     - 0.104
+   * - Frame control
+     - 0.167
+     - 0.177
+   * - Clock tree
+     - 4.285
+     - 4.104
+   * - Other (front end, synchronizers, spares)
+     - 0.074
+     - 0.071
+
+Cells that layout added without a unit's name (repair and hold buffers) are
+counted with the unit of most of their loads. The clock tree's row holds its
+own cells only.
+
+Memories
+~~~~~~~~
+
+The access counts come from the full-load window, sampling ``ce_in`` and
+``we_in`` of each macro before each rising edge of ``core_clk``. Each bank is
+read in 17 to 19% of the window's cycles and written in 4.6% (fills), so
+every bank is idle in about 77% of them, and the mesh memories are read in
+1.2% and not written in the window. Before the change, each macro's power
+once gated was predicted from 1.6's counts as its access cycles at 2.69 pJ,
+plus 1.6's power on its other pins and its leakage. The schedule is 1.6's, so
+1.7's counts are the same, and ``macro_power`` holds each macro to its
+prediction within 5%.
+
+.. list-table:: Each SRAM at full load (2,000 cycles; mW)
+   :header-rows: 1
+
+   * - Macro
+     - Read, written, idle
+     - 1.6
+     - Predicted
+     - 1.7 (run r30)
+   * - bank 0
+     - 376, 93, 1,531
+     - 3.365
+     - 0.893
+     - 0.892
+   * - bank 1
+     - 364, 93, 1,543
+     - 3.365
+     - 0.874
+     - 0.874
+   * - bank 2
+     - 373, 93, 1,534
+     - 3.365
+     - 0.888
+     - 0.887
+   * - bank 3
+     - 364, 93, 1,543
+     - 3.365
+     - 0.873
+     - 0.874
+   * - bank 4
+     - 347, 92, 1,561
+     - 3.365
+     - 0.844
+     - 0.845
+   * - bank 5
+     - 371, 92, 1,537
+     - 3.365
+     - 0.883
+     - 0.884
+   * - bank 6
+     - 338, 93, 1,569
+     - 3.365
+     - 0.831
+     - 0.831
+   * - bank 7
+     - 360, 93, 1,547
+     - 3.365
+     - 0.867
+     - 0.867
+   * - mesh left
+     - 24, 0, 1,976
+     - 3.358
+     - 0.168
+     - 0.168
+   * - mesh right
+     - 24, 0, 1,976
+     - 3.358
+     - 0.168
+     - 0.168
+   * - All ten
+     - 2,941, 742, 16,317
+     - 33.635
+     - 7.289
+     - 7.290
+
+The standard cells were predicted 0.106 mW lower: the buffer beside each
+macro's clock pin and its net go (0.190 mW), the gate that takes its place
+costs 0.025 mW, the net from the gate to the pin toggles only in access
+cycles (0.028 mW), and each tap buffer drives the gate's larger clock pin
+(0.030 mW). Measured in run r30, the ten gates take 0.027 mW, their nets
+0.028 mW and the tap buffers 0.095 mW against 0.069 mW in 1.6, so the cells
+around the macro clocks changed by -0.109 mW. The whole standard-cell figure
+moved by -0.067 mW (21.21 to 21.14 mW), since the new tree and hold repair
+differ from 1.6's throughout.
+
+Levers not taken
+~~~~~~~~~~~~~~~~
+
+After the macro clocks, no item of the breakdown worth 0.5 mW at full load
+keeps the schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Estimate at full load
+     - Why not taken
+   * - A gate per set for the tag unit's valid, pending and replacement
+       registers (320 bits clocked in every cycle, changing in under 0.1% of
+       them)
+     - 0.46 mW
+     - Under 0.5 mW, and it adds about 32 gates and enable logic on the
+       allocation and completion decode, whose lookup paths are among the
+       longest in the tag unit
+   * - A gate on the AXI master's read data register, enabled by ``rvalid``
+     - 0.15 mW
+     - Too small
+   * - Holding the delivery queues' inputs steady between pushes
+     - 0.16 mW
+     - Needs about 960 isolation cells on the bank data paths
+   * - Fewer hold buffers
+     - 0.10 mW for all of them
+     - Too small
+   * - Registers carrying tile rows from Q to T
+     - nothing at full load
+     - They carry a new slot in every advancing cycle, so the only enable,
+       the pipeline's advance, saves nothing under load
+
 Timing budgets at SS, 0.63 V, 100 C
 -----------------------------------
 
@@ -2355,6 +2689,23 @@ Targets
        always ready. The activity must reach 95% of the pins. core_clk runs
        at the grade's period of 833 ps.
      - ``idle_power``
+   * - Full-load power (release 1.7)
+     - In the same full-load window, at most 21.6 mW in the standard cells
+       and at most 40.0 mW with the macros' Liberty power. Each SRAM clocked
+       in exactly its read and write cycles, and its power at full load
+       within 5% of the prediction of section Power.
+     - ``idle_power``, ``macro_clocking``, ``macro_power``
+   * - Power in the sign-off workload (release 1.7)
+     - ``power_mw`` at most 125.0 mW, with the macros' assumed power of the
+       grade, and ``clock_power_mw`` at most 6.5 mW
+     - Goals of the sign-off configuration
+   * - Clock's share of register paths
+     - At most 45 ps of every register path that ends within 60 ps of
+       failing at SS (section Timing budgets)
+     - ``clock_cost``
+   * - Hold buffers into the SRAMs (release 1.7)
+     - At most 1,046, a tenth over 1.6's 951
+     - ``hold_buffers``
    * - Throughput
      - ``eye_mpix_per_s`` at least 841 on the throughput workload, and at
        least 841 pixels per eye in 1,000 cycles with a read latency of 120
@@ -2369,6 +2720,10 @@ Targets
        (Manhattan, cell centre to group centre) of a full group, and every
        spare pin reachable by the router on the final layout
      - ``spare_cells``, ``spare_reach``
+   * - Schedule (release 1.7)
+     - Every bench run takes 1.6's number of core_clk cycles, and every
+       pixel transfer and read address falls on 1.6's cycle
+     - ``schedule``
 
 Verification
 ============
@@ -2405,9 +2760,12 @@ the gate-level runs do without it.
 
 The project's own checks in ``signoff/checks`` cover what the sign-off command
 does not measure. ``utilization``, ``slvt_share``, ``clock_insertion``,
-``idle_power``, ``throughput`` and ``spare_cells`` measure the targets above.
+``idle_power``, ``macro_clocking``, ``macro_power``, ``hold_buffers``,
+``throughput``, ``schedule`` and ``spare_cells`` measure the targets above.
 ``clock_placements`` runs the tree stage on earlier releases' placements
-(section Clocking). ``utilization``
+(section Clocking), and ``clock_cost`` reads from the paths report what the
+clock takes from the register paths within 60 ps of failing at SS, which the
+timing budget holds to 45 ps. ``utilization``
 also reports every later stage that was built, with fill and decap cells left
 out, since they only close the gaps after placement. ``scan_shift`` simulates
 the layout netlist in shift mode and sends a 128-bit pattern through all eight
@@ -2417,7 +2775,7 @@ RTL in which no control output (``m_axi_arvalid``, ``m_axi_rready``, both
 pixel valids and ``cfg_ack``) may be unknown from the third edge of each reset
 on. ``spare_reach`` is the routed trial of section Spare cells. Each check is
 a make target (``make own_utilization`` and so on), ``make own_checks`` runs
-all ten, and a check that cannot run fails.
+all fifteen, and a check that cannot run fails.
 
 ``idle_power`` simulates the layout netlist in its own power bench, which
 runs core_clk at design.json's period (416 and 417 ps phases at 833 ps) and
@@ -2429,6 +2787,33 @@ module bound into it (``tests/throughput/read_latency.sv``), since the NoC
 bridge answers in fixed time and 100 ns is 120 cycles at 833 ps. ``make
 own_throughput_fault`` gives it 400 cycles and passes only if the check then
 fails.
+
+``macro_clocking`` simulates the layout netlist in the power bench from the
+start of the workload frame for 5,000 cycles, which hold the mesh rows of the
+frame start and of the first band start, and dumps only ``core_clk`` and each
+SRAM's ``clk``, ``ce_in`` and ``we_in`` (``tests/power/macro_clock_tb.sv``).
+A cycle counts as an access when ``ce_in`` is high before its rising edge, and
+the macro's clock must rise in exactly those cycles. The check fails on an
+edge without an access, an access without an edge, and a macro with no read
+or no write. It failed on 1.6's routed netlist (3,664 edges without an access
+on bank 0 alone), and ``make own_macro_clocking_fault`` moves bank 3's gate
+enable onto its ``we_in`` and passes only if the check then fails on the
+missed reads. ``macro_power`` compares each macro's power in the full-load
+window with ``signoff/macro_power_prediction.tsv``, which ``make
+power_breakdown`` wrote from 1.6's run r25 (section Power), and fails above
+5% or on access counts that differ from 1.6's; its fault target scales the
+prediction to 0.8. ``hold_buffers`` reads the routed block's hold buffer
+report (``make hold_report``), and its fault target sets the cap to zero.
+``schedule`` runs every bench run on this RTL and on 1.6's (commit 19f5b0f),
+with a monitor bound into the block (``tests/schedule/transfers.sv``) that
+logs every pixel presented on either stream and every AR handshake with its
+cycle, and fails on any difference in result, cycle count or log. ``make
+own_schedule_fault`` sends the first mesh read address after each core reset
+one cycle late (``tests/faults/schedule_mesh_address_late.patch``), which
+every bench run still passes, and passes only if the check then fails.
+``clock_placements`` reads the sign-off run's ``clock_power_mw`` and holds
+every tree's estimate to 6.5 mW times this build's estimate over that
+figure; its fault target raises the sign-off figure by 30%.
 
 ``spare_cells`` reads the spare stage's list of groups, the layout's DEF and
 the synthesized netlist. The cells of the function are the layout's standard
@@ -2470,10 +2855,12 @@ beat's data as returned, and three faults of the burst error count (a count
 that ignores the last beat's response, one error flag for all IDs, and flags
 without their reset). It also holds two goals of the 1.2 GHz grade: a
 core_clk period of at most 0.8334 ns, so that a run at a slower clock cannot
-pass as the grade, and at most 6.5 mW of clock power in the workload. CI runs
+pass as the grade, and at most 6.5 mW of clock power in the workload, and
+from 1.7 at most 125.0 mW of ``power_mw`` in the workload. CI runs
 the sign-off command's lock, design, bench and mutant checks, the check of the
 committed cases against the model, the counter bench, the throughput check at
-120 cycles, the flow through placement with the floorplan check, equivalence of
+120 cycles, the schedule check against 1.6's RTL, the flow through placement
+with the floorplan check, equivalence of
 the placed netlist with the RTL, and the sign-off command's early run on the
 placed DEF.
 
@@ -2536,3 +2923,12 @@ and cfg_clk move to 833 ps, since each stands for one period of the faster
 clock, which is now 833 ps. The macro powers behind the static drop are
 scaled with the clock (section Targets), so 1.5's checkout no longer passes
 the lock check of this limits file, and runs r22 and r23 stay its sign-off.
+
+Release 1.7 has 1.6's function, cycle schedule, grade, margins, pins and
+outline, with each SRAM clocked only in the cycles in which it reads or
+writes (sections Power and Clocking). Its only RTL change is the clock gate
+in the two SRAM wrappers, and the own check ``schedule`` holds every bench
+run, pixel transfer and read address to 1.6's cycle. The new netlist placed
+differently, and the tree stage needed a bound on its third level, a root
+fan-out of up to eight, a margin on the macro taps and rounds for the latest
+arrival on that placement (run r28).
