@@ -351,3 +351,15 @@ measured.
      - 54,002
      - 10,128
      - ``r29_closing_failed.rst``
+   * - r30
+     - 7090925
+     - closing run from a clean checkout, SIGNOFF PASS, record written; own
+       checks 14 of 14; ``clock_cost`` (added after) fails at 52.0 ps
+     - +47.6
+     - 0.0
+     - +4.4
+     - 0
+     - 0
+     - 54,013
+     - 10,128
+     - ``r30_closing.rst``
