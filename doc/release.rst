@@ -2,6 +2,138 @@
 Hamilton-WRP release notes
 ==========================
 
+Release 1.7
+-----------
+
+Release 1.7 is a power re-spin of the 1.2 GHz grade. Each of the ten SRAMs is
+clocked only in the cycles in which it reads or writes, through a clock gate
+in its wrapper whose enable is the macro's own ``ce_in`` register. The
+function, the cycle schedule, the grade and its margins, the ports, pins, pin
+order, outline and LEF abstract are 1.6's (the abstract byte for byte 1.3's),
+and every layer of the GDS and every other view is new.
+
+The cause came first (run r27). At full load 1.6 drew 54.85 mW, of which the
+macros' clock pins took 32.3 mW: the kit's Liberty view charges 2.69 pJ for
+every cycle of a macro's clock, enabled or not, while the ten macros are
+accessed in 18% of their cycles at full load. From the access counts each
+macro's power once gated was predicted before the change, and the block's at
+full load was predicted at 28.39 mW. No other lever of the breakdown was
+worth 0.5 mW and kept the schedule (specification, section Power).
+
+The only RTL change is the gate in the two SRAM wrappers. The tree stage
+takes each gate's clock pin off the root gate's net with its macro and hangs
+it on the tree in place of the buffer that stood beside the macro's clock
+pin, as an ICGx8DC in SLVT, which is faster into the pin than that buffer.
+The new netlist placed differently, and on that placement the stage needed
+three more changes (run r28): a 60 um bound on the third level of the own
+tree with a root fan-out of up to eight and a pull of 35%, since one
+third-level net drove its far pins at 77 ps; macro taps at least 10 ps ahead
+of their registers; and rounds that resize the slowest cell on the latest
+register's clock path, since the first routed build's latest arrival was
+300.8 ps against the target of 300 ps.
+
+The schedule is checked directly: the new own check ``schedule`` runs every
+bench run on 1.7's RTL and on 1.6's, and finds every run's cycles and every
+pixel and read address transfer on the same cycle. ``macro_clocking`` finds
+each macro clocked in exactly its 8,267 reads and 2,564 writes over 5,000
+cycles of the workload frame, ``macro_power`` finds each macro within 0.1%
+of its prediction, and ``hold_buffers`` caps the buffers into the SRAMs.
+Each new or changed check was seen failing on a bad input (run r30).
+
+The closing run r30 (``runs/r30_closing.rst``) built the block from a clean
+checkout of commit 7090925, gave SIGNOFF PASS with the four planted faults
+and the goals on the period, the clock power, the die area and, new in 1.7,
+``power_mw`` at most 125.0 mW among its 29 checks, passed all fourteen own
+checks of that commit and wrote the record. A first closing run, r29, had
+failed the placement check, because the tree stage's new latency rounds broke
+the slew limit on 1.6's placement (``runs/r29_closing_failed.rst``).
+
+One target of the release is missed. The clock takes up to 52.0 ps from a
+register path within 60 ps of failing at SS, against the 45 ps of the timing
+budget (1.6: 40.8 ps), on the right filter's F1 to F2 registers, whose
+launch and capture hang below uneven third-level buffers of the new tree.
+The own check ``clock_cost``, written after r30, fails on it, and the item
+stands in ``signoff/pending``. One fix, rounds at the tree stage that speed
+the launch register's own branch, reached 48.3 ps and was reverted. **Release
+1.7 is not signed off.** The release run r31
+(``runs/r31_release.rst``), ``make signoff SIGNOFF_RELEASE=1`` on a clean
+checkout of the release commit 929aeff into an empty build folder, gave
+SIGNOFF PASS under the release bars with the record among its 30 checks,
+rebuilt r30's netlists, layout and views byte for byte, and passed 14 of the
+15 own checks, ``clock_cost`` failing as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.6 (r25)
+     - 1.7 (r30)
+   * - Setup at SS, hold at FF
+     - +34.8 ps, +5.2 ps
+     - +47.6 ps, +4.4 ps
+   * - Block at full load (standard cells, macros)
+     - 54.81 mW (21.21, 33.60)
+     - 28.43 mW (21.14, 7.29)
+   * - Idle share of the standard cells
+     - 2.9%
+     - 3.0%
+   * - Power, workload, TT (``power_mw``)
+     - 136.82 mW
+     - 108.80 mW
+   * - Clock power, workload, TT
+     - 6.16 mW
+     - 6.02 mW
+   * - Macros' clock pins at full load
+     - 32.29 mW
+     - 5.95 mW
+   * - Throughput, pixels per eye in 1,000 cycles
+     - 967.6; 960.4 at 120 cycles
+     - the same, on 1.6's cycles
+   * - core_clk buffers
+     - 283
+     - 278
+   * - Latest clock arrival at SS
+     - 290.5 ps
+     - 289.7 ps
+   * - Clock's share of register paths near failing
+     - 40.8 ps at most
+     - 52.0 ps at most (limit 45)
+   * - core_clk skew, own check and sign-off
+     - 65.5 ps, 57.9 ps
+     - 85.7 ps, 53.6 ps
+   * - Mean arrival at the port registers, SS and FF
+     - 243.6 ps, 152.4 ps
+     - 240.9 ps, 151.7 ps
+   * - Hold buffers (SRAM, shift, other)
+     - 951, 179, 839
+     - 807, 155, 1,034
+   * - Synthesized cells, placed cells, cell area
+     - 47,391, 53,864, 10,120 um2
+     - 47,659, 54,013, 10,128 um2
+   * - IR drop VDD, VSS
+     - 1.47%, 1.91%
+     - 1.37%, 1.69%
+   * - SLVT share
+     - 6.4%
+     - 9.7%
+   * - Spare cells, farthest cell of the function
+     - 50 groups, 29.7 um
+     - 50 groups, 26.6 um
+
+The cells around the macro clocks came 0.109 mW lower against 0.106 mW
+predicted, and the macros' Liberty power within 0.1% of each prediction; the
+power of the macros remains an estimate, since their views are the kit's
+abstracts. The hold buffers on other paths grew by 23%, at the read crossbar's
+delivery queues, whose bank data registers are clocked earlier at FF on the
+new tree, and the own check's core_clk skew grew to 85.7 ps. The bench cannot
+see a macro clocked in idle cycles, which changes only power; the own check
+``macro_clocking`` covers it. The model of the macros returns unknown data
+after an edge with ``ce_in`` low, and such edges no longer occur, so a read
+of stale data would now go unseen by that model. What 1.6 left open stays
+open: the setup margin at SS is +47.6 ps, and the ``registers`` bench run is
+paced by cfg_clk at 200 MHz.
+
 Release 1.6
 -----------
 

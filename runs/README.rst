@@ -363,3 +363,16 @@ measured.
      - 54,013
      - 10,128
      - ``r30_closing.rst``
+   * - r31
+     - 929aeff
+     - release run from a clean checkout, SIGNOFF PASS under the release
+       bars, record unchanged; own checks 14 of 15, ``clock_cost`` failing
+       as listed
+     - +47.6
+     - 0.0
+     - +4.4
+     - 0
+     - 0
+     - 54,013
+     - 10,128
+     - ``r31_release.rst``
