@@ -1,4 +1,4 @@
-# Own levels of the clock tree, sourced by the tree stage
+# Own levels of the clock tree, sourced by the tree stage and the ECO stage
 #
 # Behind the root gate the tree is built by this script, not by the tree
 # builder, so that its size follows the plan and not the placement
@@ -359,4 +359,22 @@ proc build_levels {nodes fanouts {level 1}} {
     incr level
   }
   return $levels
+}
+
+# Next size of a clock buffer or gate of the same kind and Vt, or none
+proc next_size {master} {
+  global clock_repair_buffers clock_gate_sizes
+  set name [$master getName]
+  set size [lsearch -exact $clock_repair_buffers $name]
+  if {$size >= 0} {
+    return [lindex $clock_repair_buffers [expr {$size + 1}]]
+  }
+  if {[$master findMTerm GCLK] eq "NULL" || ![regexp {^(ICG[^_]+)(_.*)$} $name -> kind flavour]} {
+    return ""
+  }
+  set size [lsearch -exact $clock_gate_sizes $kind]
+  if {$size < 0 || $size == [llength $clock_gate_sizes] - 1} {
+    return ""
+  }
+  return [lindex $clock_gate_sizes [expr {$size + 1}]]$flavour
 }

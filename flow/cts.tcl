@@ -465,22 +465,6 @@ foreach entry $hung {
 # aim at SS, with the cells at legal places, is given the next larger size of
 # its kind, up to the largest, in rounds until none is. The aim lies under
 # the limit by what the last legalization may move.
-proc next_size {master} {
-  global clock_repair_buffers clock_gate_sizes
-  set name [$master getName]
-  set size [lsearch -exact $clock_repair_buffers $name]
-  if {$size >= 0} {
-    return [lindex $clock_repair_buffers [expr {$size + 1}]]
-  }
-  if {[$master findMTerm GCLK] eq "NULL" || ![regexp {^(ICG[^_]+)(_.*)$} $name -> kind flavour]} {
-    return ""
-  }
-  set size [lsearch -exact $clock_gate_sizes $kind]
-  if {$size < 0 || $size == [llength $clock_gate_sizes] - 1} {
-    return ""
-  }
-  return [lindex $clock_gate_sizes [expr {$size + 1}]]$flavour
-}
 proc repair_clock_slew {} {
   global block clock_repair_rounds clock_repair_slew
   set db [ord::get_db]

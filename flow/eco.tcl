@@ -1,6 +1,7 @@
 # Repair on extracted parasitics, then incremental placement and routing
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 load_design 5_2_route $timing_corners
 set block [ord::get_db_block]
 set reports $env(BUILD)/reports
@@ -35,11 +36,123 @@ proc timing_summary {} {
   return $rows
 }
 
+# Clock's share of register paths near failing
+# The timing budget at 833 ps allows the clock 45 ps of a register path that
+# ends within 60 ps of failing at SS (capture less launch arrival with the
+# common-path credit, the setup uncertainty left out). The tree stage judges
+# its tree on estimated wires only. On 1.7's placement the third level's
+# 60 um bound left a BUFx8 with five loads over the right filter's F1
+# registers and a BUFx6f with three over its F2, and the routed block read
+# 52.0 ps (run r30).
+proc clock_costs {} {
+  set costs {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $::eco_clock_cost_window] {
+    if {![$path_end is_check]} {
+      continue
+    }
+    set start [get_full_name [[[$path_end path] start_path] pin]]
+    set end [get_full_name [[$path_end path] pin]]
+    if {[string match */ENA $end] || [string first / $start] < 0} {
+      continue
+    }
+    lappend costs [list [expr {[sta::time_sta_ui [$path_end clk_skew]] - $::eco_setup_uncertainty}] $start $end]
+  }
+  lsort -real -decreasing -index 0 $costs
+}
+proc worst_clock_cost {} {
+  set costs [clock_costs]
+  expr {[llength $costs] > 0 ? [lindex $costs 0 0] : 0.0}
+}
+
+# Clock cells from a register up to the root gate
+proc clock_input {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc clock_cells {register} {
+  set cells {}
+  set input [clock_input $register]
+  while {$input ne ""} {
+    set inst [net_driver [$input getNet]]
+    if {$inst eq "" || [$inst getName] eq $::root_clock_gate} {
+      break
+    }
+    lappend cells $inst
+    set input [clock_input $inst]
+  }
+  return $cells
+}
+proc clock_cell_delay {inst} {
+  set output [sta_pin [output_iterm $inst]]
+  set input [sta_pin [clock_input $inst]]
+  expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}
+}
+proc faster_flavour {master} {
+  if {[regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> kind]} {
+    return ${kind}_ASAP7_75t_SL
+  }
+  return ""
+}
+
+# Each step takes the worst path's launch register and its own clock path,
+# below where the capture's path branches off. Its slowest cell with an SLVT
+# twin of the same footprint gets the twin, or once there is none, its
+# slowest cell with a larger size of its kind gets that size. The capture's
+# side is never slowed, since its registers launch other paths near failing.
+proc repair_clock_cost {} {
+  global block eco_clock_cost_aim eco_clock_cost_steps
+  set db [ord::get_db]
+  for {set step 0} {$step < $eco_clock_cost_steps} {incr step} {
+    lassign [lindex [clock_costs] 0] cost start end
+    if {$cost eq "" || $cost <= $eco_clock_cost_aim} {
+      return
+    }
+    set launch [$block findInst [get_full_name [get_cells -of_objects [get_pins $start]]]]
+    set capture [$block findInst [get_full_name [get_cells -of_objects [get_pins $end]]]]
+    set shared [lmap inst [clock_cells $capture] {$inst getName}]
+    set slowest ""
+    foreach change {faster_flavour next_size} {
+      set slowest_delay 0.0
+      foreach inst [clock_cells $launch] {
+        if {[$inst getName] in $shared || [$change [$inst getMaster]] eq ""} {
+          continue
+        }
+        set delay [clock_cell_delay $inst]
+        if {$delay > $slowest_delay} {
+          set slowest $inst
+          set slowest_delay $delay
+        }
+      }
+      if {$slowest ne ""} {
+        break
+      }
+    }
+    if {$slowest eq ""} {
+      puts [format "eco: the clock takes %.1f ps from %s to %s, and no cell of the launch's own path is faster" \
+        $cost $start $end]
+      return
+    }
+    set faster [$change [$slowest getMaster]]
+    puts [format "eco: the clock takes %.1f ps from %s to %s; %s (%s, %.1f ps) made %s" $cost $start $end \
+      [$slowest getName] [[$slowest getMaster] getName] $slowest_delay $faster]
+    $slowest swapMaster [$db findMaster $faster]
+  }
+}
+
 # Repairs whose margin or limit is missed
 # The hold margins are judged as the hold repair sees them, the functional
 # paths with the scan flops' SI pins left out and the shift links with them.
 proc margin_misses {} {
   set misses {}
+  if {[worst_clock_cost] > $::eco_clock_cost_aim} {
+    lappend misses clock_cost
+  }
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
     lappend misses limits
   }
@@ -105,6 +218,7 @@ set shift_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ [lindex $
 read_extracted
 set before [timing_summary]
 set after $before
+set clock_cost_before [worst_clock_cost]
 write_stage_report 5_3_eco_before
 set cells(start) [cell_state]
 array set changed_by {}
@@ -127,6 +241,11 @@ while {$round < $eco_rounds && [llength [set misses [margin_misses]]] > 0} {
   set round_nets [net_state]
   global_route -start_incremental
 
+  # The clock first, since every repair after it times against the tree
+  if {"clock_cost" in [margin_misses]} {
+    repair_clock_cost
+    note_changes "clock $round"
+  }
   if {"limits" in [margin_misses]} {
     repair_design
     note_changes "limits $round"
@@ -339,6 +458,9 @@ foreach label {before after} {
       $setup $setup_total $hold $hold_total $slew $capacitance $fanout]
   }
 }
+puts $file ""
+puts $file [format "Clock's share of the register paths within %.0f ps of failing at SS, worst: %.1f ps before, %.1f ps after." \
+  $eco_clock_cost_window $clock_cost_before [worst_clock_cost]]
 puts $file ""
 if {$round == 0} {
   puts $file "No margin or limit is missed, so nothing was repaired and the routed block is passed on as it was."

@@ -206,5 +206,13 @@ set eco_setup_margin $setup_margin
 set eco_hold_margin $hold_margin
 set eco_shift_hold_margin $shift_hold_margin
 set eco_rounds 2
+# The clock may take 45 ps of a register path that ends within 60 ps of
+# failing at SS (specification, section Timing budgets). The repair aims
+# 5 ps under that, for what the routing of its changes moves, and the SDC's
+# setup uncertainty is taken off the timer's skew.
+set eco_clock_cost_window 60.0
+set eco_clock_cost_aim 40.0
+set eco_clock_cost_steps 24
+set eco_setup_uncertainty 30.0
 set eco_route_threads $route_threads
 set eco_route_attempts 3
