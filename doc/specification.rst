@@ -2222,6 +2222,21 @@ the router leaves a violation. Its report lists every cell it changed. On the
 r05 layout it added three hold buffers and resized one, on functional paths
 that had dropped just below 15 ps at FF.
 
+The ECO stage also holds the clock's share of the register paths near
+failing (section Timing budgets) on the extracted parasitics, which the tree
+stage can only estimate. While the worst path that ends within 60 ps of
+failing at SS loses more than 40 ps to the clock, 5 ps under the budget for
+what the rerouting of the changed cells moves, the slowest cell on the launch
+register's own clock path, below the point where the capture's path branches
+off, gets its SLVT twin of the same footprint, or once none is left, the next
+size of its kind. The capture's side is never slowed, since its registers
+launch other paths near failing. On 1.7's routed block of run r30 this took
+seven steps: six stage gates of the right filter and the fill-ahead unit went
+from LVT to SLVT, and the third-level buffer above the right filter's F1
+registers from BUFx8 to BUFx12. The worst share went from 52.0 to 38.5 ps,
+with the latest arrival, the setup slack and the hold buffers as before (run
+r32).
+
 Power grid
 ----------
 
@@ -2594,7 +2609,8 @@ tree's balance target, checked in the paths report of every sign-off run
 (``clock_cost`` in ``reports/6_paths_func_slow.rpt``): 45 ps is what the
 deepest class (724 ps of data) leaves at 833 ps after the uncertainty, a
 setup time of 24 ps and the repair margin, so the tree keeps the balance of
-1.5 and the logic gives the rest.
+1.5 and the logic gives the rest. From 1.7 on the ECO stage repairs it on the
+extracted parasitics (section Hold repair).
 
 .. list-table:: Other path classes
    :header-rows: 1
@@ -2931,4 +2947,7 @@ in the two SRAM wrappers, and the own check ``schedule`` holds every bench
 run, pixel transfer and read address to 1.6's cycle. The new netlist placed
 differently, and the tree stage needed a bound on its third level, a root
 fan-out of up to eight, a margin on the macro taps and rounds for the latest
-arrival on that placement (run r28).
+arrival on that placement (run r28). Its tree's third level was uneven, and
+the clock took up to 52.0 ps of a register path near failing (run r30), so
+the ECO stage now repairs that share on the extracted parasitics (section
+Hold repair, run r32).

@@ -3,7 +3,8 @@ Runs
 
 One row per layout run that decided something. WNS and TNS are setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold is at FF, both as
-the sign-off command reads them where it ran (r03 to r09, r11 to r14, r16 to r19, r21 to r23, r25, r26) and as the flow
+the sign-off command reads them where it ran (r03 to r09, r11 to r14, r16 to r19, r21 to r23, r25, r26,
+r29 to r31) and as the flow
 reads them otherwise; a positive WNS is the worst slack. Cells and area are the
 sign-off command's placed cells and standard-cell area, without macros, taps
 or fill. A dash means the stage was not reached or the figure was not
@@ -376,3 +377,15 @@ measured.
      - 54,013
      - 10,128
      - ``r31_release.rst``
+   * - r32
+     - 3a791cb
+     - the ECO stage and finish on a copy of r30's routed database; the
+       clock's share from 52.0 to 38.5 ps
+     - +40.0
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - \-
+     - \-
+     - ``r32_clock_cost_eco.rst``
