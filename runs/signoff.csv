@@ -9,8 +9,8 @@ hamilton_wrp,exceptions,14
 hamilton_wrp,hold_slack_ns,0.004441
 hamilton_wrp,max_delays_ns,0.833
 hamilton_wrp,period_ns,0.833
-hamilton_wrp,power_mw,108.803
+hamilton_wrp,power_mw,108.809
 hamilton_wrp,setup_slack_ns,0.047607
 hamilton_wrp,synth_cells,47659
 hamilton_wrp,timed_endpoints,68344
-hamilton_wrp,wire_length_um,561959
+hamilton_wrp,wire_length_um,561958
