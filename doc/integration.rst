@@ -21,10 +21,13 @@ replace 1.6's. The SoC sees the same ports, the same port budgets and the
 same kinds of timing arcs in the Liberty views, and lower power (section
 Power). The pins, pin order and outline passed the frozen check against
 1.3's routed DEF again, and the LEF abstract is again byte for byte 1.3's, so
-the top's floorplan, grid and routing need no change. The clock arrival at
-the port registers moved by under 1 ps at SS and FF (section Clocks and
-resets), but the top's clock balance should still be checked with 1.7's
-Liberty views. The figures of 1.7 below are from run r30.
+the top's floorplan, grid and routing need no change. The mean clock
+arrival at the port registers moved by 4.0 ps at SS and 1.0 ps at FF from
+1.6's (section Clocks and resets), so the top's clock balance should be
+checked again with 1.7's Liberty views. The figures of 1.7 below are from
+run r33. Its views replace those of 1.7's first release commit, 929aeff,
+whose ECO stage did not yet repair the clock's share of the register paths
+near failing. Seven clock cells and four input buffers differ from it.
 
 Release 1.6 is the block's 1.2 GHz speed grade: core_clk runs at 833 ps, with
 1.5's RTL, function, bench, pins and tree plan, and the netlist synthesized
@@ -194,10 +197,10 @@ Clocks and resets
 
 ``core_clk`` (1.2 GHz, 833 ps, from release 1.6) and ``cfg_clk`` (200 MHz)
 are asynchronous and enter near the middle of the south edge. In scan shift
-both run at 100 MHz. The latest clock arrival inside the block is 289.7 ps at
-SS (run r30; 1.6: 290.5 ps). The port budgets of the constraints count from
+both run at 100 MHz. The latest clock arrival inside the block is 289.8 ps at
+SS (run r33; 1.6: 290.5 ps). The port budgets of the constraints count from
 the mean clock arrival at the port registers, so the top must balance its own
-launching and capturing flops to it. That arrival moved by under 3 ps with
+launching and capturing flops to it. That arrival moved by 4 ps with
 1.7's tree:
 
 .. list-table:: Mean core_clk arrival at the port registers
@@ -208,32 +211,32 @@ launching and capturing flops to it. That arrival moved by under 3 ps with
      - 1.4 (r17)
      - 1.5 (r22)
      - 1.6 (r25)
-     - 1.7 (r30)
+     - 1.7 (r33)
    * - SS
      - 281.1 ps
      - 250.8 ps
      - 234.9 ps
      - 243.6 ps
-     - 240.9 ps
+     - 239.6 ps
    * - TT
      - 211.2 ps
      - 190.6 ps
      - 178.4 ps
      - 184.8 ps
-     - 183.3 ps
+     - 182.6 ps
    * - FF
      - 172.3 ps
      - 158.4 ps
      - 147.5 ps
      - 152.4 ps
-     - 151.7 ps
+     - 151.4 ps
 
 1.1's arrival was 248.7 ps at SS (run r09). 1.3's TT and FF figures were read
 by the sign-off command's clocks check on 1.3's layout rebuilt from 77bc44b
 (run r17's record), and its SS figure equals r13's.
 
-In 1.7 the 362 port registers lie within 23.4 ps of their mean at SS, 20.8
-ps at TT and 19.3 ps at FF (1.6: 26.1 ps at SS), inside the sign-off limit of
+In 1.7 the 362 port registers lie within 24.7 ps of their mean at SS, 21.5
+ps at TT and 19.7 ps at FF (1.6: 26.1 ps at SS), inside the sign-off limit of
 5% of the period, 41.7 ps at 833 ps. The Liberty views carry the new arrival,
 and the comparison of the views with the block (above) was run again on 1.7.
 
@@ -280,14 +283,14 @@ The block's supplies are VDD and VSS on the M9 straps. The grid assumes the
 SoC's bumps as 16 um pads on a 50 um pitch per rail, VDD pads at
 (12.5 + 50i, 12.5 + 50j) um from the block's origin and VSS pads 25 um further
 in both directions. At those pads the static drop is 1.37% on VDD and 1.69%
-on VSS (run r30; 1.6: 1.47% and 1.91%), within the 3% per rail of the
+on VSS (run r33; 1.6: 1.47% and 1.91%), within the 3% per rail of the
 specification, with the macros at 9.6 and 3.6 mW, the grade's figures, which
 the gating of their clocks does not lower since they are the specification's
 assumption.
 A different bump map at the top must be checked again, and any drop of the
 top's own grid adds to the block's.
 
-.. list-table:: Power of 1.7 (run r30) beside 1.6 (run r25), 1.2 GHz, typical
+.. list-table:: Power of 1.7 (run r33) beside 1.6 (run r25), 1.2 GHz, typical
    corner (TT)
    :header-rows: 1
    :widths: 26 22 22 30
@@ -300,7 +303,7 @@ top's own grid adds to the block's.
      - 136.8 mW: macros 117.7 mW, standard cells 19.1 mW, of which the clock
        networks 6.16 mW
      - 108.8 mW: macros 89.8 mW, standard cells 19.0 mW, of which the clock
-       networks 6.02 mW
+       networks 6.03 mW
      - The whole workload run, 54.2 us, the sign-off command's simulation of
        the routed netlist in ``+test=workload``
    * - Whole block, full load
@@ -317,7 +320,7 @@ top's own grid adds to the block's.
        ``hamilton_wrp_power_idle.rpt``
    * - Standard cells, full load and idle (``idle_power`` check)
      - 21.21 mW and 0.612 mW, idle 2.9% of full load
-     - 21.14 mW and 0.628 mW, idle 3.0% of full load
+     - 21.15 mW and 0.628 mW, idle 3.0% of full load
      - The same two windows
 
 In 1.7 each SRAM is clocked only in its read and write cycles, so its power
@@ -330,7 +333,7 @@ Both windows and the sign-off command's workload run core_clk at 833 ps.
 
 The window reports charge the macros' read data pins with switching power
 (0.38 mW at full load in 1.7), which the ``idle_power`` check's analysis
-leaves without activity, so the check reads the block at 28.43 mW.
+leaves without activity, so the check reads the block at 28.44 mW.
 
 The sign-off command counts each macro at its Liberty power plus the
 assumed 9.6 mW per 256x128 macro and 3.6 mW per 256x64 macro of the grade,

@@ -40,27 +40,34 @@ cycles of the workload frame, ``macro_power`` finds each macro within 0.1%
 of its prediction, and ``hold_buffers`` caps the buffers into the SRAMs.
 Each new or changed check was seen failing on a bad input (run r30).
 
-The closing run r30 (``runs/r30_closing.rst``) built the block from a clean
-checkout of commit 7090925, gave SIGNOFF PASS with the four planted faults
-and the goals on the period, the clock power, the die area and, new in 1.7,
-``power_mw`` at most 125.0 mW among its 29 checks, passed all fourteen own
-checks of that commit and wrote the record. A first closing run, r29, had
-failed the placement check, because the tree stage's new latency rounds broke
-the slew limit on 1.6's placement (``runs/r29_closing_failed.rst``).
+The first release commit of 1.7, 929aeff, was not signed off. Its closing
+run r30 gave SIGNOFF PASS, but the clock took up to 52.0 ps of a register
+path within 60 ps of failing at SS, against the 45 ps of the timing budget
+(1.6: 40.8 ps), on the right filter's F1 to F2 registers, whose launch and
+capture hang below uneven third-level buffers of the new tree. The own check
+``clock_cost`` failed on it in the release run r31. Rounds at the tree stage
+that speed the launch register's own branch reached only 48.3 ps there and
+were dropped. The ECO stage now holds that share on the extracted
+parasitics: while the worst such path loses more than 40 ps, the slowest cell
+of the launch register's own clock path gets its SLVT twin, or once none is
+left, one size more (run r32). On 1.7's routed block six stage gates went to
+SLVT and one third-level buffer from BUFx8 to BUFx12, which took the worst
+share to 38.5 ps with the setup slack, the latest arrival and the hold
+buffers as before.
 
-One target of the release is missed. The clock takes up to 52.0 ps from a
-register path within 60 ps of failing at SS, against the 45 ps of the timing
-budget (1.6: 40.8 ps), on the right filter's F1 to F2 registers, whose
-launch and capture hang below uneven third-level buffers of the new tree.
-The own check ``clock_cost``, written after r30, fails on it, and the item
-stands in ``signoff/pending``. One fix, rounds at the tree stage that speed
-the launch register's own branch, reached 48.3 ps and was reverted. **Release
-1.7 is not signed off.** The release run r31
-(``runs/r31_release.rst``), ``make signoff SIGNOFF_RELEASE=1`` on a clean
-checkout of the release commit 929aeff into an empty build folder, gave
-SIGNOFF PASS under the release bars with the record among its 30 checks,
-rebuilt r30's netlists, layout and views byte for byte, and passed 14 of the
-15 own checks, ``clock_cost`` failing as listed.
+The closing run r33 (``runs/r33_closing.rst``) built the block from a clean
+checkout of commit 3a791cb, gave SIGNOFF PASS with the four planted faults
+and the goals on the period, the clock power, the die area and ``power_mw``
+at most 125.0 mW among its 29 checks, passed all fifteen own checks and
+wrote the record. Release 1.7 is re-issued from the release commit that
+follows it, and its GDS and views replace those of 929aeff. The routed
+database ahead of the ECO stage is byte for byte r30's, and the final
+netlist differs from r30's in the seven clock cells and in four west input
+buffers that the hold repair made hold cells, since the port budgets follow
+the mean clock arrival at the port registers, which moved by 1.3 ps.
+A first closing run, r29, had failed the placement check, because the tree
+stage's new latency rounds broke the slew limit on 1.6's placement
+(``runs/r29_closing_failed.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -68,22 +75,22 @@ rebuilt r30's netlists, layout and views byte for byte, and passed 14 of the
 
    * - Figure
      - 1.6 (r25)
-     - 1.7 (r30)
+     - 1.7 (r33)
    * - Setup at SS, hold at FF
      - +34.8 ps, +5.2 ps
      - +47.6 ps, +4.4 ps
    * - Block at full load (standard cells, macros)
      - 54.81 mW (21.21, 33.60)
-     - 28.43 mW (21.14, 7.29)
+     - 28.44 mW (21.15, 7.29)
    * - Idle share of the standard cells
      - 2.9%
      - 3.0%
    * - Power, workload, TT (``power_mw``)
      - 136.82 mW
-     - 108.80 mW
+     - 108.81 mW
    * - Clock power, workload, TT
      - 6.16 mW
-     - 6.02 mW
+     - 6.03 mW
    * - Macros' clock pins at full load
      - 32.29 mW
      - 5.95 mW
@@ -95,16 +102,16 @@ rebuilt r30's netlists, layout and views byte for byte, and passed 14 of the
      - 278
    * - Latest clock arrival at SS
      - 290.5 ps
-     - 289.7 ps
+     - 289.8 ps
    * - Clock's share of register paths near failing
      - 40.8 ps at most
-     - 52.0 ps at most (limit 45)
+     - 38.5 ps at most (limit 45; r30 without the repair: 52.0)
    * - core_clk skew, own check and sign-off
      - 65.5 ps, 57.9 ps
-     - 85.7 ps, 53.6 ps
+     - 85.7 ps, 53.4 ps
    * - Mean arrival at the port registers, SS and FF
      - 243.6 ps, 152.4 ps
-     - 240.9 ps, 151.7 ps
+     - 239.6 ps, 151.4 ps
    * - Hold buffers (SRAM, shift, other)
      - 951, 179, 839
      - 807, 155, 1,034
