@@ -59,8 +59,8 @@ The closing run r33 (``runs/r33_closing.rst``) built the block from a clean
 checkout of commit 3a791cb, gave SIGNOFF PASS with the four planted faults
 and the goals on the period, the clock power, the die area and ``power_mw``
 at most 125.0 mW among its 29 checks, passed all fifteen own checks and
-wrote the record. Release 1.7 is re-issued from the release commit that
-follows it, and its GDS and views replace those of 929aeff. The routed
+wrote the record. Release 1.7 is re-issued from the release commit 98dca69,
+and its GDS and views replace those of 929aeff. The routed
 database ahead of the ECO stage is byte for byte r30's, and the final
 netlist differs from r30's in the seven clock cells and in four west input
 buffers that the hold repair made hold cells, since the port budgets follow
@@ -68,6 +68,12 @@ the mean clock arrival at the port registers, which moved by 1.3 ps.
 A first closing run, r29, had failed the placement check, because the tree
 stage's new latency rounds broke the slew limit on 1.6's placement
 (``runs/r29_closing_failed.rst``).
+
+The release run r34 (``runs/r34_release.rst``), ``make signoff
+SIGNOFF_RELEASE=1`` on a clean checkout of 98dca69 into an empty build folder,
+gave SIGNOFF PASS under the release bars with the record among its 30 checks,
+rebuilt r33's netlists, layout and views (the GDS but for its date stamps),
+and passed all fifteen own checks. **Release 1.7 is signed off.**
 
 .. list-table::
    :header-rows: 1
