@@ -323,10 +323,11 @@ clean:
 
 .PHONY: own_checks own_utilization own_slvt_share own_clock_insertion own_clock_placements own_clock_placements_fault own_idle_power own_scan_shift own_reset_xcheck
 .PHONY: own_spare_cells own_spare_cells_fault own_spare_reach own_spare_reach_fault own_spare_used_fault
-.PHONY: own_hold_buffers own_hold_buffers_fault own_clock_cost
+.PHONY: own_hold_buffers own_hold_buffers_fault own_hold_buffers_total_fault own_clock_cost own_clock_cost_fault
+.PHONY: own_clock_skew own_clock_skew_fault own_clock_reference own_clock_reference_fault
 
 OWN := $(BUILD)/own
-OWN_CHECKS := utilization slvt_share clock_insertion clock_cost clock_placements idle_power macro_clocking macro_power hold_buffers throughput schedule scan_shift reset_xcheck spare_cells spare_reach
+OWN_CHECKS := utilization slvt_share clock_insertion clock_cost clock_skew clock_reference clock_placements idle_power macro_clocking macro_power hold_buffers throughput schedule scan_shift reset_xcheck spare_cells spare_reach
 PROJECT_CHECKS += own_checks
 PYTHON ?= python3
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
@@ -371,18 +372,22 @@ own_clock_insertion:
 # The clock tree script on earlier placements
 # Each placement is built from its release's commit with that commit's own
 # scripts, in a folder of its own; this release's tree stage then runs on a
-# copy. The core_clk buffer counts of all of them and this build's must lie
-# within 10% of each other, highest against lowest, and each tree's estimate
-# of both clocks' power at most the goal of 6.5 mW times the ratio of this
-# build's estimate to its sign-off figure. The ratio is read from the
-# sign-off run of the same build, so the check runs after it. 1.6's placement
-# stands for 1.5's, which holds the same RTL synthesized for 1000 ps.
+# copy. The structural core_clk buffer counts of all of them and this
+# build's, delay cells left out, must lie within 10% of each other, highest
+# against lowest. Each tree's setup skew must be at most 35 ps, its delay
+# cells at most a tenth over their prediction (and at least one over), and
+# its estimate of both clocks' power at most the goal of 6.5 mW times the
+# ratio of this build's estimate to its sign-off figure. The ratio is read
+# from the sign-off run of the same build, so the check runs after it. 1.6's
+# placement stands for 1.5's, which holds the same RTL synthesized for
+# 1000 ps.
 CLOCK_TRIAL_RELEASES ?= 1.0:787bc81 1.2:dec4f3d 1.6:19f5b0f
 CLOCK_TRIAL := $(BUILD)/clock_trial
 release_commit = $(lastword $(subst :, ,$(1)))
 CLOCK_TRIAL_COMMITS := $(foreach release,$(CLOCK_TRIAL_RELEASES),$(call release_commit,$(release)))
 CLOCK_TRIAL_REPORTS := $(foreach commit,$(CLOCK_TRIAL_COMMITS),$(foreach corner,slow typical,$(CLOCK_TRIAL)/$(commit)/tree/reports/4_1_clock_$(corner).txt))
 CLOCK_TRIAL_LIMIT_PCT ?= 10
+CLOCK_TRIAL_SKEW_LIMIT_PS ?= 35
 CLOCK_POWER_GOAL_MW ?= 6.5
 CLOCK_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 CLOCK_STAGE := flow/cts.tcl flow/clock_tree.tcl
@@ -415,10 +420,20 @@ $(CLOCK_TRIAL)/%/tree/reports/4_1_clock_typical.txt: $(CLOCK_TRIAL)/%/tree/4_1_c
 
 .PRECIOUS: $(CLOCK_TRIAL)/%/placed.odb $(CLOCK_TRIAL)/%/tree/4_1_cts.odb
 
+# Delay cells that the tree stage is predicted to add, by placement: this
+# build's under build, the others' under their release. The figures are those
+# of the trials of run r35 on the same placements.
+CLOCK_DELAY_PREDICTION ?= build:98 1.0:112 1.2:79 1.6:126
+delay_prediction = $(lastword $(subst :, ,$(filter $(1):%,$(CLOCK_DELAY_PREDICTION))))
+release_label = $(firstword $(subst :, ,$(1))) ($(call release_commit,$(1)))
+
 clock_placements = $(PYTHON) signoff/checks/clock_placements.py --tree "this build" $(BUILD)/reports \
-  $(foreach release,$(CLOCK_TRIAL_RELEASES),--tree "$(firstword $(subst :, ,$(release))) ($(call release_commit,$(release)))" \
-    $(CLOCK_TRIAL)/$(call release_commit,$(release))/tree/reports) \
-  --limit-pct $(CLOCK_TRIAL_LIMIT_PCT) --goal-mw $(CLOCK_POWER_GOAL_MW) --signoff-report $(1)
+  --predicted-delay-cells "this build" '$(call delay_prediction,build)' \
+  $(foreach release,$(CLOCK_TRIAL_RELEASES),--tree "$(call release_label,$(release))" \
+    $(CLOCK_TRIAL)/$(call release_commit,$(release))/tree/reports \
+    --predicted-delay-cells "$(call release_label,$(release))" '$(call delay_prediction,$(firstword $(subst :, ,$(release))))') \
+  --limit-pct $(CLOCK_TRIAL_LIMIT_PCT) --skew-limit-ps $(CLOCK_TRIAL_SKEW_LIMIT_PS) --goal-mw $(CLOCK_POWER_GOAL_MW) \
+  --signoff-report $(1)
 
 own_clock_placements: $(CLOCK_REPORTS) $(CLOCK_TRIAL_REPORTS)
 	$(call clock_placements,$(CLOCK_SIGNOFF_REPORT))
@@ -504,26 +519,123 @@ own_macro_clocking_fault: $(CHECK_NETLIST) $(MACRO_CLOCKING_BENCH) $(CELL_MODELS
 # What the clock takes from register paths near failing
 # The specification's timing budget at 833 ps allows the clock 45 ps of a
 # register path, counted on every path that ends within 60 ps of failing at
-# SS, from the paths report of the routed block.
-CLOCK_COST_LIMIT_PS := 45
+# SS. The balanced tree must meet the ECO stage's aim of 40 ps before that
+# stage, which then has no clock-share repair to make. The report and log are
+# written with the ECO stage's database.
+CLOCK_COST_LIMIT_PS := 40
+CLOCK_COST_REPORT := $(BUILD)/reports/5_3_eco.rpt
+CLOCK_COST_LOG := $(LOGS)/5_3_eco.log
+CLOCK_COST_FAULT := $(OWN)/clock_cost_fault
+clock_cost = $(PYTHON) signoff/checks/clock_cost.py --report $(1) --log $(2) --limit-ps $(CLOCK_COST_LIMIT_PS)
 
-own_clock_cost: $(BUILD)/reports/6_paths_func_slow.json
-	$(PYTHON) signoff/checks/clock_cost.py --report $(BUILD)/reports/6_paths_func_slow.rpt --limit-ps $(CLOCK_COST_LIMIT_PS)
+own_clock_cost: $(BUILD)/5_3_eco.odb
+	$(call clock_cost,$(CLOCK_COST_REPORT),$(CLOCK_COST_LOG))
 
-# Hold buffers into the SRAMs
-# Release 1.7 caps them at a tenth over 1.6's 951, since each macro's own gate
-# stands in its clock path. The fault target sets the cap under the count.
-HOLD_SRAM_MAX := 1046
-HOLD_CHECK = $(PYTHON) signoff/checks/hold_buffers.py --report $(BUILD)/reports/hold_buffers.txt
+# 1.7's routed build read 52.0 ps before the ECO stage, which repaired it in
+# seven steps. The fault target writes that figure and one such step into
+# copies of this build's report and log.
+own_clock_cost_fault: $(BUILD)/5_3_eco.odb
+	rm -rf $(CLOCK_COST_FAULT)
+	mkdir -p $(CLOCK_COST_FAULT)
+	sed -E 's/worst: (none|[0-9.]+ ps) before,/worst: 52.0 ps before,/' $(CLOCK_COST_REPORT) > $(CLOCK_COST_FAULT)/5_3_eco.rpt
+	grep -q 'worst: 52.0 ps before,' $(CLOCK_COST_FAULT)/5_3_eco.rpt
+	cp $(CLOCK_COST_LOG) $(CLOCK_COST_FAULT)/5_3_eco.log
+	echo 'eco: the clock takes 52.0 ps from A/CLK to B/D; C (BUFx8_ASAP7_75t_SL, 30.0 ps) made BUFx12_ASAP7_75t_SL' \
+	  >> $(CLOCK_COST_FAULT)/5_3_eco.log
+	$(call clock_cost,$(CLOCK_COST_FAULT)/5_3_eco.rpt,$(CLOCK_COST_FAULT)/5_3_eco.log) > $(CLOCK_COST_FAULT)/check.log || true
+	cat $(CLOCK_COST_FAULT)/check.log
+	grep -q '^clock_cost: FAIL the clock takes 52.0 ps .*; [1-9][0-9]* clock-share repair step' $(CLOCK_COST_FAULT)/check.log
+
+# Pairwise setup skew of the core_clk registers
+# The routed block before the ECO stage must hold it to 40 ps and the tree
+# stage to 35 ps. The hold skew at FF, the late spread and the routed block's
+# own clock reports, where they exist, are printed beside them.
+CLOCK_SKEW_ROUTED_LIMIT_PS := 40
+CLOCK_SKEW_TREE_LIMIT_PS := 35
+clock_skew = $(PYTHON) signoff/checks/clock_skew.py --eco-report $(BUILD)/reports/5_3_eco.rpt \
+  --tree-slow $(BUILD)/reports/4_1_clock_slow.txt --tree-fast $(BUILD)/reports/4_1_clock_fast.txt \
+  --routed-slow $(BUILD)/reports/6_clock_slow.txt --routed-fast $(BUILD)/reports/6_clock_fast.txt \
+  --routed-limit-ps $(1) --tree-limit-ps $(CLOCK_SKEW_TREE_LIMIT_PS)
+
+own_clock_skew: $(BUILD)/5_3_eco.odb $(CLOCK_REPORTS)
+	$(call clock_skew,$(CLOCK_SKEW_ROUTED_LIMIT_PS))
+
+# A limit of 1 ps lies far under the skew of any tree, so the check must fail
+# on it
+own_clock_skew_fault: $(BUILD)/5_3_eco.odb $(CLOCK_REPORTS)
+	mkdir -p $(OWN)
+	$(call clock_skew,1.0) > $(OWN)/clock_skew_fault.log || true
+	cat $(OWN)/clock_skew_fault.log
+	grep -q '^clock_skew: FAIL routed before the ECO stage [-0-9.]* ps (limit 1.0 ps)' $(OWN)/clock_skew_fault.log
+
+# Figures of the routed block's tree, on its extracted parasitics
+ROUTED_CLOCK_REPORTS := $(foreach corner,slow fast,$(BUILD)/reports/6_clock_$(corner).txt)
+
+$(BUILD)/reports/6_clock_%.txt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/clock_report.tcl flow/clock_tree.tcl $(FLOW)
+	STAGE=6_final SPEF=$(BUILD)/6_final.spef CORNER=$* REPORT=$@ $(PNR) flow/clock_report.tcl 2>&1 | tee $(LOGS)/6_clock_$*.log
+
+# Clock arrivals of the routed block against release 1.7's
+# The mean arrival over all core_clk registers must stay within 5 ps of
+# 1.7's at SS and at FF, so that the port budgets keep their reference. Each
+# macro must lead its input registers at FF by no less than on 1.7, for hold
+# into it, and at SS by at least 10 ps. 1.7's figures are those of the routed
+# clock reports on a build of 1.7 (run r35). The sign-off's clock check holds
+# the port registers to 5% of the period from the mean. The fault target
+# raises every lead of the list by 100 ps.
+CLOCK_REFERENCE_SLOW_PS := 240.6
+CLOCK_REFERENCE_FAST_PS := 151.6
+CLOCK_REFERENCE_TOLERANCE_PS := 5
+CLOCK_MACRO_MIN_LEAD_PS := 10
+CLOCK_MACRO_LEADS_FAST := u_cache.g_bank[0].u_bank.u_sram.u_macro:6.8 u_cache.g_bank[1].u_bank.u_sram.u_macro:12.8 \
+  u_cache.g_bank[2].u_bank.u_sram.u_macro:12.0 u_cache.g_bank[3].u_bank.u_sram.u_macro:14.4 \
+  u_cache.g_bank[4].u_bank.u_sram.u_macro:28.9 u_cache.g_bank[5].u_bank.u_sram.u_macro:11.6 \
+  u_cache.g_bank[6].u_bank.u_sram.u_macro:27.4 u_cache.g_bank[7].u_bank.u_sram.u_macro:15.6 \
+  u_front.u_mesh_store_l.u_sram.u_macro:11.8 u_front.u_mesh_store_r.u_sram.u_macro:14.4
+clock_reference = $(PYTHON) signoff/checks/clock_reference.py --slow $(BUILD)/reports/6_clock_slow.txt \
+  --fast $(BUILD)/reports/6_clock_fast.txt --slow-mean-ps $(CLOCK_REFERENCE_SLOW_PS) \
+  --fast-mean-ps $(CLOCK_REFERENCE_FAST_PS) --tolerance-ps $(CLOCK_REFERENCE_TOLERANCE_PS) \
+  --min-lead-ps $(CLOCK_MACRO_MIN_LEAD_PS) --fast-leads "$(1)"
+
+own_clock_reference: $(ROUTED_CLOCK_REPORTS)
+	$(call clock_reference,$(CLOCK_MACRO_LEADS_FAST))
+
+own_clock_reference_fault: $(ROUTED_CLOCK_REPORTS)
+	mkdir -p $(OWN)
+	printf '%s\n' $(foreach pair,$(CLOCK_MACRO_LEADS_FAST),'$(pair)') | awk -F: '{ printf "%s:%.1f\n", $$1, $$2 + 100 }' \
+	  > $(OWN)/clock_reference_fault_leads.txt
+	$(call clock_reference,$$(cat $(OWN)/clock_reference_fault_leads.txt)) > $(OWN)/clock_reference_fault.log || true
+	cat $(OWN)/clock_reference_fault.log
+	grep -q '^clock_reference: FAIL .* [1-9][0-9]* of [0-9]* macros short of their lead' $(OWN)/clock_reference_fault.log
+
+# Hold buffers by class and in total
+# Each class is capped at 1.7's count and the total at 1,700, under 1.7's
+# 1,996. Port inputs are the buffers whose chain ends in the combinational
+# fan-out of a data input port, counted out of the other functional paths.
+# The fault targets set the SRAMs' cap and the total under the counts.
+HOLD_TOTAL_MAX := 1700
+HOLD_SRAM_MAX := 807
+HOLD_SHIFT_MAX := 155
+# 1.7's count
+HOLD_PORT_MAX := 321
+# 1.7's 1,034 other functional paths less its port inputs
+HOLD_OTHER_MAX := 713
+HOLD_CHECK = $(PYTHON) signoff/checks/hold_buffers.py --report $(BUILD)/reports/hold_buffers.txt \
+  --shift-max $(HOLD_SHIFT_MAX) --port-max $(HOLD_PORT_MAX) --other-max $(HOLD_OTHER_MAX)
 
 own_hold_buffers: $(BUILD)/reports/hold_buffers.txt
-	$(HOLD_CHECK) --sram-max $(HOLD_SRAM_MAX)
+	$(HOLD_CHECK) --sram-max $(HOLD_SRAM_MAX) --total-max $(HOLD_TOTAL_MAX)
 
 own_hold_buffers_fault: $(BUILD)/reports/hold_buffers.txt
 	mkdir -p $(OWN)
-	$(HOLD_CHECK) --sram-max 0 > $(OWN)/hold_buffers_fault.log || true
+	$(HOLD_CHECK) --sram-max 0 --total-max $(HOLD_TOTAL_MAX) > $(OWN)/hold_buffers_fault.log || true
 	cat $(OWN)/hold_buffers_fault.log
 	grep -q '^hold_buffers: FAIL .*into the SRAMs at most 0' $(OWN)/hold_buffers_fault.log
+
+own_hold_buffers_total_fault: $(BUILD)/reports/hold_buffers.txt
+	mkdir -p $(OWN)
+	$(HOLD_CHECK) --sram-max $(HOLD_SRAM_MAX) --total-max 1000 > $(OWN)/hold_buffers_total_fault.log || true
+	cat $(OWN)/hold_buffers_total_fault.log
+	grep -q '^hold_buffers: FAIL .*total at most 1000; over: .*total' $(OWN)/hold_buffers_total_fault.log
 
 # Scan shift through every chain of the layout netlist
 SCAN_STITCHED ?= $(BUILD)/3_2_scan_stitch.odb

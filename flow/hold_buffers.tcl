@@ -39,16 +39,61 @@ proc output_net {inst} {
   return NULL
 }
 
+# Nets in the combinational fan-out of the data input ports
+# The walk starts at every data input port that the constraints give an input
+# delay, and stops at any cell with a clock pin (registers, latches, clock
+# gates and macros). The clock ports match cfg_* too and are left out.
+set port_patterns {m_axi_* pix_* cfg_* frame_start}
+set clock_ports {core_clk cfg_clk}
+set port_nets [dict create]
+set nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  foreach pattern $port_patterns {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend nets [$bterm getNet]
+      break
+    }
+  }
+}
+if {[llength $nets] == 0} {
+  puts "hold_buffers: no data input port of $database matches $port_patterns"
+  exit 1
+}
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  if {$net eq "NULL" || [dict exists $port_nets [$net getName]]} {
+    continue
+  }
+  dict set port_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [$master findMTerm CLK] ne "NULL"} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+
 # Class of an end pin
-# An input of either SRAM is sram, the SI pin of a scan flop is shift and any
-# other input or an output port is other. Every other macro is left without a
-# class, so that the check fails on it.
+# An input of either SRAM is sram, the SI pin of a scan flop is shift, any
+# other input in the fan-out of a data input port is port, and any other input
+# or an output port is other. Every other macro is left without a class, so
+# that the check fails on it.
 proc pin_class {iterm} {
   set master [[$iterm getInst] getMaster]
   if {[$master isBlock]} {
     expr {[$master getName] in [list $::bank_macro $::mesh_macro] ? "sram" : ""}
   } elseif {[[$iterm getMTerm] getName] eq "SI" && [string match "[lindex $::scan_swap 1]*" [$master getName]]} {
     return shift
+  } elseif {[dict exists $::port_nets [[$iterm getNet] getName]]} {
+    return port
   } else {
     return other
   }
@@ -92,12 +137,14 @@ proc end_pins {inst} {
 # Buffers by class
 # The hold repair names every buffer it inserts hold and a number (hold4683),
 # and no other step of the flow uses that name. A buffer whose chain ends at
-# pins of several classes is counted once, under the first of sram, other and
-# shift that it reaches. The SRAMs ask for the most hold, and the functional
+# pins of several classes is counted once, under the first of sram, port,
+# other and shift that it reaches. The SRAMs ask for the most hold. Port
+# inputs are functional paths whose hold the input delays set rather than the
+# tree, so they come before the other functional paths, and the functional
 # pass of the repair runs before the one that takes in the SI pins.
-set classes {sram shift other}
-set precedence {sram other shift}
-set labels {sram "into the SRAMs" shift "shift links" other "other functional paths"}
+set classes {sram shift port other}
+set precedence {sram port other shift}
+set labels {sram "into the SRAMs" shift "shift links" port "port inputs" other "other functional paths"}
 set masters {}
 set mixed 0
 set unclassified {}
@@ -171,7 +218,8 @@ foreach class $classes {
 }
 lappend lines [format "%-24s %8d" total $total]
 lappend lines ""
-lappend lines "Buffers whose chain reaches more than one class: $mixed, each counted under sram, else other."
+lappend lines "Port inputs are hold buffers whose chain ends at a pin in the combinational fan-out of a data input port."
+lappend lines "Buffers whose chain reaches more than one class: $mixed, each counted under the first of sram, port inputs, other and shift."
 puts [join $lines \n]
 
 if {[llength $unclassified] > 0} {
