@@ -7,8 +7,14 @@ set corner $env(CORNER)
 set report_file $env(REPORT)
 load_design $env(STAGE) $corner
 set ::clock_tree_built 1
+# The routed block is read with its extracted parasitics, and the tree stage's
+# with estimated wires
+if {[info exists env(SPEF)]} {
+  read_spef $env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 read_sdc $env(SDC_FUNC)
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
@@ -19,9 +25,6 @@ proc output_net {inst} {
     }
   }
   return NULL
-}
-proc is_gate {inst} {
-  expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}
 }
 
 # Census of the clock network
@@ -178,7 +181,7 @@ foreach clock {core_clk cfg_clk} {
 # Arrival at the registers and macros
 # The mean over the registers, midway between early and late, is what the
 # port budgets count from.
-if {$corner eq "slow"} {
+if {$corner eq "slow" || $corner eq "fast"} {
   foreach clock {core_clk cfg_clk} {
     set latest 0.0
     set latest_pin ""
@@ -200,6 +203,8 @@ if {$corner eq "slow"} {
     set ${clock}_mean [expr {$sum / $count}]
     lappend lines [format "clock %s mean_arrival_ps %.1f over %d registers" $clock [expr {$sum / $count}] $count]
   }
+}
+if {$corner eq "slow"} {
 
   # Port registers of core_clk
   set data_inputs [get_ports -filter "direction == input" {m_axi_* pix_*}]
@@ -306,6 +311,33 @@ if {$corner eq "slow"} {
     }
   }
   lappend lines [format "scan shift_links %d crossing_leaf_nets %d" $links $crossing]
+}
+
+# Skew between register pairs (flow/clock_tree.tcl), the late spread over the
+# registers' clock pins alone, and the tree stage's delay cells
+if {$corner eq "slow" || $corner eq "fast"} {
+  set flops {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {![[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+      lappend flops $pin
+    }
+  }
+  set arrivals [lmap pin $flops {get_property $pin arrival_max_rise}]
+  if {$corner eq "slow"} {
+    lappend lines [format "clock core_clk late_spread_ps %.1f from %.1f to %.1f over %d registers" \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $flops]]
+    set delay_cells 0
+    foreach inst [$block getInsts] {
+      if {[string match clock_delay* [$inst getName]]} {
+        incr delay_cells
+      }
+    }
+    lappend lines "clock core_clk delay_cells $delay_cells"
+  }
+  set kind [expr {$corner eq "slow" ? "setup" : "hold"}]
+  lassign [register_pair_skew $kind [lindex [lmap scene [sta::scenes] {$scene name}] 0]] skew source target
+  lappend lines [format "clock core_clk skew_%s_ps %.1f from %s to %s" $kind $skew $source $target]
 }
 
 set file [open $report_file w]

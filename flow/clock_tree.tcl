@@ -71,6 +71,10 @@ proc cluster_load {points pin_cap} {
   list $wire [expr {[llength $points] * $pin_cap + $wire * $::clock_wire_cap}]
 }
 
+proc is_gate {inst} {
+  expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}
+}
+
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -363,18 +367,517 @@ proc build_levels {nodes fanouts {level 1}} {
 
 # Next size of a clock buffer or gate of the same kind and Vt, or none
 proc next_size {master} {
-  global clock_repair_buffers clock_gate_sizes
+  global clock_buffer_sizes clock_gate_sizes
+  if {![regexp {^(BUF[^_]+|ICG[^_]+)(_ASAP7_75t_(SL|L))$} [$master getName] -> kind flavour]} {
+    return ""
+  }
+  set sizes [expr {[string match ICG* $kind] ? $clock_gate_sizes : $clock_buffer_sizes}]
+  set size [lsearch -exact $sizes $kind]
+  if {$size < 0 || $size == [llength $sizes] - 1} {
+    return ""
+  }
+  if {[string match ICG* $kind] && [$master findMTerm GCLK] eq "NULL"} {
+    return ""
+  }
+  return [lindex $sizes [expr {$size + 1}]]$flavour
+}
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# Nets of a clock network, from a clock port's net through buffers and the
+# gates' clock pins to the registers and macros
+proc clock_network_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ([[$inst getMaster] isSequential] && ![is_gate $inst])} {
+      continue
+    }
+    if {[is_gate $inst] && [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets {*}[clock_network_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+# A cell whose input net is driven by a cell of the largest size, with edges
+# already within 5 ps of the slew aim. The last slew repair of the tree stage
+# leaves it alone, since its larger pin would slow that net past what any
+# repair could take back. On 1.7's placement the root buffer's far pins see
+# 57 ps.
+proc feeds_full_net {inst} {
+  global clock_repair_slew
+  set input [clock_input_iterm $inst]
+  if {$input eq ""} {
+    return 0
+  }
+  set driver [net_driver [$input getNet]]
+  if {$driver eq "" || [next_size [$driver getMaster]] ne ""} {
+    return 0
+  }
+  expr {[net_slew [$input getNet]] > $clock_repair_slew - 5.0}
+}
+
+# Slow edges inside the tree
+# The builder holds only the registers' clock pins of its own trees to the
+# slew aim, and the own levels are sized by an estimate of their load. Every
+# driver in the clock networks whose load sees an edge slower than the repair's
+# aim at SS, with the cells at legal places, is given the next larger size of
+# its kind, up to the largest, in rounds until none is. The aim lies under
+# the limit by what the last legalization may move.
+proc repair_clock_slew {{spare_full_nets 0}} {
+  global clock_repair_rounds clock_repair_slew
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  detailed_placement
+  estimate_parasitics -placement
+  for {set round 0} {$round < $clock_repair_rounds} {incr round} {
+    set resized 0
+    set nets {}
+    foreach clock {core_clk cfg_clk} {
+      lappend nets {*}[clock_network_nets [[$block findBTerm $clock] getNet]]
+    }
+    foreach net $nets {
+      set source [driver_pin $net]
+      if {$source eq ""} {
+        continue
+      }
+      set larger [next_size [[$source getInst] getMaster]]
+      if {$larger eq ""} {
+        continue
+      }
+      set slowest 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set slowest [expr {max($slowest, [get_property [sta_pin $iterm] slew_max])}]
+        }
+      }
+      if {$slowest > $clock_repair_slew && !($spare_full_nets && [feeds_full_net [$source getInst]])} {
+        [$source getInst] swapMaster [$db findMaster $larger]
+        incr resized
+      }
+    }
+    puts "cts: $resized clock buffers and gates made larger for slew"
+    if {$resized == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  detailed_placement
+}
+# Skew between core_clk register pairs
+# The timer's worst skew over register pairs that a path joins, with the
+# derates and the common-path credit and without the uncertainty. The clock
+# gates' enable checks and the SRAMs are left out, since a gate is clocked
+# ahead of its registers by design and each SRAM leads the registers that
+# drive it by its tap. Returns {skew source target}. The caller reads the
+# constraints again behind it.
+proc register_pair_skew {kind scene} {
+  global bank_macro mesh_macro macro_clock_pin
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
+  set arcs {}
+  foreach pin {ENA SE} {
+    lappend arcs [list CLK $pin [get_lib_cells */ICG*]]
+  }
+  foreach macro [list $bank_macro $mesh_macro] {
+    foreach lib_pin [get_lib_pins */$macro/*] {
+      set name [get_property $lib_pin name]
+      if {$name ne $macro_clock_pin} {
+        lappend arcs [list $macro_clock_pin $name [get_lib_cells */$macro]]
+      }
+    }
+  }
+  foreach arc $arcs {
+    lassign $arc from to cells
+    set_disable_timing -from $from -to $to $cells
+  }
+  with_output_to_variable text {report_clock_skew -$kind -clock core_clk -scenes $scene -digits 1}
+  foreach arc $arcs {
+    lassign $arc from to cells
+    unset_disable_timing -from $from -to $to $cells
+  }
+  if {![regexp {(\S+) source latency (\S+)} $text -> source_latency source] ||
+      ![regexp {(\S+) target latency (\S+)} $text -> target_latency target] ||
+      ![regexp "(\\S+) $kind skew" $text -> skew]} {
+    error "no $kind skew in the timer's report: $text"
+  }
+  list $skew $source $target
+}
+
+# Balance by delay
+# Every buffer and stage gate of core_clk is a node. Macros, their stubs and
+# gates, and the root gate are not. A node whose loads include registers is a
+# leaf driver, one that drives a leaf driver is a first-level node, and the
+# rest are upper nodes. Upper nodes are matched, level by level, to the median
+# delay of their level from their input to their loads' inputs, so that the
+# shared part of the tree adds no spread and keeps clean edges. First-level
+# nodes and then leaf drivers take the size and Vt that brings the mean late
+# arrival of their registers nearest the target, which takes out what the
+# levels above left. A leaf driver still early by more than the least delay
+# of a delay cell gets one ahead of its input.
+proc clock_variants {master {sizes ""}} {
+  global clock_balance_buffers clock_balance_gates
   set name [$master getName]
-  set size [lsearch -exact $clock_repair_buffers $name]
-  if {$size >= 0} {
-    return [lindex $clock_repair_buffers [expr {$size + 1}]]
+  if {![regexp {^(BUF[^_]+|ICG[^_]+)_ASAP7_75t_(SL|L)$} $name -> kind flavour]} {
+    return {}
   }
-  if {[$master findMTerm GCLK] eq "NULL" || ![regexp {^(ICG[^_]+)(_.*)$} $name -> kind flavour]} {
-    return ""
+  if {$sizes eq ""} {
+    set sizes [expr {[string match ICG* $kind] ? $clock_balance_gates : $clock_balance_buffers}]
   }
-  set size [lsearch -exact $clock_gate_sizes $kind]
-  if {$size < 0 || $size == [llength $clock_gate_sizes] - 1} {
-    return ""
+  if {$kind ni $sizes} {
+    return {}
   }
-  return [lindex $clock_gate_sizes [expr {$size + 1}]]$flavour
+  set variants {}
+  foreach size $sizes {
+    foreach flavour {SL L} {
+      lappend variants ${size}_ASAP7_75t_$flavour
+    }
+  }
+  return $variants
+}
+
+# Nodes of the tree: depth, parent, kind and the register clock pins below
+proc clock_nodes {clock} {
+  global clock_node_depth clock_node_pins clock_node_parent clock_node_kind
+  foreach table {clock_node_depth clock_node_pins clock_node_parent clock_node_kind} {
+    array unset $table
+  }
+  set block [ord::get_db_block]
+  clock_node_walk [[$block findBTerm $clock] getNet] 0 {} ""
+  foreach name [array names clock_node_depth] {
+    if {$clock_node_kind($name) eq "leaf" && $clock_node_parent($name) ne ""} {
+      set parent $clock_node_parent($name)
+      if {$clock_node_kind($parent) eq "upper"} {
+        set clock_node_kind($parent) first
+      }
+    }
+  }
+  array names clock_node_depth
+}
+
+proc clock_node_walk {net depth above driver} {
+  global clock_node_depth clock_node_pins clock_node_parent clock_node_kind root_clock_gate
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock] || [string match macro_clock* $name]} {
+      continue
+    }
+    set gate [expr {[$master findMTerm GCLK] ne "NULL"}]
+    if {[$master isSequential] && !$gate} {
+      set pin [sta_pin $iterm]
+      foreach node $above {
+        lappend clock_node_pins($node) $pin
+      }
+      if {$driver ne ""} {
+        set clock_node_kind($driver) leaf
+      }
+      continue
+    }
+    if {$gate && [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set output [[output_iterm $inst] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set below $above
+    set next_driver ""
+    if {$name ne $root_clock_gate && [llength [clock_variants $master]] > 0} {
+      set clock_node_depth($name) [expr {$depth + 1}]
+      set clock_node_pins($name) {}
+      set clock_node_parent($name) [lindex $above end]
+      set clock_node_kind($name) upper
+      lappend below $name
+      set next_driver $name
+    }
+    clock_node_walk $output [expr {$depth + 1}] $below $next_driver
+  }
+}
+
+proc mean_late_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+proc clock_input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Delay of a node from its input to the mean of its loads' inputs
+proc stage_delay {inst} {
+  set loads {}
+  foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta_pin $iterm]
+    }
+  }
+  expr {[mean_late_arrival $loads] - [get_property [sta_pin [clock_input_iterm $inst]] arrival_max_rise]}
+}
+
+# Slowest edge at the loads of a net
+proc net_slew {net} {
+  set slowest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slowest [expr {max($slowest, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $slowest
+}
+
+# The variant of a node whose figure (a script of the instance) comes nearest
+# the aim. Each is held to the slew aim on its own net and on the nets of the
+# cells that it drives, since a slower edge into a cell slows the edge out of
+# it, or to the slowest edge there before the swap where that was already
+# slower. On its driver's net it is held to the limit less a margin, which the
+# slew repair of the next round takes back to the aim by a larger driver, and
+# to the aim where the driver is of the largest size.
+proc balance_node {inst figure aim {sizes ""} {faster_only 0}} {
+  global clock_repair_slew clock_balance_driver_slew clock_balance_tolerance
+  set db [ord::get_db]
+  set start [$inst getMaster]
+  set start_figure [{*}$figure $inst]
+  set output [[output_iterm $inst] getNet]
+  set input [[clock_input_iterm $inst] getNet]
+  set slew_bound [expr {max($clock_repair_slew, [net_slew $output])}]
+  set below {}
+  foreach iterm [$output getITerms] {
+    set child [$iterm getInst]
+    if {[$iterm isInputSignal] && ![[$child getMaster] isSequential] && [output_iterm $child] ne ""} {
+      set net [[output_iterm $child] getNet]
+      if {$net ne "NULL"} {
+        lappend below [list $net [expr {max($clock_repair_slew, [net_slew $net])}]]
+      }
+    }
+  }
+  set driver_bound [expr {max($clock_balance_driver_slew, [net_slew $input])}]
+  set driver [net_driver $input]
+  if {$driver eq "" || [next_size [$driver getMaster]] eq ""} {
+    set driver_bound [expr {max($clock_repair_slew, [net_slew $input])}]
+  }
+  set trials [list [list $start [expr {abs($start_figure - $aim)}]]]
+  foreach variant [clock_variants $start $sizes] {
+    if {$variant eq [$start getName]} {
+      continue
+    }
+    set master [$db findMaster $variant]
+    $inst swapMaster $master
+    if {[net_slew $output] > $slew_bound || [net_slew $input] > $driver_bound || ![edges_within $below]} {
+      continue
+    }
+    set value [{*}$figure $inst]
+    if {$faster_only && $value > $start_figure} {
+      continue
+    }
+    lappend trials [list $master [expr {abs($value - $aim)}]]
+  }
+
+  # Of the variants within the tolerance, or within 0.3 ps of the best where
+  # none is, the smallest, LVT before SLVT, and the cell as it was before any
+  # other of its size, for the clock's power
+  set best_error [tcl::mathfunc::min {*}[lmap trial $trials {lindex $trial 1}]]
+  set window [expr {max($best_error + 0.3, $clock_balance_tolerance)}]
+  set best ""
+  foreach trial $trials {
+    lassign $trial master error
+    if {$error > $window} {
+      continue
+    }
+    set key [list [$master getWidth] [string match *_SL [$master getName]] [expr {$master ne $start}]]
+    if {$best eq "" || [key_before $key $best_key]} {
+      set best $master
+      set best_key $key
+    }
+  }
+  $inst swapMaster $best
+  expr {$best ne $start}
+}
+
+proc edges_within {nets} {
+  foreach entry $nets {
+    lassign $entry net bound
+    if {[net_slew $net] > $bound} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc key_before {first second} {
+  foreach a $first b $second {
+    if {$a != $b} {
+      return [expr {$a < $b}]
+    }
+  }
+  return 0
+}
+
+proc register_arrival {inst} {
+  mean_late_arrival $::clock_node_pins([$inst getName])
+}
+
+proc mean_early_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# How far a leaf driver's registers lie from the targets, late or early,
+# whichever is farther. A slower cell of small size or LVT takes the early
+# arrival less far than the late, and widens what a register pair loses when
+# the launch is late and the capture early.
+proc register_error {inst} {
+  global clock_node_pins balance_late_target balance_early_target
+  set pins $clock_node_pins([$inst getName])
+  expr {max(abs([mean_late_arrival $pins] - $balance_late_target), abs([mean_early_arrival $pins] - $balance_early_target))}
+}
+
+# Latest of the mean arrivals of the leaf drivers below a first-level node
+proc latest_leaf_arrival {inst} {
+  set latest 0.0
+  foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [info exists ::clock_node_pins($name)] && [llength $::clock_node_pins($name)] > 0} {
+      set latest [expr {max($latest, [mean_late_arrival $::clock_node_pins($name)])}]
+    }
+  }
+  return $latest
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# A delay cell ahead of a leaf driver, sized for the target, and taken out
+# again where no size brings the registers nearer it
+proc add_delay_cell {inst target} {
+  global clock_delay_buffer clock_delay_sizes clock_node_pins
+  set block [ord::get_db_block]
+  set pins $clock_node_pins([$inst getName])
+  set before [register_error $inst]
+  set input [clock_input_iterm $inst]
+  set source_net [$input getNet]
+  set cell [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list [sta_pin $input]] \
+    -location [inst_center $inst] -buffer_name clock_delay -net_name clock_delay]
+  set buffer [$block findInst [get_full_name $cell]]
+  set clock_node_pins([$buffer getName]) $pins
+  balance_node $buffer register_error 0.0 $clock_delay_sizes
+  if {[register_error $buffer] < $before} {
+    return 1
+  }
+  set net [$input getNet]
+  $input disconnect
+  $input connect $source_net
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  return 0
+}
+
+proc balance_clock_tree {clock target early_target} {
+  global balance_late_target balance_early_target
+  set balance_late_target $target
+  set balance_early_target $early_target
+  global clock_balance_rounds clock_balance_tolerance clock_delay_least clock_balance_driver_slew clock_repair_slew
+  global clock_node_depth clock_node_pins clock_node_kind
+  set block [ord::get_db_block]
+  set delay_cells 0
+  set driver_slew $clock_balance_driver_slew
+  for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    # The last round holds every net to the slew aim, so that no later
+    # repair undoes its balance
+    if {$round > 0} {
+      repair_clock_slew
+    }
+    if {$round == $clock_balance_rounds - 1} {
+      set clock_balance_driver_slew $clock_repair_slew
+    }
+    estimate_parasitics -placement
+    set nodes [clock_nodes $clock]
+    set changed 0
+
+    # Upper levels by stage delay, in the first round, and then faster where
+    # their registers are late
+    set depths [lsort -integer -unique [lmap name $nodes {set clock_node_depth($name)}]]
+    foreach depth $depths {
+      set level [lmap name $nodes {expr {$clock_node_depth($name) == $depth && $clock_node_kind($name) eq "upper" \
+        && [llength $clock_node_pins($name)] > 0 ? [$block findInst $name] : [continue]}}]
+      if {$round == 0 && [llength $level] > 1} {
+        set aim [median [lmap inst $level {stage_delay $inst}]]
+        foreach inst $level {
+          if {abs([stage_delay $inst] - $aim) > $clock_balance_tolerance} {
+            incr changed [balance_node $inst stage_delay $aim]
+          }
+        }
+      }
+      foreach inst $level {
+        if {[register_arrival $inst] - $target > $clock_balance_tolerance} {
+          incr changed [balance_node $inst register_arrival $target "" 1]
+        }
+      }
+    }
+
+    # First-level nodes bring their latest leaf driver to the target, and the
+    # leaf drivers then their registers, the earlier ones slowed
+    foreach kind {first leaf} {
+      foreach name [lsort -command {apply {{a b} {expr {$::clock_node_depth($a) - $::clock_node_depth($b)}}}} $nodes] {
+        if {$clock_node_kind($name) ne $kind || [llength $clock_node_pins($name)] == 0} {
+          continue
+        }
+        set inst [$block findInst $name]
+        if {$kind eq "first" && abs([latest_leaf_arrival $inst] - $target) > $clock_balance_tolerance} {
+          incr changed [balance_node $inst latest_leaf_arrival $target]
+        }
+        if {$kind eq "leaf" && [register_error $inst] > $clock_balance_tolerance} {
+          incr changed [balance_node $inst register_error 0.0]
+        }
+        if {$kind eq "leaf" && $target - [register_arrival $inst] > $clock_delay_least} {
+          incr delay_cells [add_delay_cell $inst $target]
+        }
+      }
+    }
+
+    detailed_placement
+    estimate_parasitics -placement
+    set all [dict create]
+    foreach name $nodes {
+      foreach pin $clock_node_pins($name) {
+        dict set all [get_full_name $pin] $pin
+      }
+    }
+    set arrivals [lmap pin [dict values $all] {get_property $pin arrival_max_rise}]
+    puts [format "cts: balance round %d: %d cells changed, %d delay cells, registers %.1f to %.1f ps, mean %.1f ps against %.1f ps" \
+      [expr {$round + 1}] $changed $delay_cells [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $target]
+  }
+  set clock_balance_driver_slew $driver_slew
 }

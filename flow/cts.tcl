@@ -50,9 +50,6 @@ puts "cts: [dict size $places] scan registers placed along the chains"
 # Every stage gate drives at most a leaf's load and wire. A gate with more is
 # copied for each run of its registers along the chains, and every gate goes
 # to the center of its run. Spare gates have no clock.
-proc is_gate {inst} {
-  expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}
-}
 set gate_report [open $env(BUILD)/reports/4_1_clock_gates.txt w]
 puts $gate_report [format "%-44s %5s %6s %8s %8s %8s %8s" gate runs flops x_um y_um wire_um load_ff]
 set copy_report [open $env(BUILD)/reports/4_1_clock_copies.txt w]
@@ -254,6 +251,27 @@ foreach clock {core_clk cfg_clk} {
     $clock [llength $pins] $slowest $x $y]
 }
 
+# Balance by delay (flow/clock_tree.tcl)
+# The tree's edges are brought within the slew aim first, since the balance
+# holds every swap to it. The target is the tree's own mean late arrival at
+# its registers before the balance, less the offset by which the routed
+# block's mean reads over the tree stage's, so that the port budgets'
+# reference stays where the levels put it. The root gate then takes its
+# fastest cell, which sets every register earlier by about 7 ps, so that the
+# balance reaches the target mostly by slowing early branches with smaller
+# and LVT cells, which costs the clock no power, rather than by enlarging
+# late ones. The macro taps follow, on the balanced arrivals.
+repair_clock_slew
+set registers [lmap pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  expr {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock] ? [continue] : $pin}
+}]
+set balance_target [expr {[mean_late_arrival $registers] + $clock_balance_offset}]
+set balance_early_target [expr {[mean_early_arrival $registers] + $clock_balance_offset}]
+puts [format "cts: balance target %.1f ps, %.1f ps off the mean late arrival over %d registers" $balance_target \
+  $clock_balance_offset [llength $registers]]
+$root_gate swapMaster [[ord::get_db] findMaster $clock_root_gate_cell]
+balance_clock_tree core_clk $balance_target $balance_early_target
+
 # Macro clock pins on the tree
 # Each macro should be clocked a stage gate's delay ahead of the registers
 # that drive its inputs. It takes the net of the tree, behind the root gate
@@ -263,17 +281,11 @@ foreach clock {core_clk cfg_clk} {
 # another beside the clock pin at the macro's north end drives its 25 fF.
 # A macro's own gate takes the place of the buffer beside its clock pin, at
 # a size and Vt whose delay into the pin is no more than that buffer's, so
-# that the tree's nets carry the same taps as before. No macro taps a net
-# driven by the largest buffer, since the slew repair could not enlarge its
-# driver to carry the tap.
-proc driver_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+# that the tree's nets carry the same taps as before. A net whose driver the
+# last slew repair may not enlarge (the largest buffer, or one that feeds the
+# root buffer's full net) is taken only where its edges lie 5 ps under the
+# slew aim, so the root buffer's net, whose far pins see 57 ps, is never
+# taken.
 proc driver {net} {
   set iterm [driver_pin $net]
   expr {$iterm eq "" ? "" : [$iterm getInst]}
@@ -326,6 +338,11 @@ proc register_behind {net} {
   }
   return ""
 }
+proc macro_lead_aim {name} {
+  global macro_clock_lead macro_clock_lead_aims
+  set key [string map {\\ ""} $name]
+  expr {[dict exists $macro_clock_lead_aims $key] ? [dict get $macro_clock_lead_aims $key] : $macro_clock_lead}
+}
 proc late_arrival {iterm} {
   get_property [sta_pin $iterm] arrival_max_rise
 }
@@ -337,8 +354,11 @@ foreach net [$block getNets] {
   if {$source eq ""} {
     continue
   }
-  set source_master [[[$source getInst] getMaster] getName]
-  if {$source_master ni $clock_repair_buffers || $source_master eq [lindex $clock_repair_buffers end]} {
+  set source_master [[$source getInst] getMaster]
+  if {![string match BUF* [$source_master getName]]} {
+    continue
+  }
+  if {([next_size $source_master] eq "" || [feeds_full_net [$source getInst]]) && [net_slew $net] > $clock_repair_slew - 5.0} {
     continue
   }
   if {[behind_root $net]} {
@@ -353,41 +373,18 @@ if {[llength $candidates] == 0} {
   error "cts: the tree has no buffer behind $root_clock_gate"
 }
 
-# The two buffers and the wire between them were measured at 60 ps and
-# 0.4 ps/um at SS.
-set stub_delay 60.0
-set stub_delay_per_um 0.4
-set hung {}
-foreach inst $macros {
-  set arrivals {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set register [register_behind [$iterm getNet]]
-      if {$register ne "" && ![is_gate $register]} {
-        lappend arrivals [late_arrival [$register findITerm CLK]]
-      }
-    }
-  }
-  if {[llength $arrivals] == 0} {
-    error "cts: no register drives [$inst getName]"
-  }
-  set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set target [expr {$register_arrival - $macro_clock_lead}]
-
-  set clock_pin [$inst findITerm $macro_clock_pin]
-  set pin_box [$clock_pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  # Within macro_tap_distance of the pin, the net whose arrival comes
-  # nearest the aim, with a cost for the distance, among those that clock
-  # the macro before its registers. Where no such net is near, the nearest
-  # of those anywhere, which the log names.
+proc pick_tap {candidates pin_x pin_y register_arrival target least name tapped} {
+  global macro_tap_distance macro_clock_distance_cost
+  global stub_delay stub_delay_per_um
   set best ""
   set best_cost inf
   set fallback ""
   set fallback_distance inf
   foreach candidate $candidates {
     lassign $candidate net arrival points
+    if {[dict exists $tapped [$net getName]]} {
+      continue
+    }
     set distance inf
     foreach {x y} $points {
       set length [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
@@ -397,7 +394,7 @@ foreach inst $macros {
       }
     }
     set delay [expr {$stub_delay + $stub_delay_per_um * $distance}]
-    if {$arrival + $delay > $register_arrival - $macro_clock_min_lead} {
+    if {$arrival + $delay > $register_arrival - $least} {
       continue
     }
     if {$distance < $fallback_distance} {
@@ -413,15 +410,61 @@ foreach inst $macros {
       set best_cost $cost
     }
   }
-  if {$best eq ""} {
-    if {$fallback eq ""} {
-      error "cts: no net of the tree clocks [$inst getName] before its registers"
-    }
+  if {$best eq "" && $fallback ne ""} {
     puts [format "cts: no net within %.0f um clocks %s early enough; the nearest that does is %.1f um away" \
-      $macro_tap_distance [$inst getName] $fallback_distance]
+      $macro_tap_distance $name $fallback_distance]
     set best $fallback
   }
+  return $best
+}
+
+# The two buffers and the wire between them were measured at 60 ps and
+# 0.4 ps/um at SS.
+set stub_delay 60.0
+set stub_delay_per_um 0.4
+set hung {}
+# One tap to a net where another net serves: on 1.2's placement two taps
+# took a third-level net to 60.5 ps, and its driver fed the root buffer's
+# full net
+set tapped [dict create]
+foreach inst $macros {
+  set arrivals {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set register [register_behind [$iterm getNet]]
+      if {$register ne "" && ![is_gate $register]} {
+        lappend arrivals [late_arrival [$register findITerm CLK]]
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "cts: no register drives [$inst getName]"
+  }
+  set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set lead [macro_lead_aim [$inst getName]]
+  set target [expr {$register_arrival - $lead - $macro_tap_tuning}]
+
+  set clock_pin [$inst findITerm $macro_clock_pin]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  # Within macro_tap_distance of the pin, the net whose arrival comes
+  # nearest the aim, with a cost for the distance, among those that clock the
+  # macro at least the least lead before its registers. Where no such net is
+  # near, the nearest of those anywhere, which the log names. Taking first
+  # the nets that give the full lead, as far as 60 um away, hung up to five
+  # taps on one third-level net on 1.7's placement, whose driver could then
+  # not be enlarged without taking the root buffer's net past the limit
+  # (run r35).
+  set best [pick_tap $candidates $pin_x $pin_y $register_arrival $target $macro_clock_min_lead [$inst getName] $tapped]
+  if {$best eq ""} {
+    set best [pick_tap $candidates $pin_x $pin_y $register_arrival $target $macro_clock_min_lead [$inst getName] {}]
+  }
+  if {$best eq ""} {
+    error "cts: no net of the tree clocks [$inst getName] before its registers"
+  }
   lassign $best net arrival distance x y
+  dict set tapped [$net getName] 1
   set gate ""
   if {[dict exists $macro_gates [$inst getName]]} {
     set gate [dict get $macro_gates [$inst getName]]
@@ -447,59 +490,36 @@ foreach inst $macros {
       -location [list $buffer_x $buffer_y] -buffer_name macro_clock -net_name macro_clock]
     set tap_load [get_pins [get_full_name $buffer]/A]
   }
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins $tap_load \
-    -location [list [microns $x] [microns $y]] -buffer_name macro_clock_tap -net_name macro_clock_tap
-  lappend hung [list $inst $net $arrival $register_arrival $distance]
-}
-estimate_parasitics -placement
-foreach entry $hung {
-  lassign $entry inst net net_arrival register_arrival distance
-  puts [format "cts: %s clocked at %.1f ps, its registers at %.1f ps, from %s at %.1f ps, %.1f um away" [$inst getName] \
-    [late_arrival [$inst findITerm $macro_clock_pin]] $register_arrival [$net getName] $net_arrival $distance]
+  set tap [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $tap_load \
+    -location [list [microns $x] [microns $y]] -buffer_name macro_clock_tap -net_name macro_clock_tap]
+  lappend hung [list $inst $net $arrival $register_arrival $distance [$block findInst [get_full_name $tap]] $lead]
 }
 
-# Slow edges inside the tree
-# The builder holds only the registers' clock pins of its own trees to the
-# slew aim, and the own levels are sized by an estimate of their load. Every
-# driver in the clock networks whose load sees an edge slower than the repair's
-# aim at SS, with the cells at legal places, is given the next larger size of
-# its kind, up to the largest, in rounds until none is. The aim lies under
-# the limit by what the last legalization may move.
-proc repair_clock_slew {} {
-  global block clock_repair_rounds clock_repair_slew
-  set db [ord::get_db]
-  detailed_placement
-  estimate_parasitics -placement
-  for {set round 0} {$round < $clock_repair_rounds} {incr round} {
-    set resized 0
-    foreach net [$block getNets] {
-      set source [driver_pin $net]
-      if {$source eq ""} {
-        continue
-      }
-      set larger [next_size [[$source getInst] getMaster]]
-      if {$larger eq ""} {
-        continue
-      }
-      set slowest 0.0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          set slowest [expr {max($slowest, [get_property [sta_pin $iterm] slew_max])}]
-        }
-      }
-      if {$slowest > $clock_repair_slew} {
-        [$source getInst] swapMaster [$db findMaster $larger]
-        incr resized
-      }
-    }
-    puts "cts: $resized clock buffers and gates made larger for slew"
-    if {$resized == 0} {
-      break
-    }
-    estimate_parasitics -placement
-  }
-  detailed_placement
+# Each tap buffer then takes the size and Vt that brings its macro's lead at
+# SS nearest the aim. The tap was picked for an arrival the tuning's margin
+# early, since a smaller or LVT buffer has more range to slow the stub than
+# a larger one to speed it.
+proc macro_lead {tap} {
+  global macro_of_tap
+  lassign $macro_of_tap([$tap getName]) macro register_arrival
+  expr {$register_arrival - [late_arrival [$macro findITerm $::macro_clock_pin]]}
 }
+detailed_placement
+estimate_parasitics -placement
+foreach entry $hung {
+  lassign $entry inst net net_arrival register_arrival distance tap lead
+  set macro_of_tap([$tap getName]) [list $inst $register_arrival]
+  balance_node $tap macro_lead $lead $macro_tap_sizes
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $hung {
+  lassign $entry inst net net_arrival register_arrival distance tap lead
+  puts [format "cts: %s clocked at %.1f ps, its registers at %.1f ps, lead %.1f ps against %.1f, from %s at %.1f ps, %.1f um away, tap %s" \
+    [$inst getName] [late_arrival [$inst findITerm $macro_clock_pin]] $register_arrival [macro_lead $tap] $lead \
+    [$net getName] $net_arrival $distance [[$tap getMaster] getName]]
+}
+
 repair_clock_slew
 set db [ord::get_db]
 
@@ -596,6 +616,12 @@ write_db $env(BUILD)/4_1_cts_tree.odb
 repair_hold
 global_connect
 detailed_placement
+
+# The hold repair's legalization moves clock cells too, and on 1.2's
+# placement it left three pins of a second-level net at 60.5 ps, so the slew
+# repair runs once more. It spares the root buffer's net, which an enlarged
+# third-level buffer took to 61.3 ps on 1.7's placement (run r35).
+repair_clock_slew 1
 check_placement -verbose
 
 estimate_parasitics -placement
@@ -605,27 +631,6 @@ write_stage_report 4_1_cts
 # Every input pin of the clock networks, from each clock port through buffers
 # and gates to the registers and macros, is measured at SS, whatever the
 # repair's rounds did. The stage fails on one slower than the limit.
-proc clock_network_nets {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || ([[$inst getMaster] isSequential] && ![is_gate $inst])} {
-      continue
-    }
-    if {[is_gate $inst] && [[$iterm getMTerm] getName] ne "CLK"} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend nets {*}[clock_network_nets [$output getNet]]
-      }
-    }
-  }
-  return $nets
-}
 set measured 0
 set slow_pins {}
 set slowest 0.0

@@ -64,6 +64,17 @@ proc worst_clock_cost {} {
   set costs [clock_costs]
   expr {[llength $costs] > 0 ? [lindex $costs 0 0] : 0.0}
 }
+proc clock_cost_text {} {
+  set costs [clock_costs]
+  expr {[llength $costs] > 0 ? [format "%.1f ps" [lindex $costs 0 0]] : "none"}
+}
+
+# Skew between register pairs at SS (flow/clock_tree.tcl)
+proc register_skew {} {
+  set skew [lindex [register_pair_skew setup slow] 0]
+  read_clocked_constraints
+  return $skew
+}
 
 # Clock cells from a register up to the root gate
 proc clock_input {inst} {
@@ -218,7 +229,8 @@ set shift_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ [lindex $
 read_extracted
 set before [timing_summary]
 set after $before
-set clock_cost_before [worst_clock_cost]
+set clock_cost_before [clock_cost_text]
+set skew_before [register_skew]
 write_stage_report 5_3_eco_before
 set cells(start) [cell_state]
 array set changed_by {}
@@ -459,8 +471,10 @@ foreach label {before after} {
   }
 }
 puts $file ""
-puts $file [format "Clock's share of the register paths within %.0f ps of failing at SS, worst: %.1f ps before, %.1f ps after." \
-  $eco_clock_cost_window $clock_cost_before [worst_clock_cost]]
+puts $file [format "Clock's share of the register paths within %.0f ps of failing at SS, worst: %s before, %s after." \
+  $eco_clock_cost_window $clock_cost_before [clock_cost_text]]
+puts $file [format "Pairwise setup skew of core_clk registers at SS: %.1f ps before, %.1f ps after." \
+  $skew_before [register_skew]]
 puts $file ""
 if {$round == 0} {
   puts $file "No margin or limit is missed, so nothing was repaired and the routed block is passed on as it was."

@@ -156,6 +156,27 @@ set clock_input_caps {
 # Rounds of the slew repair after the tree, which ends when a round resizes
 # nothing
 set clock_repair_rounds 8
+# Balance by delay (specification, section Clocking)
+# The sizes of the slew repair, and those that a buffer or stage gate of the
+# tree may take in the balance, each in both Vt, with the largest buffer left
+# to the repair. Then the tolerance around the target in ps and the rounds.
+# A swap may take its driver's net to 57 ps, 3 ps under the limit, since the
+# slew repair of the next round enlarges that driver. A leaf driver still
+# early by more than 6 ps, about the least delay of a BUFx2 into a gate's
+# clock pin, gets a delay cell of the small sizes ahead of it.
+set clock_buffer_sizes {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+set clock_balance_buffers {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+set clock_balance_gates {ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
+set clock_balance_tolerance 1.5
+set clock_balance_rounds 4
+set clock_balance_driver_slew 57.0
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_sizes {BUFx2 BUFx3 BUFx4}
+set clock_delay_least 6.0
+# The routed block's mean arrival read 5 ps over the tree stage's in the
+# first trial of the balanced tree on 1.7's placement (run r35)
+set clock_balance_offset -5.0
+set clock_root_gate_cell ICGx8DC_ASAP7_75t_SL
 # Latest core_clk arrival at SS that the tree stage aims at, in ps, and the
 # rounds of resizing that it may take. The routed block read 3.5 to 10.3 ps
 # under the tree stage in 1.6 and in 1.7's first build, so the aim lies 8 ps
@@ -171,6 +192,16 @@ set root_clock_gate u_root_gate.u_cell
 set macro_clock_buffer BUFx6f_ASAP7_75t_SL
 set macro_clock_pin clk
 set macro_clock_lead 35
+# Hold into an SRAM follows its lead at FF, which must be no less than 1.7's.
+# Two banks led by more than the aim there (28.9 and 27.4 ps at FF, routed),
+# and at the least FF to SS ratio of 1.7's leads, 0.52, they need 56 and
+# 53 ps at SS.
+set macro_clock_lead_aims {u_cache.g_bank[4].u_bank.u_sram.u_macro 56 u_cache.g_bank[6].u_bank.u_sram.u_macro 53}
+# The tap is picked for a lead this much over the aim, and its buffer then
+# takes the size and Vt that comes nearest the aim
+set macro_tap_tuning 8.0
+# The smallest is a BUFx4, which the slew repair can still enlarge
+set macro_tap_sizes {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
 # A tap is never taken whose estimate clocks the macro within this many ps of
 # its registers, since the estimate of a stub reads up to 7 ps short
 set macro_clock_min_lead 10
