@@ -413,3 +413,28 @@ measured.
      - 54,013
      - 10,128
      - ``r34_release.rst``
+   * - r35
+     - 165e295 and trials on f8bfade's stages
+     - 1.7's block taken apart; trials of the balance at the tree stage and
+       through the flow on 1.7's placement; pairwise skew 74.0 ps on 1.7,
+       42 to 50 ps on the trials
+     - +27.7 (tr4, flow)
+     - 0.0
+     - +5.2
+     - 0
+     - 0
+     - \-
+     - \-
+     - ``r35_clock_cause.rst``
+   * - r36
+     - f8bfade
+     - closing run from a clean checkout, SIGNOFF FAIL on the clock power
+       goal (7.29 mW), record written; own checks 12 of 17
+     - +35.6
+     - 0.0
+     - +4.9
+     - 0
+     - 0
+     - 54,283
+     - 10,216
+     - ``r36_closing.rst``
