@@ -15,7 +15,8 @@ for power, gave C1 to C6. The plan of release 1.5, a re-implementation whose
 clock tree keeps its size on every placement with 50 spare groups, gave P1 to
 P4, and the plan of release 1.6, the 1.2 GHz speed grade of the same function,
 gave G1 to G5. The plan of release 1.7, the same grade with each SRAM clocked
-only when it is accessed, gave E1 to E4. No requirement was eased. The fixes are in the
+only when it is accessed, gave E1 to E4, and the plan of release 1.8, a clock
+tree balanced by delay, gave B1 to B5, with B6 from its trials. No requirement was eased. The fixes are in the
 specification and the interface specification.
 The testbench runs named below pass on commit b1f1864 and again in the whole
 sign-off of run r05.
@@ -480,6 +481,64 @@ sign-off of run r05.
        in its window); the project's equivalence check and the sign-off
        command's ``equiv`` both pass with the ten macros behind their gates
        (runs r28 and r30)
+   * - B1
+     - A bar of 45 ps on the clock's share held after the ECO stage passes
+       1.7's tree unchanged: it read 52.0 ps before the stage and 38.5 ps
+       after its repair.
+     - serious
+     - The bar is 40 ps, the ECO stage's aim, read from that stage's report
+       of the routed block before it, and the check fails when the stage's
+       log holds a clock-share step.
+     - ``clock_cost``, seen failing on 1.7's routed database (52.0 ps, seven
+       steps, run r35); the closing run r36
+   * - B2
+     - A spread of late arrivals does not bound what a register pair pays:
+       r32's worst pair differed by 27.8 ps in late arrival and lost 52.0 ps
+       to the clock with the derates below the common point.
+     - serious
+     - The bar is the pairwise setup skew of the timer with the derates and
+       the common-path credit, 40 ps routed before the ECO stage and 35 ps
+       at the tree stage on four placements. The late spread and the
+       sign-off's skew are reported with their definitions.
+     - ``clock_skew`` (seen failing on 1.7's routed block at 73.0 ps, run
+       r35) and ``clock_placements``; run r36
+   * - B3
+     - The port budgets count from the mean arrival over all core_clk
+       registers, so delaying early branches moves every port's contract and
+       makes port-input hold buffers vanish without any balance.
+     - serious
+     - The mean stays within 5 ps of 1.7's at SS and FF, and the hold report
+       counts port inputs as a class of their own, capped at 1.7's count.
+     - ``clock_reference``, ``hold_buffers``; run r36
+   * - B4
+     - A bar of 10 ps around the taps' aim of 35 ps fails seven of 1.7's ten
+       macros, and a bank moved from 48 to 26 ps at SS passes it while losing
+       about 13 ps of FF lead, some 260 hold buffers into the SRAMs.
+     - serious
+     - Each macro's lead at FF stays no less than 1.7's and at SS at least
+       10 ps. Two banks get a higher lead aim at SS, and each tap buffer is
+       sized to its macro's aim.
+     - ``clock_reference``; the macro table of run r36
+   * - B5
+     - Delay cells in proportion to each placement's imbalance put the
+       buffer counts of the four placements 14% apart, out of the 10% band.
+     - serious
+     - The band holds the structural buffers, and the delay cells are counted
+       apart against their prediction for each placement plus a tenth.
+     - ``clock_placements``; run r36
+   * - B6
+     - A balanced tree takes away the skew that 1.7's worst setup paths had
+       by accident: the fill unit's tile queues, with 744 ps of logic, had
+       their capture late, and balanced they lead the setup report.
+     - serious
+     - None within the release: the repair margins stay 1.7's, and no useful
+       skew is scheduled. The setup target stays open with its figure.
+     - The closing run r36's setup figure against 1.7's
+
+The review of 1.8 also corrected a reference to the wrong part of the plan,
+named the sign-off's extraction behind the hold bar (the flow's and the
+sign-off's differ by 0.8 ps on a shift link), and asked for the order of the
+latest-arrival rounds against the balance, which section Clocking gives.
 
 The review of 1.2 also noted that the kit's only flop with a reset is not
 scannable, so the spare mix holds gates for a synchronous reset term; that the

@@ -2,6 +2,111 @@
 Hamilton-WRP release notes
 ==========================
 
+Release 1.8
+-----------
+
+Release 1.8 is a re-spin of 1.7's clock tree for margin and area, with 1.7's
+RTL and synthesized netlist, function, cycle schedule, grade and margins,
+ports, pins, pin order, outline and LEF abstract. The tree stage balances
+the core_clk registers' arrival by delay (specification, section Clocking,
+subsection Balance by delay). **Release 1.8 is not signed off**, and 1.7
+(release commit 98dca69) stays the signed-off release.
+
+The cause came first (run r35). On 1.7's routed block the pairwise setup
+skew of the registers is 72.9 ps, the late spread 59 ps over the registers,
+and the hold repair pays for it: every shift link and register path that
+carries hold buffers has its capture clock later than its launch, by 27 and
+34 ps at the median. Each level of 1.7's tree adds 15 to 18 ps of spread from
+load, wire and cell size, and the stage gates add the most, since a gate
+with two registers is 15 ps faster than one with thirteen.
+
+The balance runs after the own levels and the builder: upper levels matched
+by stage delay, first-level nodes set for their latest leaf driver, leaf
+drivers set by the late and early arrival of their registers, and delay
+cells ahead of leaf drivers that no cell slows enough, all against the
+tree's own mean less 5 ps and within the slew aim. Three approaches were
+tried on 1.7's placement before the closing run (run r35), and all three
+stayed between 42 and 50 ps of pairwise skew at the tree stage against the
+bar of 35 ps. The derates below the common point and the gap between a
+capture's late and early arrival take about 25 ps of any pair across the
+tree, which leaves 10 ps of late spread, and the balance reached 20 to
+40 ps.
+
+The closing run r36 (``runs/r36_closing.rst``) built the block from a clean
+checkout of commit f8bfade and gave SIGNOFF FAIL: every check passed but the
+goal on the clock's power, which read 7.29 mW against 6.5 mW (1.7: 6.03 mW).
+The own checks ``clock_skew``, ``clock_reference``, ``clock_placements``,
+``idle_power`` (standard cells at full load) and ``hold_buffers`` failed. The items below stand in ``signoff/pending``:
+
+.. list-table:: Release 1.8 against its targets (closing run r36)
+   :header-rows: 1
+   :widths: 36 22 21 21
+
+   * - Target
+     - Bar
+     - 1.7 (r33 or r35)
+     - 1.8 (r36)
+   * - Pairwise setup skew, routed before the ECO stage
+     - 40 ps
+     - 72.9 ps
+     - 48.0 ps, missed
+   * - Pairwise setup skew, tree stage, four placements
+     - 35 ps
+     - 74.0 ps on 1.7's
+     - 49.0, 39.8, 38.8 and 42.6 ps, missed
+   * - Clock's share of near-failing paths before the ECO stage
+     - 40 ps, no repair step
+     - 52.0 ps, seven steps
+     - 33.3 ps, none
+   * - Hold buffers (SRAMs, shift, port inputs, other)
+     - 1,700; 807, 155, 321, 713
+     - 1,996 (807, 155, 321, 713)
+     - 1,756 (840, 141, 324, 451), missed
+   * - Macro leads at FF
+     - 1.7's each; 10 ps at SS
+     - 6.8 to 28.9 ps
+     - five macros short, missed
+   * - Mean arrival over the registers, SS and FF
+     - within 5 ps of 1.7's
+     - 240.6, 151.6 ps
+     - 236.6, 152.6 ps
+   * - Setup at SS, hold at FF (sign-off)
+     - at least +42.6 ps; met
+     - +47.6, +4.4 ps
+     - +35.6 ps, missed; +4.9 ps
+   * - Clock power, sign-off
+     - 6.5 mW
+     - 6.03 mW
+     - 7.29 mW, missed
+   * - Standard-cell area
+     - 10,128 um2
+     - 10,128 um2
+     - 10,216 um2, missed
+   * - Latest arrival at SS, routed
+     - 300 ps
+     - 289.8 ps
+     - 271.8 ps
+   * - Power, ``power_mw``
+     - 125.0 mW
+     - 108.81 mW
+     - 110.13 mW
+   * - Standard cells at full load, block, idle share
+     - 21.6 mW, 40.0 mW, 15%
+     - 21.15 mW, 28.44 mW, 3.0%
+     - 22.54 mW (missed), 29.83 mW, 2.9%
+   * - SLVT share
+     - 35%
+     - 9.7%
+     - 10.6%
+
+What limits each miss is in run r36's record: the setup report is now led by
+paths whose capture 1.7's tree clocked late by accident (the mesh fetch's
+address registers and the fill unit's tile queues), since no useful skew is
+scheduled and the repair margins stay 1.7's; the clock's power carries 98
+delay cells, the larger late branches and the root gate; the hold buffers
+into the SRAMs grew where five macros found no early net near them for
+their tap; and the area grew with the clock cells and the hold buffers.
+
 Release 1.7
 -----------
 

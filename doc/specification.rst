@@ -1832,12 +1832,20 @@ the ``clock_placements`` check, the stage builds 1.6's stub of two BUFx6f.
 The net must lie within 40 um of the macro's clock pin and, with the stub
 (60 ps and 0.4 ps/um at SS), clock the macro at least 10 ps before the
 registers that drive its inputs. Among those, the stage takes the one whose
-arrival best fits a point 35 ps ahead of those registers, with a cost of
-0.2 ps/um for the distance. A net driven by the largest buffer is never
-taken, since the slew repair could not enlarge its driver for the tap. Where
-no net within 40 um clocks the macro early enough, the nearest net anywhere
-that does is taken, and the stage's log names the macro and the distance;
-where none does, the stage fails. The 10 ps margin came with 1.7, whose
+arrival best fits a point ahead of those registers by the macro's lead aim
+and 8 ps more, with a cost of 0.2 ps/um for the distance. The aim is 35 ps,
+and from release 1.8 it is 56 ps for bank 4 and 53 ps for bank 6, whose
+leads at FF on 1.7 (28.9 and 27.4 ps) the release keeps, at the least FF to
+SS ratio of 1.7's leads (0.52). Once every macro hangs, each tap buffer
+takes the size (BUFx4 to BUFx12) and Vt that brings its macro's lead at SS
+nearest the aim; the 8 ps leave the tuning room to slow the stub. A net
+whose driver the last slew repair may not enlarge (the largest buffer, or a
+third-level buffer on the root buffer's full net) is taken only where its
+edges lie 5 ps under the slew aim, and a net takes a second tap only where
+no other serves: on 1.2's placement two taps took a third-level net to
+60.5 ps. Where no net within 40 um clocks the macro early enough, the
+nearest net anywhere that does is taken, and the stage's log names the
+macro and the distance; where none does, the stage fails. The 10 ps margin came with 1.7, whose
 estimate of a stub read up to 7 ps short, which had left bank 6 clocked
 after its registers.
 
@@ -2066,6 +2074,222 @@ assumes that the estimate reads 4 to 8% under the sign-off figure, as it did
 on the trees of 1.0 to 1.5. On r25's tree it read 12.3% under (5.40 against
 6.16 mW), so a tree near the bar could miss the goal of 6.5 mW, and the bar
 has less room than it was given.
+
+Balance by delay
+~~~~~~~~~~~~~~~~
+
+Up to release 1.7 the own levels were as deep on every branch but not
+balanced by delay, and the spread of core_clk arrivals grew with each release.
+Release 1.8 keeps the levels, their counts and the builder's settings, and
+adds a balancing step to the tree stage. The figures of this subsection are
+from run r35 (a build of 1.7 and the trials on its placement) and from the
+closing run of 1.8, as marked.
+
+Three figures of skew are in use, and they count different things:
+
+.. list-table:: Skew figures of 1.7's routed block at SS (run r35)
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Figure
+     - What it counts
+     - 1.7
+   * - Pairwise setup skew (``clock_skew``)
+     - The timer's worst skew between two core_clk registers joined by a
+       path, late launch against early capture, with the derates and the
+       common-path credit, the setup uncertainty left out, and the clock
+       gates' enable checks and the SRAMs left out
+     - 72.9 ps (74.0 ps at the tree stage)
+   * - Late spread (``clock_insertion``)
+     - Latest less earliest late arrival over the registers and the
+       macros' clock pins
+     - 85.7 ps (59.0 ps over the registers alone)
+   * - Sign-off skew
+     - The sign-off command's figure, midway latency over the registers
+     - 53.4 ps
+
+The timer's skew report as it stands reads 264.2 ps at the tree stage, all
+of it the root gate's enable check (``root_enable_q`` launched at 270.0 ps
+against the root gate's clock pin at 32.4 ps, with the 30 ps of uncertainty).
+A gate is clocked ahead of its registers by design, and each SRAM leads the
+registers that drive it by its tap, so both are left out of the pairwise
+figure. The hold counterpart at FF (early launch against late capture) is
+-46.5 ps on 1.7's routed block.
+
+A register pair pays more than its difference in late arrival. With the 5%
+derates below the common point, equal arrivals of 270 ps that share the
+first 125 ps still lose about 13 ps, and the early arrival of a register
+lies 6 to 18 ps under its late one scaled by the derates (the "gap"), since
+the timer takes the fastest arc and edge of each clock gate for the early
+path. Small and LVT cells widen the gap: in the trials an ICGx2 in LVT added
+4.6 ps of gap against 2.3 ps for an ICGx4. A pair at the two ends of a 20 ps
+late spread therefore loses about 45 ps.
+
+Where the spread comes from. Each level of 1.7's tree adds spread of its own
+(tree stage, SS, estimated wires, run r35):
+
+.. list-table:: Late arrival by level of 1.7's tree
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Level
+     - Spread at its outputs
+     - Cause
+   * - Port buffer, root gate (ICGx4, LVT)
+     - none
+     - One path. The root gate takes 28 ps.
+   * - Root buffer (BUFx24)
+     - none
+     - One cell. Its net spans the core, and its far pins see 57 ps edges.
+   * - Third level, 7 buffers
+     - 18 ps
+     - Wire on the root net (up to 5 ps), and loads from three to eight
+       second-level buffers up to 60 um away (cell delay 28 to 42 ps)
+   * - Second level, 20 buffers
+     - 33 ps
+     - Load and wire of each group; cell sizes picked by an estimate of load
+       alone
+   * - First level, 145 buffers
+     - 51 ps
+     - As above, with edges near the 55 ps aim on the longest nets
+   * - Stage gates and leaf buffers, 1,134
+     - 58 ps
+     - Load from 1 to 24 registers on one size of gate (ICGx4 in LVT from
+       synthesis). In the trials a gate with two registers took 28 ps and
+       one with thirteen 43 ps. Wire within a leaf adds 0 to 7 ps
+   * - Macro stubs
+     - leads 13 to 51 ps
+     - The tap rule's estimate of the stub and the nets available near each
+       macro
+
+The level means of the registers below each node range 255 to 284 ps at the
+third level, 249 to 287 ps at the second and 247 to 292 ps at the first. The
+spread thus builds up level by level from load, wire and cell size, and no
+level's own sizing can take out what the levels above it left.
+
+Run r20 tried one remedy on 1.5's tree: each level's buffers resized to
+balance the arrival at their own outputs, with 5 ps of tolerance. The
+first level's spread fell by 4 ps only, because each level was balanced at
+its own outputs and not at the registers, the tolerances of four levels add,
+the stage gates (which add the most spread) were left alone, and the
+resizing could only make a buffer faster. The balance of 1.8 judges every
+node by the arrival at its registers, takes in the stage gates and both Vt,
+slows early branches as well as speeding late ones, and adds delay cells
+where no size slows a branch enough.
+
+The hold repair pays for much of the spread. On 1.7's routed block at FF
+(run r35), the worst hold path into each pin behind a hold buffer gives:
+
+.. list-table:: Hold buffers of 1.7 against the clock arrivals of their paths at FF
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Class
+     - Buffers
+     - Clock arrivals
+   * - Into the SRAMs
+     - 807
+     - Capture within 9 ps of the launch either way (median 3 ps later);
+       the macros' own hold time of about 50 ps less their lead sets this class
+   * - Shift links
+     - 155
+     - Capture later than launch on every link, by 20 to 39 ps (median 27 ps)
+   * - Port inputs
+     - 321
+     - Launch at the port against the mean arrival; the balance must not move it
+   * - Other register paths
+     - 713
+     - Capture later than launch on every path, by 20 to 42 ps (median 34 ps)
+
+The shift and register classes exist because the capture clock comes later
+than the launch, so a tighter tree should take most of them out, while the
+SRAM class follows each macro's lead at FF and the port class the mean
+arrival, both of which 1.8 keeps.
+
+The balance. Every buffer and stage gate of core_clk behind the clock port is
+a node over the registers below it (the macros, their stubs and gates, and
+the root gate are not). A node whose loads include registers is a leaf
+driver, one that drives a leaf driver is a first-level node, and the others
+are upper nodes. The stage runs four rounds, each top down:
+
+1. Upper nodes (the third and second levels and the builder's upper
+   buffers), in the first round only, take the size and Vt that brings their
+   stage delay, from their input to the mean of their loads' inputs, nearest
+   the median of their level. The shared part of the tree then adds no
+   spread of its own. In later rounds an upper node whose registers arrive
+   late on average may only be made faster.
+2. First-level nodes take the cell that brings their latest leaf driver
+   nearest the target. That leaves every leaf driver below it able to reach
+   the target by slowing down.
+3. Leaf drivers take the cell that brings the mean late and the mean early
+   arrival of their registers nearest their two targets, whichever is
+   farther. Judging by the early arrival as well keeps the balance from
+   picking small LVT cells whose early edge runs far ahead of their late one.
+4. A leaf driver still earlier than the target by more than 6 ps, which no
+   size or Vt slows enough (a gate copy with one to five registers), gets a
+   delay cell (a BUFx2 to BUFx4, named ``clock_delay``) ahead of its clock
+   pin, sized the same way, and loses it again where no size helps.
+
+Every candidate cell is timed in place. It must keep its own net and the nets
+of the cells it drives within the slew repair's aim of 55 ps, or within the
+edge there before the swap where that was already slower, and its driver's
+net within 57 ps (55 ps in the last round, and where the driver is of the
+largest size), since the slew repair that opens each later round enlarges
+that driver. Among the cells within the tolerance of 1.5 ps the smallest is
+taken, LVT before SLVT, which keeps the clock's power and the SLVT share
+down. The largest buffer, BUFx24, is left to the slew repair.
+
+The targets are the tree's own mean late and early arrivals over its
+registers before the balance, less 5 ps, since on 1.7's placement the routed
+block's mean read 5 ps above the tree stage's after the balance (run r35),
+and the port budgets count from that mean. The root gate then becomes an
+ICGx8DC in SLVT, which sets every register about 7 ps earlier, so that the
+balance reaches the target mostly by slowing the early branches with smaller
+or LVT cells rather than by enlarging the late ones.
+
+The order of the tree stage is: the own levels and the builder as before, the
+slew repair, the balance, the macro taps, the slew repair, the latest-arrival
+rounds and the slew repair once more. The taps come after the balance, so
+that they see the arrivals that the routed block will have. The
+latest-arrival rounds stay as a guard behind the balance. They enlarge one
+register's clock path at a time, which would undo a balance, but on a
+balanced tree the latest register lies under their aim of 292 ps and they
+change nothing (no round ran in the closing run).
+
+.. list-table:: The balanced tree against 1.7's (closing run r36 and run r35)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - 1.7
+     - 1.8 (r36)
+   * - Pairwise setup skew, tree stage and routed, SS
+     - 74.0 and 72.9 ps
+     - 49.0 and 48.0 ps
+   * - Pairwise hold skew, tree stage and routed, FF
+     - -47.6 and -46.5 ps
+     - -43.5 and -40.1 ps
+   * - Late spread over the registers, tree stage and routed
+     - 59.7 and 59.0 ps
+     - 39.8 and 34.8 ps
+   * - Sign-off command's skew
+     - 53.4 ps
+     - 29.9 ps
+   * - core_clk buffers (structural and delay cells)
+     - 278 and 0
+     - 278 and 98
+   * - Both clocks' power, estimate and sign-off
+     - 5.68 and 6.03 mW
+     - 6.82 and 7.29 mW
+
+The balance left the pairwise skew over both bars (40 ps routed, 35 ps at
+the tree stage) after three approaches (run r35). A pair across the tree
+loses about 13 ps to the derates below the common point and 6 to 18 ps to
+its capture's early gap, so the bars need the late arrivals within about
+10 ps, and the balance brought them within 20 to 40 ps: the gate copies
+with one to five registers need delay cells that widen their gap, the fill
+unit's large gates hang on first-level nets already at the slew aim, and the
+taps and the last slew repair after the balance move a few branches again.
 
 Hold repair
 ~~~~~~~~~~~
@@ -2715,13 +2939,38 @@ Targets
      - ``power_mw`` at most 125.0 mW, with the macros' assumed power of the
        grade, and ``clock_power_mw`` at most 6.5 mW
      - Goals of the sign-off configuration
-   * - Clock's share of register paths
-     - At most 45 ps of every register path that ends within 60 ps of
-       failing at SS (section Timing budgets)
+   * - Clock's share of register paths (release 1.8)
+     - At most 40 ps, the ECO stage's aim, of every register path that ends
+       within 60 ps of failing at SS, on the routed block before the ECO
+       stage, whose clock-share repair then changes no cell (the timing
+       budget of section Timing budgets allows 45 ps)
      - ``clock_cost``
-   * - Hold buffers into the SRAMs (release 1.7)
-     - At most 1,046, a tenth over 1.6's 951
+   * - Pairwise skew (release 1.8)
+     - Pairwise setup skew of core_clk registers (section Clocking,
+       subsection Balance by delay) at most 40 ps on the routed block before
+       the ECO stage and at most 35 ps at the tree stage, on this build's
+       placement and on those of 1.0, 1.2 and 1.6
+     - ``clock_skew``, ``clock_placements``
+   * - Clock reference and macro leads (release 1.8)
+     - Mean arrival over all core_clk registers within 5 ps of 1.7's
+       (240.6 ps at SS, 151.6 ps at FF, routed); each macro's lead at FF no
+       less than 1.7's and at SS at least 10 ps
+     - ``clock_reference``
+   * - Clock tree on four placements (release 1.8)
+     - Structural core_clk buffers within 10% of each other, delay cells at
+       most a tenth over the prediction for each placement, and an estimate
+       of both clocks' power under the goal of 6.5 mW scaled by this build's
+       ratio of estimate to sign-off figure
+     - ``clock_placements``
+   * - Hold buffers (release 1.8)
+     - At most 1,700 in all, and no class above 1.7's count: 807 into the
+       SRAMs, 155 on shift links, 321 on port inputs, 713 on other paths
      - ``hold_buffers``
+   * - Setup margin and area (release 1.8)
+     - Setup at SS at most 5 ps under 1.7's +47.6 ps at sign-off, with the
+       flow's repair margins as 1.7's; standard-cell area at most
+       10,128 um2
+     - Sign-off figures, read in the closing run's record
    * - Throughput
      - ``eye_mpix_per_s`` at least 841 on the throughput workload, and at
        least 841 pixels per eye in 1,000 cycles with a read latency of 120
@@ -2951,3 +3200,13 @@ arrival on that placement (run r28). Its tree's third level was uneven, and
 the clock took up to 52.0 ps of a register path near failing (run r30), so
 the ECO stage now repairs that share on the extracted parasitics (section
 Hold repair, run r32).
+
+Release 1.8 has 1.7's RTL and synthesized netlist, function, cycle schedule,
+grade, margins, pins and outline, and re-spins the clock tree: the tree stage
+balances the core_clk registers by delay after the own levels, and the macro
+taps follow the balance with a lead aim for each macro (section Clocking,
+subsections Balance by delay and Macro clock taps). The ECO stage's
+clock-share repair stays as a guard and changed no cell in the closing run
+r36. The release missed its bars on the pairwise skew, the clock's power,
+setup at SS, the hold buffers, five macros' leads and the standard-cell area,
+which stand in the pending list, and it is not signed off.
