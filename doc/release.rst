@@ -99,6 +99,13 @@ The own checks ``clock_skew``, ``clock_reference``, ``clock_placements``,
      - 9.7%
      - 10.6%
 
+The release run r37 (``runs/r37_release.rst``), ``make signoff
+SIGNOFF_RELEASE=1`` on a clean checkout of the release commit 30d2468 into an
+empty build folder, rebuilt r36's netlist, layout and views (the GDS but for
+its date stamps), kept r36's record unchanged and gave SIGNOFF FAIL under the
+release bars on the clock power goal, with the own checks' verdicts as in
+r36.
+
 What limits each miss is in run r36's record: the setup report is now led by
 paths whose capture 1.7's tree clocked late by accident (the mesh fetch's
 address registers and the fill unit's tile queues), since no useful skew is

@@ -438,3 +438,15 @@ measured.
      - 54,283
      - 10,216
      - ``r36_closing.rst``
+   * - r37
+     - 30d2468
+     - release run from a clean checkout, SIGNOFF FAIL under the release
+       bars on the clock power goal, record unchanged; own checks 12 of 17
+     - +35.6
+     - 0.0
+     - +4.9
+     - 0
+     - 0
+     - 54,283
+     - 10,216
+     - ``r37_release.rst``
