@@ -421,9 +421,9 @@ $(CLOCK_TRIAL)/%/tree/reports/4_1_clock_typical.txt: $(CLOCK_TRIAL)/%/tree/4_1_c
 .PRECIOUS: $(CLOCK_TRIAL)/%/placed.odb $(CLOCK_TRIAL)/%/tree/4_1_cts.odb
 
 # Delay cells that the tree stage is predicted to add, by placement: this
-# build's under build, the others' under their release. The figures are those
-# of the trials of run r35 on the same placements.
-CLOCK_DELAY_PREDICTION ?= build:98 1.0:112 1.2:79 1.6:126
+# build's under build, the others' under their release. The balance adds none
+# since run r38, so the count only guards against a cell named as one.
+CLOCK_DELAY_PREDICTION ?= build:0 1.0:0 1.2:0 1.6:0
 delay_prediction = $(lastword $(subst :, ,$(filter $(1):%,$(CLOCK_DELAY_PREDICTION))))
 release_label = $(firstword $(subst :, ,$(1))) ($(call release_commit,$(1)))
 

@@ -527,8 +527,9 @@ proc register_pair_skew {kind scene} {
 # shared part of the tree adds no spread and keeps clean edges. First-level
 # nodes and then leaf drivers take the size and Vt that brings the mean late
 # arrival of their registers nearest the target, which takes out what the
-# levels above left. A leaf driver still early by more than the least delay
-# of a delay cell gets one ahead of its input.
+# levels above left. No cell is added for delay alone: on 1.7's placement 98
+# delay cells added 0.38 mW to the tree's estimate and narrowed the pairwise
+# skew by less than 2 ps (run r38).
 proc clock_variants {master {sizes ""}} {
   global clock_balance_buffers clock_balance_gates
   set name [$master getName]
@@ -700,8 +701,8 @@ proc balance_node {inst figure aim {sizes ""} {faster_only 0}} {
   }
 
   # Of the variants within the tolerance, or within 0.3 ps of the best where
-  # none is, the smallest, LVT before SLVT, and the cell as it was before any
-  # other of its size, for the clock's power
+  # none is, the smallest, for the clock's power, then SLVT before LVT, whose
+  # early arrival lies nearer its late one, then the cell as it was
   set best_error [tcl::mathfunc::min {*}[lmap trial $trials {lindex $trial 1}]]
   set window [expr {max($best_error + 0.3, $clock_balance_tolerance)}]
   set best ""
@@ -710,7 +711,7 @@ proc balance_node {inst figure aim {sizes ""} {faster_only 0}} {
     if {$error > $window} {
       continue
     }
-    set key [list [$master getWidth] [string match *_SL [$master getName]] [expr {$master ne $start}]]
+    set key [list [$master getWidth] [expr {![string match *_SL [$master getName]]}] [expr {$master ne $start}]]
     if {$best eq "" || [key_before $key $best_key]} {
       set best $master
       set best_key $key
@@ -778,39 +779,13 @@ proc median {values} {
   lindex $sorted [expr {[llength $sorted] / 2}]
 }
 
-# A delay cell ahead of a leaf driver, sized for the target, and taken out
-# again where no size brings the registers nearer it
-proc add_delay_cell {inst target} {
-  global clock_delay_buffer clock_delay_sizes clock_node_pins
-  set block [ord::get_db_block]
-  set pins $clock_node_pins([$inst getName])
-  set before [register_error $inst]
-  set input [clock_input_iterm $inst]
-  set source_net [$input getNet]
-  set cell [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list [sta_pin $input]] \
-    -location [inst_center $inst] -buffer_name clock_delay -net_name clock_delay]
-  set buffer [$block findInst [get_full_name $cell]]
-  set clock_node_pins([$buffer getName]) $pins
-  balance_node $buffer register_error 0.0 $clock_delay_sizes
-  if {[register_error $buffer] < $before} {
-    return 1
-  }
-  set net [$input getNet]
-  $input disconnect
-  $input connect $source_net
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-  return 0
-}
-
 proc balance_clock_tree {clock target early_target} {
   global balance_late_target balance_early_target
   set balance_late_target $target
   set balance_early_target $early_target
-  global clock_balance_rounds clock_balance_tolerance clock_delay_least clock_balance_driver_slew clock_repair_slew
+  global clock_balance_rounds clock_balance_tolerance clock_balance_driver_slew clock_repair_slew
   global clock_node_depth clock_node_pins clock_node_kind
   set block [ord::get_db_block]
-  set delay_cells 0
   set driver_slew $clock_balance_driver_slew
   for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     # The last round holds every net to the slew aim, so that no later
@@ -860,9 +835,6 @@ proc balance_clock_tree {clock target early_target} {
         if {$kind eq "leaf" && [register_error $inst] > $clock_balance_tolerance} {
           incr changed [balance_node $inst register_error 0.0]
         }
-        if {$kind eq "leaf" && $target - [register_arrival $inst] > $clock_delay_least} {
-          incr delay_cells [add_delay_cell $inst $target]
-        }
       }
     }
 
@@ -875,8 +847,8 @@ proc balance_clock_tree {clock target early_target} {
       }
     }
     set arrivals [lmap pin [dict values $all] {get_property $pin arrival_max_rise}]
-    puts [format "cts: balance round %d: %d cells changed, %d delay cells, registers %.1f to %.1f ps, mean %.1f ps against %.1f ps" \
-      [expr {$round + 1}] $changed $delay_cells [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    puts [format "cts: balance round %d: %d cells changed, registers %.1f to %.1f ps, mean %.1f ps against %.1f ps" \
+      [expr {$round + 1}] $changed [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
       [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $target]
   }
   set clock_balance_driver_slew $driver_slew

@@ -259,8 +259,8 @@ foreach clock {core_clk cfg_clk} {
 # reference stays where the levels put it. The root gate then takes its
 # fastest cell, which sets every register earlier by about 7 ps, so that the
 # balance reaches the target mostly by slowing early branches with smaller
-# and LVT cells, which costs the clock no power, rather than by enlarging
-# late ones. The macro taps follow, on the balanced arrivals.
+# cells, which costs the clock no power, rather than by enlarging late ones.
+# The macro taps follow, on the balanced arrivals.
 repair_clock_slew
 set registers [lmap pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
   expr {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock] ? [continue] : $pin}

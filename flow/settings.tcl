@@ -161,18 +161,18 @@ set clock_repair_rounds 8
 # tree may take in the balance, each in both Vt, with the largest buffer left
 # to the repair. Then the tolerance around the target in ps and the rounds.
 # A swap may take its driver's net to 57 ps, 3 ps under the limit, since the
-# slew repair of the next round enlarges that driver. A leaf driver still
-# early by more than 6 ps, about the least delay of a BUFx2 into a gate's
-# clock pin, gets a delay cell of the small sizes ahead of it.
+# slew repair of the next round enlarges that driver. The balance never makes
+# a stage gate an ICGx8DC, whose clock pin takes 5.7 fF against 2.1 fF and
+# whose clock power is about 2.2 uW over an ICGx4's: on 1.7's placement 168
+# gates took it, for 0.36 mW, and their pins slowed the first-level nets
+# that the next round then chased (run r38). The slew repair may still take
+# a gate to it.
 set clock_buffer_sizes {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
 set clock_balance_buffers {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
-set clock_balance_gates {ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
+set clock_balance_gates {ICGx2 ICGx3 ICGx4 ICGx5}
 set clock_balance_tolerance 1.5
 set clock_balance_rounds 4
 set clock_balance_driver_slew 57.0
-set clock_delay_buffer BUFx2_ASAP7_75t_L
-set clock_delay_sizes {BUFx2 BUFx3 BUFx4}
-set clock_delay_least 6.0
 # The routed block's mean arrival read 5 ps over the tree stage's in the
 # first trial of the balanced tree on 1.7's placement (run r35)
 set clock_balance_offset -5.0
