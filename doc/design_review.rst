@@ -16,7 +16,8 @@ clock tree keeps its size on every placement with 50 spare groups, gave P1 to
 P4, and the plan of release 1.6, the 1.2 GHz speed grade of the same function,
 gave G1 to G5. The plan of release 1.7, the same grade with each SRAM clocked
 only when it is accessed, gave E1 to E4, and the plan of release 1.8, a clock
-tree balanced by delay, gave B1 to B5, with B6 from its trials. No requirement was eased. The fixes are in the
+tree balanced by delay, gave B1 to B5, with B6 from its trials and B7 from
+its first closing run. No requirement was eased. The fixes are in the
 specification and the interface specification.
 The testbench runs named below pass on commit b1f1864 and again in the whole
 sign-off of run r05.
@@ -490,7 +491,7 @@ sign-off of run r05.
        of the routed block before it, and the check fails when the stage's
        log holds a clock-share step.
      - ``clock_cost``, seen failing on 1.7's routed database (52.0 ps, seven
-       steps, run r35); the closing run r36
+       steps, run r35); the closing runs r36 and r38
    * - B2
      - A spread of late arrivals does not bound what a register pair pays:
        r32's worst pair differed by 27.8 ps in late arrival and lost 52.0 ps
@@ -501,7 +502,8 @@ sign-off of run r05.
        at the tree stage on four placements. The late spread and the
        sign-off's skew are reported with their definitions.
      - ``clock_skew`` (seen failing on 1.7's routed block at 73.0 ps, run
-       r35) and ``clock_placements``; run r36
+       r35) and ``clock_placements``; runs r36 and r38 (still missed, with
+       the floor that run r38 derives)
    * - B3
      - The port budgets count from the mean arrival over all core_clk
        registers, so delaying early branches moves every port's contract and
@@ -509,7 +511,7 @@ sign-off of run r05.
      - serious
      - The mean stays within 5 ps of 1.7's at SS and FF, and the hold report
        counts port inputs as a class of their own, capped at 1.7's count.
-     - ``clock_reference``, ``hold_buffers``; run r36
+     - ``clock_reference``, ``hold_buffers``; runs r36 and r38
    * - B4
      - A bar of 10 ps around the taps' aim of 35 ps fails seven of 1.7's ten
        macros, and a bank moved from 48 to 26 ps at SS passes it while losing
@@ -518,14 +520,14 @@ sign-off of run r05.
      - Each macro's lead at FF stays no less than 1.7's and at SS at least
        10 ps. Two banks get a higher lead aim at SS, and each tap buffer is
        sized to its macro's aim.
-     - ``clock_reference``; the macro table of run r36
+     - ``clock_reference``; the macro tables of runs r36 and r38
    * - B5
      - Delay cells in proportion to each placement's imbalance put the
        buffer counts of the four placements 14% apart, out of the 10% band.
      - serious
      - The band holds the structural buffers, and the delay cells are counted
        apart against their prediction for each placement plus a tenth.
-     - ``clock_placements``; run r36
+     - ``clock_placements``; run r36, and run r38 with no delay cells
    * - B6
      - A balanced tree takes away the skew that 1.7's worst setup paths had
        by accident: the fill unit's tile queues, with 744 ps of logic, had
@@ -533,7 +535,17 @@ sign-off of run r05.
      - serious
      - None within the release: the repair margins stay 1.7's, and no useful
        skew is scheduled. The setup target stays open with its figure.
-     - The closing run r36's setup figure against 1.7's
+     - The closing runs' setup figures against 1.7's (r36, r38)
+   * - B7
+     - The first closing run's balance (r36) made 168 stage gates ICGx8DC
+       and added 98 delay cells, and the clock's power went to 7.29 mW
+       against the goal of 6.5 mW, so the sign-off failed.
+     - serious
+     - The balance takes stage gates up to ICGx5 and adds no delay cells,
+       with SLVT before LVT at equal size; the ICGx8DC is left to the slew
+       repair.
+     - The sign-off goal ``clock_power_mw`` (6.27 mW in run r38) and the
+       power bar of ``clock_placements`` on four placements
 
 The review of 1.8 also corrected a reference to the wrong part of the plan,
 named the sign-off's extraction behind the hold bar (the flow's and the

@@ -15,15 +15,16 @@ Views
 
 Release 1.8 re-spins 1.7's clock tree, balanced by delay, with 1.7's RTL,
 netlist, function, cycle schedule, grade, margins, ports, pins and outline.
-It is not signed off: the sign-off command failed its goal on the clock's
-power (7.29 mW against 6.5 mW), and setup at SS is +35.6 ps against 1.7's
-+47.6 ps (release notes). A top that integrates 1.8 regardless sees the same
-ports, the same port budgets and the same kinds of timing arcs. The pins,
-pin order and outline are 1.7's, and the LEF abstract is byte for byte
-1.3's, as the closing run's checks found. The clock arcs of the timing views
-move with the new tree (section Clocks and resets), and the block draws
-1.3 mW more in the sign-off workload, 1.26 mW of it in the clock. The
-figures of 1.8 below are from run r36.
+The sign-off command passes it, but it is not signed off as a release: it
+misses its own targets on the clock skew, the hold buffers into the SRAMs,
+five macros' leads and setup at SS, which is +36.5 ps against 1.7's
++47.6 ps (release notes). A top sees the same ports, the same port budgets
+and the same kinds of timing arcs. The pins, pin order and outline are
+1.7's, and the LEF abstract is byte for byte 1.3's, as the closing run's
+checks found. The clock arcs of the timing views move with the new tree
+(section Clocks and resets), and the block draws 0.23 mW more in the
+sign-off workload, 0.24 mW of it in the clock. The figures of 1.8 below are
+from run r38.
 
 Release 1.7 is a power re-spin of the 1.2 GHz grade: each SRAM is clocked
 only in the cycles in which it reads or writes, through a clock gate of its
@@ -209,11 +210,11 @@ Clocks and resets
 
 ``core_clk`` (1.2 GHz, 833 ps, from release 1.6) and ``cfg_clk`` (200 MHz)
 are asynchronous and enter near the middle of the south edge. In scan shift
-both run at 100 MHz. The latest clock arrival inside the block is 271.8 ps at
-SS in 1.8 (run r36; 1.7: 289.8 ps). The port budgets of the constraints
+both run at 100 MHz. The latest clock arrival inside the block is 266.5 ps at
+SS in 1.8 (run r38; 1.7: 289.8 ps). The port budgets of the constraints
 count from the mean clock arrival, so the top must balance its own launching
 and capturing flops to it. With 1.8's balanced tree that arrival moved by
-3.9 ps earlier at SS and 1.0 ps later at FF:
+4.5 ps earlier at SS and 0.6 ps later at FF:
 
 .. list-table:: Mean core_clk arrival at the port registers
    :header-rows: 1
@@ -224,38 +225,38 @@ and capturing flops to it. With 1.8's balanced tree that arrival moved by
      - 1.5 (r22)
      - 1.6 (r25)
      - 1.7 (r33)
-     - 1.8 (r36)
+     - 1.8 (r38)
    * - SS
      - 281.1 ps
      - 250.8 ps
      - 234.9 ps
      - 243.6 ps
      - 239.6 ps
-     - 235.7 ps
+     - 235.1 ps
    * - TT
      - 211.2 ps
      - 190.6 ps
      - 178.4 ps
      - 184.8 ps
      - 182.6 ps
-     - 181.4 ps
+     - 181.0 ps
    * - FF
      - 172.3 ps
      - 158.4 ps
      - 147.5 ps
      - 152.4 ps
      - 151.4 ps
-     - 152.4 ps
+     - 152.0 ps
 
 1.1's arrival was 248.7 ps at SS (run r09). 1.3's TT and FF figures were read
 by the sign-off command's clocks check on 1.3's layout rebuilt from 77bc44b
 (run r17's record), and its SS figure equals r13's.
 
-In 1.8 the port registers lie within 12.7 ps of the mean at SS (the sign-off
+In 1.8 the port registers lie within 9.9 ps of the mean at SS (the sign-off
 command's port skew), and the mean arrival over all core_clk registers of the
-routed clock report is 236.6 ps at SS and 152.6 ps at FF against 1.7's 240.6
+routed clock report is 236.2 ps at SS and 152.1 ps at FF against 1.7's 240.6
 and 151.6 ps. The sign-off command's skew of the registers fell from 53.4 to
-29.9 ps.
+27.2 ps.
 
 In 1.7 the 362 port registers lie within 24.7 ps of their mean at SS, 21.5
 ps at TT and 19.7 ps at FF (1.6: 26.1 ps at SS), inside the sign-off limit of

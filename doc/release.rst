@@ -9,8 +9,10 @@ Release 1.8 is a re-spin of 1.7's clock tree for margin and area, with 1.7's
 RTL and synthesized netlist, function, cycle schedule, grade and margins,
 ports, pins, pin order, outline and LEF abstract. The tree stage balances
 the core_clk registers' arrival by delay (specification, section Clocking,
-subsection Balance by delay). **Release 1.8 is not signed off**, and 1.7
-(release commit 98dca69) stays the signed-off release.
+subsection Balance by delay). The sign-off command passes it (closing run
+r38), but it misses some of the release's own targets, so **release 1.8 is
+not signed off** as a release, and 1.7 (release commit 98dca69) stays the
+signed-off release.
 
 The cause came first (run r35). On 1.7's routed block the pairwise setup
 skew of the registers is 72.9 ps, the late spread 59 ps over the registers,
@@ -21,47 +23,49 @@ load, wire and cell size, and the stage gates add the most, since a gate
 with two registers is 15 ps faster than one with thirteen.
 
 The balance runs after the own levels and the builder: upper levels matched
-by stage delay, first-level nodes set for their latest leaf driver, leaf
-drivers set by the late and early arrival of their registers, and delay
-cells ahead of leaf drivers that no cell slows enough, all against the
-tree's own mean less 5 ps and within the slew aim. Three approaches were
-tried on 1.7's placement before the closing run (run r35), and all three
-stayed between 42 and 50 ps of pairwise skew at the tree stage against the
-bar of 35 ps. The derates below the common point and the gap between a
-capture's late and early arrival take about 25 ps of any pair across the
-tree, which leaves 10 ps of late spread, and the balance reached 20 to
-40 ps.
+by stage delay, first-level nodes set for their latest leaf driver, and leaf
+drivers set by the late and early arrival of their registers, all against
+the tree's own mean less 5 ps and within the slew aim. Three approaches were
+tried on 1.7's placement (run r35), and the closing run r36 on f8bfade took
+the third, with ICGx8DC gates and delay cells. It gave SIGNOFF FAIL on the
+clock power goal alone (7.29 mW against 6.5 mW), and the release commit
+30d2468 made from it (release run r37) is replaced by this one.
 
-The closing run r36 (``runs/r36_closing.rst``) built the block from a clean
-checkout of commit f8bfade and gave SIGNOFF FAIL: every check passed but the
-goal on the clock's power, which read 7.29 mW against 6.5 mW (1.7: 6.03 mW).
-The own checks ``clock_skew``, ``clock_reference``, ``clock_placements``,
-``idle_power`` (standard cells at full load) and ``hold_buffers`` failed. The items below stand in ``signoff/pending``:
+Run r38 found where r36's tree spent the power (ICGx8DC gates 0.35 mW, delay
+cells 0.38 mW, enlarged late branches 0.32 mW, all by estimate) and tried a
+fourth approach: no ICGx8DC and no delay cell in the balance, and SLVT
+before LVT at equal size. On 1.7's placement it narrowed the pairwise skew
+from 49.0 to 44.2 ps at the tree stage and brought the estimate from 6.82 to
+5.87 mW. The closing run r38 (``runs/r38_closing.rst``) built the block from
+a clean checkout of commit 9eb4d9e and gave SIGNOFF PASS, with the own
+checks ``clock_skew``, ``clock_reference``, ``clock_placements`` and
+``hold_buffers`` failing. These and the setup target stand in
+``signoff/pending``:
 
-.. list-table:: Release 1.8 against its targets (closing run r36)
+.. list-table:: Release 1.8 against its targets (closing run r38)
    :header-rows: 1
    :widths: 36 22 21 21
 
    * - Target
      - Bar
      - 1.7 (r33 or r35)
-     - 1.8 (r36)
+     - 1.8 (r38)
    * - Pairwise setup skew, routed before the ECO stage
      - 40 ps
      - 72.9 ps
-     - 48.0 ps, missed
+     - 45.1 ps, missed
    * - Pairwise setup skew, tree stage, four placements
      - 35 ps
      - 74.0 ps on 1.7's
-     - 49.0, 39.8, 38.8 and 42.6 ps, missed
+     - 44.2, 41.5, 44.1 and 48.2 ps, missed
    * - Clock's share of near-failing paths before the ECO stage
      - 40 ps, no repair step
      - 52.0 ps, seven steps
-     - 33.3 ps, none
+     - 31.4 ps, none
    * - Hold buffers (SRAMs, shift, port inputs, other)
      - 1,700; 807, 155, 321, 713
      - 1,996 (807, 155, 321, 713)
-     - 1,756 (840, 141, 324, 451), missed
+     - 1,677 (849, 126, 321, 381), SRAM class missed
    * - Macro leads at FF
      - 1.7's each; 10 ps at SS
      - 6.8 to 28.9 ps
@@ -69,50 +73,46 @@ The own checks ``clock_skew``, ``clock_reference``, ``clock_placements``,
    * - Mean arrival over the registers, SS and FF
      - within 5 ps of 1.7's
      - 240.6, 151.6 ps
-     - 236.6, 152.6 ps
+     - 236.2, 152.1 ps
    * - Setup at SS, hold at FF (sign-off)
      - at least +42.6 ps; met
      - +47.6, +4.4 ps
-     - +35.6 ps, missed; +4.9 ps
+     - +36.5 ps, missed; +4.5 ps
    * - Clock power, sign-off
      - 6.5 mW
      - 6.03 mW
-     - 7.29 mW, missed
+     - 6.27 mW
    * - Standard-cell area
      - 10,128 um2
      - 10,128 um2
-     - 10,216 um2, missed
+     - 10,112 um2
    * - Latest arrival at SS, routed
      - 300 ps
      - 289.8 ps
-     - 271.8 ps
+     - 266.5 ps
    * - Power, ``power_mw``
      - 125.0 mW
      - 108.81 mW
-     - 110.13 mW
+     - 109.04 mW
    * - Standard cells at full load, block, idle share
      - 21.6 mW, 40.0 mW, 15%
      - 21.15 mW, 28.44 mW, 3.0%
-     - 22.54 mW (missed), 29.83 mW, 2.9%
+     - 21.38 mW, 28.67 mW, 3.0%
    * - SLVT share
      - 35%
      - 9.7%
-     - 10.6%
+     - 8.1%
 
-The release run r37 (``runs/r37_release.rst``), ``make signoff
-SIGNOFF_RELEASE=1`` on a clean checkout of the release commit 30d2468 into an
-empty build folder, rebuilt r36's netlist, layout and views (the GDS but for
-its date stamps), kept r36's record unchanged and gave SIGNOFF FAIL under the
-release bars on the clock power goal, with the own checks' verdicts as in
-r36.
-
-What limits each miss is in run r36's record: the setup report is now led by
-paths whose capture 1.7's tree clocked late by accident (the mesh fetch's
-address registers and the fill unit's tile queues), since no useful skew is
-scheduled and the repair margins stay 1.7's; the clock's power carries 98
-delay cells, the larger late branches and the root gate; the hold buffers
-into the SRAMs grew where five macros found no early net near them for
-their tap; and the area grew with the clock cells and the hold buffers.
+What limits each miss is in run r38's record. The pairwise skew has a
+floor: a register's early arrival lies about 40 ps under its late one at
+SS, from the 5% derates each way on about 250 ps of insertion and the fast
+gate arc of the early path, so a pair whose common point is the root loses
+about 37 ps even with equal late arrivals, and the insertion delay is held
+by the mean-arrival target. The setup report is led by paths whose capture
+1.7's tree clocked late by accident, since no useful skew is scheduled and
+the repair margins stay 1.7's. Five macros found only second-level nets for
+their tap, since the three third-level nets near the macro row carry one
+tap each, and their leads at FF set the hold buffers into the SRAMs.
 
 Release 1.7
 -----------

@@ -2174,8 +2174,7 @@ its own outputs and not at the registers, the tolerances of four levels add,
 the stage gates (which add the most spread) were left alone, and the
 resizing could only make a buffer faster. The balance of 1.8 judges every
 node by the arrival at its registers, takes in the stage gates and both Vt,
-slows early branches as well as speeding late ones, and adds delay cells
-where no size slows a branch enough.
+and slows early branches as well as speeding late ones.
 
 The hold repair pays for much of the spread. On 1.7's routed block at FF
 (run r35), the worst hold path into each pin behind a hold buffer gives:
@@ -2225,10 +2224,11 @@ are upper nodes. The stage runs four rounds, each top down:
    arrival of their registers nearest their two targets, whichever is
    farther. Judging by the early arrival as well keeps the balance from
    picking small LVT cells whose early edge runs far ahead of their late one.
-4. A leaf driver still earlier than the target by more than 6 ps, which no
-   size or Vt slows enough (a gate copy with one to five registers), gets a
-   delay cell (a BUFx2 to BUFx4, named ``clock_delay``) ahead of its clock
-   pin, sized the same way, and loses it again where no size helps.
+No cell is added for delay alone. The first closing run of 1.8 (r36) put
+98 delay cells ahead of leaf drivers still early by more than 6 ps (gate
+copies with one to five registers), and run r38 found that they narrowed
+the late spread but not the pairwise skew, which the capture's gap sets,
+for 0.38 mW of the clock's power.
 
 Every candidate cell is timed in place. It must keep its own net and the nets
 of the cells it drives within the slew repair's aim of 55 ps, or within the
@@ -2236,8 +2236,13 @@ edge there before the swap where that was already slower, and its driver's
 net within 57 ps (55 ps in the last round, and where the driver is of the
 largest size), since the slew repair that opens each later round enlarges
 that driver. Among the cells within the tolerance of 1.5 ps the smallest is
-taken, LVT before SLVT, which keeps the clock's power and the SLVT share
-down. The largest buffer, BUFx24, is left to the slew repair.
+taken, for the clock's power, and at equal size SLVT before LVT, whose
+early arrival lies nearer its late one at no cost in clock power that the
+estimate sees. Buffers run from BUFx4 to BUFx16f and stage gates from ICGx2
+to ICGx5. The largest buffer, BUFx24, and the ICGx8DC are left to the slew
+repair: an ICGx8DC's clock pin takes 5.75 fF against 2.13 fF and the cell
+draws about 2.2 uW more than an ICGx4, and in r36 the 168 gates that the
+balance made ICGx8DC cost 0.35 mW and slowed their first-level nets.
 
 The targets are the tree's own mean late and early arrivals over its
 registers before the balance, less 5 ps, since on 1.7's placement the routed
@@ -2245,7 +2250,7 @@ block's mean read 5 ps above the tree stage's after the balance (run r35),
 and the port budgets count from that mean. The root gate then becomes an
 ICGx8DC in SLVT, which sets every register about 7 ps earlier, so that the
 balance reaches the target mostly by slowing the early branches with smaller
-or LVT cells rather than by enlarging the late ones.
+cells rather than by enlarging the late ones.
 
 The order of the tree stage is: the own levels and the builder as before, the
 slew repair, the balance, the macro taps, the slew repair, the latest-arrival
@@ -2256,40 +2261,51 @@ register's clock path at a time, which would undo a balance, but on a
 balanced tree the latest register lies under their aim of 292 ps and they
 change nothing (no round ran in the closing run).
 
-.. list-table:: The balanced tree against 1.7's (closing run r36 and run r35)
+.. list-table:: The balanced tree against 1.7's (runs r35, r36 and r38)
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 40 20 20 20
 
    * - Figure
      - 1.7
-     - 1.8 (r36)
+     - r36
+     - 1.8 (r38)
    * - Pairwise setup skew, tree stage and routed, SS
      - 74.0 and 72.9 ps
      - 49.0 and 48.0 ps
+     - 44.2 and 45.1 ps
    * - Pairwise hold skew, tree stage and routed, FF
      - -47.6 and -46.5 ps
      - -43.5 and -40.1 ps
+     - -37.3 and -37.6 ps
    * - Late spread over the registers, tree stage and routed
      - 59.7 and 59.0 ps
      - 39.8 and 34.8 ps
+     - 27.2 and 29.4 ps
    * - Sign-off command's skew
      - 53.4 ps
      - 29.9 ps
+     - 27.2 ps
    * - core_clk buffers (structural and delay cells)
      - 278 and 0
      - 278 and 98
+     - 278 and 0
    * - Both clocks' power, estimate and sign-off
      - 5.68 and 6.03 mW
      - 6.82 and 7.29 mW
+     - 5.87 and 6.27 mW
 
-The balance left the pairwise skew over both bars (40 ps routed, 35 ps at
-the tree stage) after three approaches (run r35). A pair across the tree
-loses about 13 ps to the derates below the common point and 6 to 18 ps to
-its capture's early gap, so the bars need the late arrivals within about
-10 ps, and the balance brought them within 20 to 40 ps: the gate copies
-with one to five registers need delay cells that widen their gap, the fill
-unit's large gates hang on first-level nets already at the slew aim, and the
-taps and the last slew repair after the balance move a few branches again.
+The first closing run of 1.8 (r36) balanced with ICGx8DC gates and delay
+cells and went over the clock power goal. The balance above (run r38) keeps
+to it and narrows the pairwise skew further, but both bars (40 ps routed,
+35 ps at the tree stage) stay out of reach, and no balance can meet the
+tree-stage bar at this insertion delay. A register's early arrival lies
+30.5 to 42.8 ps under its late one at SS (median 40.3 ps): the 5% derates
+each way on about 250 ps, and the gap of the fastest gate arc on the early
+path. A pair whose only common cells are the root's (3.5 ps of common-path
+credit) thus loses about 37 ps with equal late arrivals, and the worst pair
+of r38 (``status_axi_error_count[0]`` to ``m_axi_araddr[7]``) lost 44.2 ps
+with late arrivals 7.5 ps apart. A smaller gap needs less insertion delay,
+which the mean-arrival target (within 5 ps of 1.7's) holds in place.
 
 Hold repair
 ~~~~~~~~~~~
@@ -2958,7 +2974,8 @@ Targets
      - ``clock_reference``
    * - Clock tree on four placements (release 1.8)
      - Structural core_clk buffers within 10% of each other, delay cells at
-       most a tenth over the prediction for each placement, and an estimate
+       most a tenth over the prediction for each placement (none since run
+       r38), tree-stage pairwise skew at most 35 ps, and an estimate
        of both clocks' power under the goal of 6.5 mW scaled by this build's
        ratio of estimate to sign-off figure
      - ``clock_placements``
@@ -3206,7 +3223,10 @@ grade, margins, pins and outline, and re-spins the clock tree: the tree stage
 balances the core_clk registers by delay after the own levels, and the macro
 taps follow the balance with a lead aim for each macro (section Clocking,
 subsections Balance by delay and Macro clock taps). The ECO stage's
-clock-share repair stays as a guard and changed no cell in the closing run
-r36. The release missed its bars on the pairwise skew, the clock's power,
-setup at SS, the hold buffers, five macros' leads and the standard-cell area,
-which stand in the pending list, and it is not signed off.
+clock-share repair stays as a guard and changed no cell in the closing runs
+r36 and r38. The first closing run (r36) went over the clock power goal, and
+the balance was then held within it (run r38): no ICGx8DC and no delay cell
+in the balance. The sign-off command passes 1.8 (r38), but the release
+missed its own bars on the pairwise skew, setup at SS, the hold buffers into
+the SRAMs and five macros' leads, which stand in the pending list, so it is
+not signed off.
