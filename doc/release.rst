@@ -103,6 +103,12 @@ checks ``clock_skew``, ``clock_reference``, ``clock_placements`` and
      - 9.7%
      - 8.1%
 
+The release run r39 (``runs/r39_release.rst``), ``make signoff
+SIGNOFF_RELEASE=1`` on a clean checkout of the release commit edfdd50 into
+an empty build folder, rebuilt r38's netlist, layout and views (the GDS but
+for its date stamps), kept r38's record unchanged and gave SIGNOFF PASS
+under the release bars, with the own checks' verdicts as in r38.
+
 What limits each miss is in run r38's record. The pairwise skew has a
 floor: a register's early arrival lies about 40 ps under its late one at
 SS, from the 5% derates each way on about 250 ps of insertion and the fast
