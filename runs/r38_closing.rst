@@ -320,4 +320,46 @@ and log), ``own_clock_skew_fault`` (a limit of 1 ps),
 and ``own_throughput_fault``. ``own_spare_used_fault`` did not run: it needs
 the spare list of a metal-only change, and 1.8 is none.
 
+Trials of the macro taps after the run
+--------------------------------------
+
+Two trials of the tap rule ran after the closing run on 1.7's placement,
+through routing, with scratch copies of the tree stage. T1 picked the taps
+in order of the macros' lead aims (banks 4 and 6 first) and let a tapped
+net take a second tap where its edges were at most 40 ps; T2 also required
+a tap within 40 um to give at least the aim less 20 ps, or else took the
+nearest net that did. Neither was taken:
+
+.. list-table:: Tap trials against r38, routed
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - r38
+     - T1
+     - T2
+   * - Macros short of 1.7's FF lead
+     - 5
+     - 3 (bank 6 at 5.7 ps at the tree stage)
+     - 3 (bank 6 26.3 ps, meshes 10.4 and 13.3 ps)
+   * - Hold buffers into the SRAMs, total
+     - 849, 1,677
+     - 762, 1,608
+     - 752, 1,602
+   * - Pairwise setup skew before the ECO stage
+     - 45.1 ps
+     - not read
+     - 48.0 ps
+   * - Setup at SS (flow's final report)
+     - +30.2 ps
+     - +21.6 ps
+     - +22.6 ps
+
+The second tap on bank 3's third-level net (``clock_l35307``) gave bank 4
+its lead, but it slowed the registers below that net, and the setup margin
+fell by 8 ps. The SRAM class would pass, but the release's other misses
+would not, and setup margin is worth more to the block than 90 hold
+buffers, so the rule of r38 stands. T2's stage kept every clock pin under
+60 ps on the other three placements.
+
 Not run here: the release bars, which the release run applies.
