@@ -68,16 +68,17 @@ set_output_delay {*}$cfg_edge -min 0 [get_ports {scan_out[7]}]
 
 # South, resets
 # Both resets assert asynchronously and are released through a reset
-# synchronizer in each domain, and reset_core_n also enters a two-flop
-# synchronizer on cfg_clk. The bound keeps the reset wires within a core_clk
-# period, and the release has no hold relation to either clock.
+# synchronizer in each domain. The bound keeps the reset wires within a
+# core_clk period, and the release has no hold relation to either clock.
 set_max_delay 833 -ignore_clock_latency -from [get_ports reset_*]
 set_false_path -hold -from [get_ports reset_*]
 
 # Crossings between core_clk and cfg_clk
 # The clocks are asynchronous. Every path between them ends in a two-flop
-# synchronizer or is held data that a synchronized handshake qualifies, so it
-# is bounded to one core_clk period and has no hold check.
+# synchronizer, at the asynchronous clear of the reset synchronizer that
+# gives cfg_clk its view of the core reset, or is held data that a
+# synchronized handshake qualifies, so it is bounded to one core_clk period
+# and has no hold check.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

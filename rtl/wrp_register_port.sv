@@ -67,7 +67,23 @@ module wrp_register_port (
   localparam logic [7:0] ADDR_DROP_COUNT           = 8'h44;
   localparam logic [7:0] ADDR_AXI_ERROR_COUNT      = 8'h48;
 
+  // Core reset seen from this domain
+  // The view falls with the core's synchronized reset, without waiting for an
+  // edge of this clock, and is released through two flops. A frame start is
+  // judged by it at the edge that samples the pulse, so a pulse sampled after
+  // the fall is ignored and one sampled before it is accepted and waits.
+  logic core_running;
+
+  wrp_reset_sync u_core_running_sync (
+    .clk     (clk),
+    .reset_n (core_rst_n),
+    .rst_n   (core_running)
+  );
+
   // Input registers
+  // frame_start_q can go metastable when the view falls at its edge. It has
+  // a full cycle to settle before start_accept uses it, as the second stage of
+  // a synchronizer would.
   logic        request_q;
   logic        write_q;
   logic [7:0]  address_q;
@@ -80,7 +96,7 @@ module wrp_register_port (
       frame_start_q <= 1'b0;
     end else begin
       request_q <= cfg_req;
-      frame_start_q <= frame_start;
+      frame_start_q <= frame_start & core_running;
     end
   end
 
@@ -89,16 +105,6 @@ module wrp_register_port (
     address_q <= cfg_addr;
     write_data_q <= cfg_wdata;
   end
-
-  // Core reset seen from this domain
-  logic core_running;
-
-  wrp_synchronizer #(.WIDTH(1)) u_core_running_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .data_in  (core_rst_n),
-    .data_out (core_running)
-  );
 
   // Configuration registers
   logic        control_enable;
@@ -222,7 +228,7 @@ module wrp_register_port (
     .data_out (start_ack_sync)
   );
 
-  assign start_accept = frame_start_q & control_enable & core_running;
+  assign start_accept = frame_start_q & control_enable;
   assign holding_full = start_req | start_released;
 
   always_ff @(posedge clk) begin

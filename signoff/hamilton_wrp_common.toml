@@ -65,7 +65,8 @@ reason = "the configuration reset pin asserts asynchronously and is released thr
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.sync_stage2"]
-reason = "the register port sees whether the core domain is in reset through a two-flop synchronizer, to ignore frame starts then"
+to = ["u_register_port.u_core_running_sync.sync_stage1", "u_register_port.u_core_running_sync.sync_stage2"]
+reason = "the register port's view of the core reset asserts with the core's synchronized reset and is released through a reset synchronizer on cfg_clk, so that a frame start sampled after the fall is ignored"
 
 [[crossing]]
 scheme = "synchroniser"
