@@ -678,20 +678,25 @@ own_throughput_fault: $(RTL_FILES) $(BENCH_FILES)
 # the check. The fault target sends the first mesh read address after each
 # core reset one cycle late, in a copy of this RTL, and passes only if the
 # check then fails on the workload run's transfers.
+# The reference RTL takes this RTL's register port rule for a frame start at
+# the first cfg_clk edge of a core reset, since the bench's resets run holds
+# the block to it, so that the check still compares the core's schedule.
 .PHONY: own_schedule own_schedule_fault
 
 SCHEDULE_BASE ?= 19f5b0f
+SCHEDULE_BASE_PATCH := tests/schedule/register_port_frame_start.patch
 SCHEDULE_JOBS ?= 4
 SCHEDULE_MONITOR := tests/schedule/transfers.sv
 SCHEDULE_FAULT := tests/faults/schedule_mesh_address_late.patch
 SCHEDULE_CHECK = $(PYTHON) signoff/checks/schedule.py --design design.json --base $(SCHEDULE_BASE) \
+  --reference-patch $(SCHEDULE_BASE_PATCH) \
   --monitor $(SCHEDULE_MONITOR) --period-ns $(CORE_PERIOD_NS) --simulator '$(SIM_RUN)' --jobs $(SCHEDULE_JOBS)
 SCHEDULE_FAULT_RTL := $(OWN)/schedule_fault/rtl
 
-own_schedule: $(RTL_FILES) $(SCHEDULE_MONITOR)
+own_schedule: $(RTL_FILES) $(SCHEDULE_MONITOR) $(SCHEDULE_BASE_PATCH)
 	$(SCHEDULE_CHECK) --rtl $(RTL_FILES) --models $(wildcard sim/*.sv) --work $(OWN)/schedule
 
-own_schedule_fault: $(RTL_FILES) $(SCHEDULE_MONITOR) $(SCHEDULE_FAULT)
+own_schedule_fault: $(RTL_FILES) $(SCHEDULE_MONITOR) $(SCHEDULE_BASE_PATCH) $(SCHEDULE_FAULT)
 	rm -rf $(OWN)/schedule_fault
 	mkdir -p $(SCHEDULE_FAULT_RTL)
 	cp $(RTL_FILES) $(SCHEDULE_FAULT_RTL)/

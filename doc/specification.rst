@@ -3089,7 +3089,11 @@ report (``make hold_report``), and its fault target sets the cap to zero.
 ``schedule`` runs every bench run on this RTL and on 1.6's (commit 19f5b0f),
 with a monitor bound into the block (``tests/schedule/transfers.sv``) that
 logs every pixel presented on either stream and every AR handshake with its
-cycle, and fails on any difference in result, cycle count or log. ``make
+cycle, and fails on any difference in result, cycle count or log. 1.6's RTL
+gets this RTL's register port rule for a frame start at the first cfg_clk edge
+of a core reset (``tests/schedule/register_port_frame_start.patch``), because
+the testbench's ``resets`` run holds the block to that rule and 1.6 accepts
+such a start. The check fails when the patch does not apply. ``make
 own_schedule_fault`` sends the first mesh read address after each core reset
 one cycle late (``tests/faults/schedule_mesh_address_late.patch``), which
 every bench run still passes, and passes only if the check then fails.

@@ -22,8 +22,8 @@ MONITOR_LINE = re.compile(r"^transfers: (\d+) core_clk cycles, left (\d+) presen
                           r"right (\d+) presented (\d+) taken, (\d+) read addresses$", re.M)
 
 
-def reference_sources(base, repository, folder):
-    """The reference commit's RTL and macro models, unpacked into folder."""
+def reference_sources(base, repository, folder, patches):
+    """The reference commit's RTL and macro models, unpacked into folder, with patches applied."""
     found = subprocess.run(["git", "rev-parse", "--verify", "--short=7", f"{base}^{{commit}}"], cwd=repository,
                            capture_output=True, text=True)
     if found.returncode != 0:
@@ -37,6 +37,13 @@ def reference_sources(base, repository, folder):
     rtl = sorted((folder / "rtl").glob("*.sv"))
     if archive.returncode != 0 or not rtl:
         common.verdict(CHECK, False, f"cannot run: no RTL unpacked from {commit} ({archive.stderr.strip()})")
+    for path in patches:
+        applied = subprocess.run(["patch", "-p1", "--forward", "--batch", "-d", str(folder), "-i", str(path)],
+                                 capture_output=True, text=True)
+        if applied.returncode != 0:
+            common.verdict(CHECK, False, f"cannot run: {path} does not apply to {commit}'s RTL "
+                                         f"({(applied.stdout + applied.stderr).strip()})")
+        print(f"{CHECK}: {path.name} applied to {commit}'s RTL")
     return commit, rtl + sorted((folder / "sim").glob("*.sv"))
 
 
@@ -152,6 +159,8 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--monitor", required=True)
+    parser.add_argument("--reference-patch", nargs="*", default=[], help="changes of the reference RTL that "
+                        "the bench requires")
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--simulator", required=True, help="command with {files}, {top} and {plusargs}")
     parser.add_argument("--jobs", type=int, default=4)
@@ -172,7 +181,8 @@ def main():
     candidate = [common.need_file(CHECK, name).resolve() for name in arguments.rtl + arguments.models]
     work = pathlib.Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    commit, reference = reference_sources(arguments.base, root, work / "reference_sources")
+    patches = [common.need_file(CHECK, name).resolve() for name in arguments.reference_patch]
+    commit, reference = reference_sources(arguments.base, root, work / "reference_sources", patches)
 
     sides = {"reference": reference, "candidate": candidate}
     for side, sources in sides.items():
