@@ -272,10 +272,16 @@ bursts in flight are lost with a core reset.
 Ports
 -----
 
-The AXI4 read master is on the west edge with 400 ps of budget each way, the
-two pixel streams are on the east edge with 550 ps, and the register port,
+The AXI4 read master is on the west edge with 400 ps of budget each way, and
+the two pixel streams are on the east edge with 550 ps. The register port,
 ``frame_start``, the resets, the clocks and the scan ports are on the south
-edge with 2.5 ns on cfg_clk. Every input expects a driver as strong as
+edge. Of these only the register port and ``frame_start`` have a budget of
+2.5 ns, on cfg_clk. ``scan_in[6:0]`` and ``scan_out[6:0]`` are timed on
+core_clk and ``scan_in[7]`` and ``scan_out[7]`` on cfg_clk, with a nominal
+100 ps in the functional mode and 5 ns in shift, where every port has 5 ns
+against its clock. ``scan_en`` is a constant in each mode. The resets have no
+port budget, only a bound of one core_clk period (833 ps) from the pin to the
+synchronizers inside the block. Every input expects a driver as strong as
 ``BUFx4_ASAP7_75t_L``. The loads assumed are 4 fF on the west and south edges
 and 10 fF on the east edge. ``m_axi_arsize`` and ``m_axi_arburst`` are
 constant (16-byte INCR bursts).

@@ -247,14 +247,14 @@ The port uses a four-phase handshake on ``cfg_clk``:
    edge after the one that samples ``cfg_req`` low.
 4. A new request may be raised only after ``cfg_ack`` has fallen.
 
-So ``cfg_ack`` follows ``cfg_req`` two edges later in both directions, and a
-request takes four cycles with a prompt requester. A requester may rely on
-only this much: ``cfg_ack`` changes no earlier than the second and no later
-than the eighth edge after ``cfg_req`` changes. Every request is acknowledged,
-including those to unused addresses. ``cfg_ack`` stays low while the
-configuration domain is in reset, which lasts two or three edges past the rise
-of ``reset_cfg_n`` (section Resets), so a request raised then waits that much
-longer.
+Outside the configuration reset the block keeps this timing exactly.
+``cfg_ack`` changes at the second edge after ``cfg_req`` changes, counting the
+first edge that samples the new level as the first, in both directions, so a
+request takes four cycles with a prompt requester. Every request is
+acknowledged, including those to unused addresses. ``cfg_ack`` stays low while
+the configuration domain is in reset, which lasts two or three edges past the
+rise of ``reset_cfg_n`` (section Resets), so a request raised then waits that
+much longer (section Where requests meet).
 
 Register map
 ------------
@@ -373,15 +373,25 @@ resets to 0 on the configuration reset.
      - [15:0] R bursts with at least one beat whose ``m_axi_rresp`` is not
        OKAY, cleared by the core reset
 
-The counters saturate at 0xFFFF. STATUS bits 0 and 2, FRAME_COUNT and
-AXI_ERROR_COUNT reflect the core domain. They reach the register port through
-synchronizers and a sampling handshake that runs continuously, so a read may
-return a value up to about 10 ``cfg_clk`` cycles old. STATUS bit 0,
-FRAME_COUNT and AXI_ERROR_COUNT read 0 from the cycle after STATUS bit 2 rises
-until the first sample after the core reset, and for about 5 ``cfg_clk`` cycles
-after a configuration reset. STATUS bit 1 is 1 from an accepted frame start
-until the core has taken the holding set and the handshake has completed, so it
-reads 1 for a few ``cfg_clk`` cycles even for a frame that starts at once.
+The counters saturate at 0xFFFF. STATUS bit 0, FRAME_COUNT and AXI_ERROR_COUNT
+reflect the core domain. They reach the register port through a sampling
+handshake that runs continuously, with a two-flop synchronizer each way. A
+read returns the values that the core held at a ``core_clk`` edge less than 12
+``cfg_clk`` cycles before the edge at which ``cfg_ack`` rises, or less than 9
+when no synchronizer's first stage goes metastable. The three fields read 0
+from the cycle after STATUS bit 2 rises until the first sample after the core
+reset. After a configuration reset they read 0 in every read whose ``cfg_ack``
+rises at or before the eighth ``cfg_clk`` edge after ``reset_cfg_n`` rises (the
+sixth without a metastable first stage), and sampled values from the ninth
+edge on.
+
+STATUS bit 2 is the register port's own view of the core reset. It rises with
+the fall of ``reset_core_n``, without waiting for a ``cfg_clk`` edge, and falls
+two or three ``cfg_clk`` edges after the core domain has left reset. The
+configuration reset does not change it, so it is right in the first read after
+that reset. STATUS bit 1 is 1 from an accepted frame start until the core has
+taken the holding set and the handshake has completed, so it reads 1 for a few
+``cfg_clk`` cycles even for a frame that starts at once.
 
 Fovea rectangles are in output pixels, on even coordinates, and are clipped to
 the view. A rectangle with x0 >= x1 or y0 >= y1 is empty, and that eye then
@@ -408,11 +418,17 @@ dropped.
 
 A frame is active (STATUS bit 0) from its start until the last pixel of both
 eyes has been accepted and every AXI burst that the frame issued has returned
-its last beat. FRAME_COUNT then increments. The source image and both meshes
+its last beat. FRAME_COUNT then increments. In the core, the activity falls
+and the count increments at most 8 ``core_clk`` cycles after the later of the
+last pixel's transfer and the last beat, whatever the back-pressure on either
+side, and the register port shows both within the bounds of section Register
+map. The source image and both meshes
 must stay unchanged in memory from the frame's start until it is no longer
-active. A frame that starts while the block is idle presents its first pixels
-a few hundred ``core_clk`` cycles after the pulse, after the first mesh rows and
-tiles have been read.
+active. A frame that starts while the block is idle presents its first pixels once
+the first mesh rows and tiles have been read, so the delay follows the memory's
+latency. It has no bound of its own and is free within the frame start's share
+of the throughput budget, about 4,960 ``core_clk`` cycles a frame
+(specification, section Throughput budget).
 
 Pixel streams
 =============
@@ -651,6 +667,11 @@ Where requests meet
        or never sees it.
    * - Core reset while a frame start waits
      - The waiting frame starts after the core reset ends.
+   * - Core reset after the core has taken the holding set, while STATUS bit 1
+       can still read 1
+     - The frame has started and ends with the reset. Until the configuration
+       side has seen the core's acknowledge, the frame may instead start again
+       after the reset with the same values (free).
    * - Both eyes read one bank in one cycle
      - The same word is read once for both eyes. Different words conflict, the
        pipeline stalls for one cycle, and the priority between the eyes flips

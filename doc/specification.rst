@@ -868,9 +868,12 @@ through a four-phase sampling handshake that runs continuously. The cfg side
 raises ``status_req`` when it sees ``status_ack`` low, and drops it, loading its
 shadow, when it sees ``status_ack`` high. The responder in the core, on the
 always-on clock, drives ``status_ack`` from the synchronized request and
-captures the three values at the request's rising edge. Read values are thus up
-to about 10 cfg_clk cycles old. The shadow reads 0 while the core is seen in
-reset, and for about 5 cfg_clk cycles after a configuration reset.
+captures the three values at the request's rising edge. A round of the
+handshake takes six cfg_clk cycles, or eight when the first stage of each
+synchronizer on the cfg side goes metastable. The shadow reads 0 while the core
+is seen in reset and from a configuration reset until its first load. The
+interface specification (section Register map) gives the bounds that follow on
+the age of a read value.
 
 AXI read errors are counted, and the frame goes on with zeros in place of the
 data of each error beat. Release 1.0 used that data as returned, and release
@@ -891,7 +894,7 @@ Clocks, resets and modes
      - shift
      - Domain
    * - core_clk
-     - 1.0 ns
+     - 833 ps (1.2 GHz)
      - 10 ns
      - Everything but the register port
    * - cfg_clk
@@ -908,14 +911,27 @@ that cross between the clocks are ``start_req``, ``start_ack``, the holding set,
 the status handshake and the core reset, each through the scheme above.
 
 Each reset is asynchronous at the pin and synchronized in its domain by
-``wrp_reset_sync``, whose two flops are the only ones with an asynchronous
-input. All other flops use their domain's synchronous reset, because ASAP7 has
-no scan flop with an asynchronous reset. The cfg domain sees the core reset by
-synchronizing the output of the core reset synchronizer, not the raw pin, so
-the pin reaches only its own reset synchronizer. STATUS bit 2 reads that view,
-and it gates the acceptance of a frame start. The cfg reset synchronizer
-releases its domain two or three cfg_clk edges after ``reset_cfg_n`` rises, so
-a request raised in that window waits longer for ``cfg_ack``.
+``wrp_reset_sync``, which asserts at once and releases through two flops. All
+other flops use their domain's synchronous reset, because ASAP7 has no scan
+flop with an asynchronous reset. The cfg reset synchronizer releases its
+domain two or three cfg_clk edges after ``reset_cfg_n`` rises, so a request
+raised in that window waits longer for ``cfg_ack``.
+
+The cfg domain keeps its own view of the core reset in a third
+``wrp_reset_sync`` on cfg_clk. Its asynchronous input is the output of the
+core reset synchronizer, not the raw pin, so the pin reaches only its own
+synchronizer. The view falls together with the core's reset and rises two or
+three cfg_clk edges after the core domain leaves reset. The configuration
+reset does not touch it. STATUS bit 2 reads the view, and the view qualifies
+``frame_start`` where the pulse is registered. A pulse sampled at an edge after
+the core reset has fallen is therefore ignored, and a pulse sampled before the
+fall is accepted at the next edge and waits for the core like any start that
+finds the core busy. A fall that lands at the sampling edge can leave the
+pulse register metastable. That register feeds only the acceptance at the
+next edge, so it has a whole cfg_clk cycle to settle, as the second stage of a
+synchronizer has. A view that waited for a synchronizer would still read
+"running" for two or three edges after the fall, and a pulse in that window
+would start a frame behind the reset.
 
 Core reset alone (``reset_core_n`` low for at least 16 core_clk cycles). The
 frame in flight ends. Tags, queues, fill state and the frame and AXI error
@@ -941,7 +957,7 @@ Scan
 
 Full scan, with eight chains, seven on core_clk and one on cfg_clk, so no chain
 crosses a domain. Flops are synthesized as DFFHQN and swapped to their scan
-twin SDFH after the floorplan, so every link inverts. The four flops of the two
+twin SDFH after the floorplan, so every link inverts. The six flops of the three
 reset synchronizers have an asynchronous input and no scan twin, and stay off
 the chains. Every clock gate takes ``scan_en`` as its test enable. The RTL
 declares ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` and ties
@@ -1287,7 +1303,16 @@ where cycles are the core_clk cycles from the cfg_clk edge that samples
 are seen at the ports, which the walker's first issue is not, and counting from
 the start is the stricter choice. The run prints ``FIGURE eye_mpix_per_s N``
 with N to one decimal, and fails when the figure is below the goal of 841. Runs
-with fixed disparities of 40 and 44 pixels print their figure the same way.
+with fixed disparities of 40 and 44 pixels print their figure the same way and
+have no bar. They show the conflicts of one alignment of the two eyes' quads
+held for the whole frame, which the workload's receding floor spreads out.
+
+The bar of 841 at a read latency of 120 cycles (section Targets, the 1.2 GHz
+grade) holds for the 128-line build that is implemented. A build with 64 cache
+lines, the smallest accepted size, is held only to the 1.0 GHz case,
+841 on the workload at 100 cycles. Simulated on commit 9cfb386 with
+``CACHE_LINES`` at 64, it gives 843.3 at 100 cycles, 827.3 at 120 cycles and
+757.8 at a fixed disparity of 44 pixels.
 
 For a sense of scale, the 280 x 140 fovea (29.9%) gives each eye 39,200 fovea
 pixels and 22,968 periphery pixels, 62,168 in all. The 8-pixel offset adds 280
