@@ -4,7 +4,7 @@ Runs
 One row per layout run that decided something. WNS and TNS are setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold is at FF, both as
 the sign-off command reads them where it ran (r03 to r09, r11 to r14, r16 to r19, r21 to r23, r25, r26,
-r29 to r31, r33, r34, r36 to r39) and as the flow
+r29 to r31, r33, r34, r36 to r40) and as the flow
 reads them otherwise; a positive WNS is the worst slack. Cells and area are the
 sign-off command's placed cells and standard-cell area, without macros, taps
 or fill. A dash means the stage was not reached or the figure was not
@@ -475,3 +475,16 @@ measured.
      - 53,641
      - 10,112
      - ``r39_release.rst``
+   * - r40
+     - 9cfb386
+     - closing run of the mended register port from a clean checkout,
+       SIGNOFF PASS; own checks 12 of 17, all 13 runnable fault targets
+       failing their checks as they should
+     - +22.2
+     - 0.0
+     - +4.0
+     - 0
+     - 0
+     - 53,233
+     - 10,065
+     - ``r40_closing.rst``
