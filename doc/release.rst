@@ -14,6 +14,16 @@ r38), but it misses some of the release's own targets, so **release 1.8 is
 not signed off** as a release, and 1.7 (release commit 98dca69) stays the
 signed-off release.
 
+Known defect of 1.8 and every earlier release: a frame start sampled at the
+first cfg_clk edge after ``reset_core_n`` falls is accepted, and the frame
+runs after the reset (or, with a start already waiting, DROP_COUNT counts
+it). The interface specification requires it to be ignored. The register
+port was mended after 1.8 (commit 9cfb386), and the block was implemented
+again from the mended RTL in run r40 with SIGNOFF PASS. The mended block is
+not a release and is not signed off, since it misses the own targets that
+1.8 misses and also the clock's share of near-failing paths (40.2 ps
+against 40 ps).
+
 The cause came first (run r35). On 1.7's routed block the pairwise setup
 skew of the registers is 72.9 ps, the late spread 59 ps over the registers,
 and the hold repair pays for it: every shift link and register path that

@@ -2249,6 +2249,7 @@ are upper nodes. The stage runs four rounds, each top down:
    arrival of their registers nearest their two targets, whichever is
    farther. Judging by the early arrival as well keeps the balance from
    picking small LVT cells whose early edge runs far ahead of their late one.
+
 No cell is added for delay alone. The first closing run of 1.8 (r36) put
 98 delay cells ahead of leaf drivers still early by more than 6 ps (gate
 copies with one to five registers), and run r38 found that they narrowed

@@ -127,7 +127,8 @@ thirteen runnable fault targets of the own checks were run on r40's build
 at a103584, and each saw its check fail on its planted fault
 (``own_spare_used_fault`` needs a metal-only change and was not run).
 ``make pins_frozen`` against 1.3's routed DEF, rebuilt from 77bc44b, gave
-``PASS frozen 4 of 4 items passed``.
+``PASS frozen 4 of 4 items passed``, and r40's LEF abstract is byte for
+byte the one that build writes.
 
 What this run did not do
 ------------------------
