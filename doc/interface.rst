@@ -381,9 +381,9 @@ read returns the values that the core held at a ``core_clk`` edge less than 12
 when no synchronizer's first stage goes metastable. The three fields read 0
 from the cycle after STATUS bit 2 rises until the first sample after the core
 reset. After a configuration reset they read 0 in every read whose ``cfg_ack``
-rises at or before the eighth ``cfg_clk`` edge after ``reset_cfg_n`` rises (the
-sixth without a metastable first stage), and sampled values from the ninth
-edge on.
+rises at or before the eighth ``cfg_clk`` edge after ``reset_cfg_n`` rises, and
+sampled values from the ninth edge on (the sixth and the seventh edge when no
+first stage goes metastable).
 
 STATUS bit 2 is the register port's own view of the core reset. It rises with
 the fall of ``reset_core_n``, without waiting for a ``cfg_clk`` edge, and falls
