@@ -210,7 +210,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(FL
 	$(PNR) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # Repair on extracted parasitics, placed and routed incrementally
-# A metal-only change's make (ECO_BASE set, naming the base build) leaves this
+# A change's make (ECO_BASE set, naming the base build) leaves this
 # rule out and runs the change in its place, from a rule in eco/eco.mk.
 eco: $(BUILD)/5_3_eco.odb
 
@@ -288,22 +288,27 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/6_final.odb $(VIEWS)/$(TO
 	CORNER=$* $(PNR) flow/views_timing.tcl 2>&1 | tee $(LOGS)/7_views_$*.log
 
 # Sign-off from a clean build
-# Every result is built again, then the sign-off command and the project's own
-# checks run; each project check is a make target added to PROJECT_CHECKS.
+# Release 1.8's routed block is built again from its commit, the register
+# port change runs on it (eco/eco.mk), and every result of this build follows.
+# Then the sign-off command and the project's own checks run; each project
+# check is a make target added to PROJECT_CHECKS.
 PROJECT_CHECKS ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_RECORD ?=
 SIGNOFF_OUT ?= build/signoff/$(TOP)
-SIGNOFF_ARGS ?= -D build=$(BUILD) --out $(SIGNOFF_OUT) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record)
+SIGNOFF_ARGS ?= -D build=$(BUILD) -D base=$(CHANGE_BASE_BUILD) --out $(SIGNOFF_OUT) \
+  $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record)
+CHANGE_MAKE = $(MAKE) BUILD=$(BUILD) ECO_BASE=$(CHANGE_BASE_BUILD)
 
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) BUILD=$(BUILD) finish clock_report paths gds picture
-	$(MAKE) BUILD=$(BUILD) views views_compare
+	rm -rf $(BUILD) $(CHANGE_BASE)
+	$(MAKE) change_base
+	$(CHANGE_MAKE) finish paths gds picture
+	$(CHANGE_MAKE) views views_compare
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) BUILD=$(BUILD) drc_markers || status=1; \
-	for check in $(PROJECT_CHECKS); do $(MAKE) BUILD=$(BUILD) $$check || status=1; done; \
+	$(SIGNOFF) run $(CHANGE_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(CHANGE_MAKE) drc_markers || status=1; \
+	for check in $(PROJECT_CHECKS); do $(CHANGE_MAKE) $$check || status=1; done; \
 	exit $$status
 
 # Stock DRC markers of the sign-off run by rule, for the integration notes
@@ -333,6 +338,11 @@ PYTHON ?= python3
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 
 CHECK_STAGE ?= $(if $(wildcard $(BUILD)/6_final.v),6_final,3_place)
+
+# Stages up to the repair stage: this build's, or after a change on an
+# earlier release's routed block, that block's
+LAYOUT_STAGES := $(or $(ECO_BASE),$(BUILD))
+TREE_REPORTS := $(foreach corner,slow fast typical,$(LAYOUT_STAGES)/reports/4_1_clock_$(corner).txt)
 CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE).v
 CHECK_DEF ?= $(BUILD)/$(CHECK_STAGE).def
 CHECK_SPEF ?= $(wildcard $(BUILD)/$(CHECK_STAGE).spef)
@@ -348,8 +358,9 @@ own_checks:
 	$(PYTHON) signoff/checks/run_checks.py --make '$(MAKE) --no-print-directory' --logs $(OWN)/logs $(OWN_CHECKS)
 
 # Utilization at the start of placement, and at every later stage built
-UTILIZATION_START ?= $(BUILD)/2_3_power_grid.odb
-UTILIZATION_STAGES ?= $(BUILD)/3_4_place.odb $(wildcard $(BUILD)/4_1_cts.odb $(BUILD)/5_2_route.odb $(BUILD)/6_final.odb)
+UTILIZATION_START ?= $(LAYOUT_STAGES)/2_3_power_grid.odb
+UTILIZATION_STAGES ?= $(LAYOUT_STAGES)/3_4_place.odb \
+  $(wildcard $(LAYOUT_STAGES)/4_1_cts.odb $(LAYOUT_STAGES)/5_2_route.odb $(BUILD)/6_final.odb)
 
 own_utilization: $(UTILIZATION_START) $(firstword $(UTILIZATION_STAGES))
 	$(PYTHON) signoff/checks/utilization.py --start $(UTILIZATION_START) --stages $(UTILIZATION_STAGES) \
@@ -398,7 +409,7 @@ $(CLOCK_TRIAL)/%/placed.odb:
 	rm -rf $(CLOCK_TRIAL)/$*/source $(CLOCK_TRIAL)/$*/placed
 	mkdir -p $(CLOCK_TRIAL)/$*/source
 	git archive $* | tar -x -C $(CLOCK_TRIAL)/$*/source
-	env -u RTL_FILES -u SDC_FUNC -u SDC_SHIFT -u LIMITS -u PNR_HOOKS -u TOP \
+	env -u MAKEFLAGS -u MFLAGS -u RTL_FILES -u SDC_FUNC -u SDC_SHIFT -u LIMITS -u PNR_HOOKS -u TOP \
 	  $(MAKE) -C $(CLOCK_TRIAL)/$*/source place BUILD=$(abspath $(CLOCK_TRIAL)/$*/placed) THREADS=$(THREADS) \
 	  > $(CLOCK_TRIAL)/$*/place.log 2>&1
 	if [ -f $(CLOCK_TRIAL)/$*/placed/3_4_place.odb ]; then cp $(CLOCK_TRIAL)/$*/placed/3_4_place.odb $@; \
@@ -427,7 +438,7 @@ CLOCK_DELAY_PREDICTION ?= build:0 1.0:0 1.2:0 1.6:0
 delay_prediction = $(lastword $(subst :, ,$(filter $(1):%,$(CLOCK_DELAY_PREDICTION))))
 release_label = $(firstword $(subst :, ,$(1))) ($(call release_commit,$(1)))
 
-clock_placements = $(PYTHON) signoff/checks/clock_placements.py --tree "this build" $(BUILD)/reports \
+clock_placements = $(PYTHON) signoff/checks/clock_placements.py --tree "this build" $(LAYOUT_STAGES)/reports \
   --predicted-delay-cells "this build" '$(call delay_prediction,build)' \
   $(foreach release,$(CLOCK_TRIAL_RELEASES),--tree "$(call release_label,$(release))" \
     $(CLOCK_TRIAL)/$(call release_commit,$(release))/tree/reports \
@@ -435,12 +446,12 @@ clock_placements = $(PYTHON) signoff/checks/clock_placements.py --tree "this bui
   --limit-pct $(CLOCK_TRIAL_LIMIT_PCT) --skew-limit-ps $(CLOCK_TRIAL_SKEW_LIMIT_PS) --goal-mw $(CLOCK_POWER_GOAL_MW) \
   --signoff-report $(1)
 
-own_clock_placements: $(CLOCK_REPORTS) $(CLOCK_TRIAL_REPORTS)
+own_clock_placements: $(TREE_REPORTS) $(CLOCK_TRIAL_REPORTS)
 	$(call clock_placements,$(CLOCK_SIGNOFF_REPORT))
 
 # A sign-off report whose clock power reads 30% higher lowers the bar under
 # every tree, so the check must fail on it
-own_clock_placements_fault: $(CLOCK_REPORTS) $(CLOCK_TRIAL_REPORTS)
+own_clock_placements_fault: $(TREE_REPORTS) $(CLOCK_TRIAL_REPORTS)
 	mkdir -p $(OWN)
 	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["clock_power_mw"] *= 1.3; json.dump(report, open(sys.argv[2], "w"))' \
 	  $(CLOCK_SIGNOFF_REPORT) $(OWN)/clock_placements_fault.json
@@ -523,8 +534,8 @@ own_macro_clocking_fault: $(CHECK_NETLIST) $(MACRO_CLOCKING_BENCH) $(CELL_MODELS
 # stage, which then has no clock-share repair to make. The report and log are
 # written with the ECO stage's database.
 CLOCK_COST_LIMIT_PS := 40
-CLOCK_COST_REPORT := $(BUILD)/reports/5_3_eco.rpt
-CLOCK_COST_LOG := $(LOGS)/5_3_eco.log
+CLOCK_COST_REPORT := $(LAYOUT_STAGES)/reports/5_3_eco.rpt
+CLOCK_COST_LOG := $(LAYOUT_STAGES)/logs/5_3_eco.log
 CLOCK_COST_FAULT := $(OWN)/clock_cost_fault
 clock_cost = $(PYTHON) signoff/checks/clock_cost.py --report $(1) --log $(2) --limit-ps $(CLOCK_COST_LIMIT_PS)
 
@@ -552,17 +563,17 @@ own_clock_cost_fault: $(BUILD)/5_3_eco.odb
 # own clock reports, where they exist, are printed beside them.
 CLOCK_SKEW_ROUTED_LIMIT_PS := 40
 CLOCK_SKEW_TREE_LIMIT_PS := 35
-clock_skew = $(PYTHON) signoff/checks/clock_skew.py --eco-report $(BUILD)/reports/5_3_eco.rpt \
-  --tree-slow $(BUILD)/reports/4_1_clock_slow.txt --tree-fast $(BUILD)/reports/4_1_clock_fast.txt \
+clock_skew = $(PYTHON) signoff/checks/clock_skew.py --eco-report $(LAYOUT_STAGES)/reports/5_3_eco.rpt \
+  --tree-slow $(LAYOUT_STAGES)/reports/4_1_clock_slow.txt --tree-fast $(LAYOUT_STAGES)/reports/4_1_clock_fast.txt \
   --routed-slow $(BUILD)/reports/6_clock_slow.txt --routed-fast $(BUILD)/reports/6_clock_fast.txt \
   --routed-limit-ps $(1) --tree-limit-ps $(CLOCK_SKEW_TREE_LIMIT_PS)
 
-own_clock_skew: $(BUILD)/5_3_eco.odb $(CLOCK_REPORTS)
+own_clock_skew: $(BUILD)/5_3_eco.odb $(TREE_REPORTS)
 	$(call clock_skew,$(CLOCK_SKEW_ROUTED_LIMIT_PS))
 
 # A limit of 1 ps lies far under the skew of any tree, so the check must fail
 # on it
-own_clock_skew_fault: $(BUILD)/5_3_eco.odb $(CLOCK_REPORTS)
+own_clock_skew_fault: $(BUILD)/5_3_eco.odb $(TREE_REPORTS)
 	mkdir -p $(OWN)
 	$(call clock_skew,1.0) > $(OWN)/clock_skew_fault.log || true
 	cat $(OWN)/clock_skew_fault.log
@@ -637,9 +648,10 @@ own_hold_buffers_total_fault: $(BUILD)/reports/hold_buffers.txt
 	cat $(OWN)/hold_buffers_total_fault.log
 	grep -q '^hold_buffers: FAIL .*total at most 1000; over: .*total' $(OWN)/hold_buffers_total_fault.log
 
-# Scan shift through every chain of the layout netlist
-SCAN_STITCHED ?= $(BUILD)/3_2_scan_stitch.odb
-SCAN_CHAINS ?= $(BUILD)/reports/3_2_scan_chains.txt
+# Scan shift through every chain of the layout netlist, in the order of the
+# stitch stage or of the change that took flops off a chain
+SCAN_STITCHED ?= $(LAYOUT_STAGES)/3_2_scan_stitch.odb
+SCAN_CHAINS ?= $(if $(ECO_BASE),$(BUILD)/reports/5_3_scan_chains.txt,$(BUILD)/reports/3_2_scan_chains.txt)
 
 own_scan_shift: $(CHECK_NETLIST) $(SCAN_STITCHED) $(CELL_MODELS) tests/scan/scan_tb.sv
 	$(PYTHON) signoff/checks/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --bench tests/scan/scan_tb.sv \
@@ -713,8 +725,8 @@ own_schedule_fault: $(RTL_FILES) $(SCHEDULE_MONITOR) $(SCHEDULE_BASE_PATCH) $(SC
 # and SPARE_USED the change's list of the spares it used. Groups, ties and
 # reach are then judged on the base, since the change moves no cell, and the
 # spares used are read from the changed DEF and held against the list.
-SPARE_REPORT ?= $(BUILD)/reports/3_3_spare_cells.txt
-SPARE_SYNTH ?= $(BUILD)/1_synth.v
+SPARE_REPORT ?= $(LAYOUT_STAGES)/reports/3_3_spare_cells.txt
+SPARE_SYNTH ?= $(LAYOUT_STAGES)/1_synth.v
 SPARE_BASE_DEF ?=
 SPARE_USED ?=
 SPARE_FAULT_GROUP ?= spare_g05

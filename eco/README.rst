@@ -1,8 +1,68 @@
 ECO
 ===
 
-This folder keeps what the next metal-only change on the routed block
-reuses. Such a change wires spare cells into the routed database and moves no
+This folder holds the changes made on a routed block of an earlier release.
+The block's layout is release 1.8's routed block with the register port
+change below, and the rest of the folder is what the next metal-only change
+reuses.
+
+The register port change
+------------------------
+
+After release 1.8 the register port's view of the core reset became a reset
+synchronizer on cfg_clk, and a frame start is judged by it where the pulse
+is registered (specification, section Clocks, resets and modes). The RTL in
+``rtl/`` holds the change. We make it on 1.8's routed block, so that every
+other cell keeps the place, the tree and the wiring that 1.8's closing run
+signed off with. A new implementation from the RTL gives another netlist in
+every unit, and with it another placement, tree and hold repair.
+
+``make change_base`` builds release 1.8 from its release commit (edfdd50),
+with that commit's own RTL and scripts, in ``build/release_1_8``. The
+change's make then sets ``ECO_BASE`` to that build, which leaves out this
+build's floorplan, placement, tree, routing and repair stages. In their place
+``register_port.tcl`` runs on 1.8's final database and writes
+``5_3_eco.odb``, and the finish stage and everything after it run unchanged.
+``make signoff`` does all of this from a clean build folder.
+
+The script finds every cell it edits by its connections and stops if the
+structure is not the one it expects.
+
+#. The two flops of the old synchronizer leave the cfg_clk chain. Each one's
+   successor takes its scan input, and the new chain order goes to
+   ``reports/5_3_scan_chains.txt``.
+#. The start accept's OR3 of the inverted running view, frame start
+   register and enable becomes an OR2 of the last two. The frame start
+   register's AND2 of the configuration reset and the pin becomes an AND3
+   with the running view, taken from the inverter that already reads the
+   synchronizer's output.
+#. Two flops with an asynchronous clear, an inverter between them and two
+   tie cells form the synchronizer. They take the names that synthesis
+   gives the RTL's flops, clear with the core's synchronized reset (the net
+   that the old first stage's AND2 took in) and sit on the old second stage's
+   clock leaf, beside its readers.
+#. The old flops, their input gates and any buffer that served only them are
+   removed, working back from the removed cells. In 1.8 this also takes the
+   leaf buffer that clocked only the old first stage.
+#. The new cells are legalized with every other cell locked, the nets that
+   they join or that lost a pin are routed again, and the block is extracted
+   and timed at both corners before and after. The stage stops on any
+   router or antenna violation, an unrouted net, negative slack or a limit
+   violation.
+
+``reports/5_3_change.rpt`` lists the timing, the cells added and removed and
+the nets touched. The sign-off configuration ``signoff/hamilton_wrp_eco.toml``
+takes the block's own configuration and keeps 1.8's placement, clock tree,
+ports, pins, pin order and outline, with the cells of the change listed as
+exceptions, and holds the counts of cells added, removed, moved and resized
+and of nets routed again. The own checks read the stages up to the repair
+stage from 1.8's build, and the rest from this build (``LAYOUT_STAGES`` in
+the Makefile).
+
+Metal-only changes
+------------------
+
+A metal-only change wires spare cells into the routed database and moves no
 cell, so only the masks of the routing and via layers that its wires touch are
 new. The specification gives the procedure (section Spare cells, subsection A
 metal-only change).
@@ -21,7 +81,10 @@ signoff`` on a checkout of that commit, as 1.0 and 1.1 are on a checkout of
    * - File
      - Contents
    * - ``eco.mk``
-     - The change list's make rule, included by the Makefile
+     - The make rules of release 1.8's build, of the register port change and
+       of the change list, included by the Makefile
+   * - ``register_port.tcl``
+     - The register port change on 1.8's routed database
    * - ``change_list.py``
      - The cells, nets, layers and spares that differ between two routed DEFs
    * - ``held_route.tcl``
