@@ -3155,8 +3155,11 @@ count), not by the ceiling. The outline frozen at RTL freeze, a die of
 46,074 um2).
 
 ``make signoff`` rebuilds the block from a clean checkout to the GDS and the
-hand-off views, compares the timing views with the block at the ports, runs
-the sign-off command (``signoff run signoff/hamilton_wrp.toml``), counts its
+hand-off views: release 1.8's routed block from its release commit, the
+register port change on it (section Releases) and every stage after the
+change. It compares the timing views with the block at the ports, runs the
+sign-off command with the change's configuration (``signoff run
+signoff/hamilton_wrp_eco.toml``, which takes the block's own), counts its
 stock DRC markers by rule and then runs the own checks, and fails if any of
 them fails. It also writes the report of the worst paths by mode and corner
 (``reports/6_paths.txt``). Open items stand in ``signoff/pending``, one row
@@ -3174,7 +3177,10 @@ committed cases against the model, the counter bench, the throughput check at
 120 cycles, the schedule check against 1.6's RTL, the flow through placement
 with the floorplan check, equivalence of
 the placed netlist with the RTL, and the sign-off command's early run on the
-placed DEF.
+placed DEF. CI places the RTL afresh with the block's own configuration
+(``signoff/hamilton_wrp.toml``), which checks the constraints and the
+equivalence against the RTL as it stands; the layout that is signed off is
+the one that ``make signoff`` builds.
 
 ``signoff/hamilton_wrp_pins.toml`` compares the final layout's ports, pin
 shapes, pin order and outline with the previous release's routed DEF by the
@@ -3260,3 +3266,19 @@ in the balance. The sign-off command passes 1.8 (r38), but the release
 missed its own bars on the pairwise skew, setup at SS, the hold buffers into
 the SRAMs and five macros' leads, which stand in the pending list, so it is
 not signed off.
+
+After 1.8 the register port's view of the core reset became a reset
+synchronizer, so that a frame start at the first cfg_clk edge of a core reset
+is ignored (section Clocks, resets and modes). A new implementation from
+that RTL gave another netlist in every unit, and its placement, tree and hold
+repair missed more of 1.8's own targets than 1.8 did. The change is therefore
+made as an ECO on 1.8's routed block (``eco/README.rst``): the old
+synchronizer's two scan flops, their input gates and the leaf buffer that
+clocked only the first of them are removed, two flops with an asynchronous
+clear, an inverter and two tie cells take their place beside the old second
+stage, the start accept's OR3 becomes an OR2 and the frame start register's
+AND2 an AND3. Seven cells are added and seven removed, no other cell moves,
+and the cfg_clk chain loses the two old flops. The flow's stages from the
+floorplan to the repair stage run for the block at 1.8's release commit
+edfdd50, from which make builds the base. In this checkout CI runs them
+through placement on the RTL, and they stay for the next implementation.

@@ -38,9 +38,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets that the new cells join and that the removed cells left, 20, and
-# the neighbours that the router moved to reach them, 26 in all in run r41.
-# More would mean that the route moved wires that the change does not need.
+# The change touches 20 nets, and the router moved a few neighbours with
+# them: 26 nets in all in run r41. More would mean that the route moved
+# wires that the change does not need.
 [[goal]]
 figure = "nets_rerouted"
 max = 26
