@@ -4,7 +4,7 @@ Runs
 One row per layout run that decided something. WNS and TNS are setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold is at FF, both as
 the sign-off command reads them where it ran (r03 to r09, r11 to r14, r16 to r19, r21 to r23, r25, r26,
-r29 to r31, r33, r34, r36 to r40) and as the flow
+r29 to r31, r33, r34, r36 to r41) and as the flow
 reads them otherwise; a positive WNS is the worst slack. Cells and area are the
 sign-off command's placed cells and standard-cell area, without macros, taps
 or fill. A dash means the stage was not reached or the figure was not
@@ -488,3 +488,16 @@ measured.
      - 53,233
      - 10,065
      - ``r40_closing.rst``
+   * - r41
+     - 26d2d45
+     - closing run of the register port change as an ECO on release 1.8's
+       routed block, from a clean checkout, SIGNOFF PASS; own checks 13 of
+       17, as in r38
+     - +36.5
+     - 0.0
+     - +4.5
+     - 0
+     - 0
+     - 53,641
+     - 10,111
+     - ``r41_closing.rst``
