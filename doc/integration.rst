@@ -28,15 +28,14 @@ from run r38.
 
 After 1.8 the register port was mended, so that a frame start at the first
 cfg_clk edge after ``reset_core_n`` falls is ignored (interface
-specification, section Where requests meet), and the block was implemented
-again from the mended RTL in run r40 (commit 9cfb386). Its views are built
-the same way and replace 1.8's. The ports, budgets, pins, pin order and
-outline are 1.8's, and the frozen check against 1.3's routed DEF passed
-again. The netlist is new, so the clock arcs moved again (section Clocks
-and resets) and the block draws 0.44 mW less in the sign-off workload. The
-mended block is not a release and is not signed off, because it misses the
-same own targets as 1.8 and the clock's share of near-failing paths (README,
-section Status). The figures of r40 below stand beside 1.8's.
+specification, section Where requests meet). The change is made as an ECO
+on 1.8's routed block, which adds seven cells in the register port, removes
+seven and routes 26 nets again (run r41, commit 26d2d45). Its views are
+built the same way and replace 1.8's. The ports, budgets, pins, pin order,
+outline, placement and core_clk tree are 1.8's, so the core_clk arcs and the
+timing figures below are those of r38. The block is not a release and is not
+signed off, because it misses the same own targets as 1.8 (README, section
+Status).
 
 Release 1.7 is a power re-spin of the 1.2 GHz grade: each SRAM is clocked
 only in the cycles in which it reads or writes, through a clock gate of its
@@ -223,11 +222,11 @@ Clocks and resets
 ``core_clk`` (1.2 GHz, 833 ps, from release 1.6) and ``cfg_clk`` (200 MHz)
 are asynchronous and enter near the middle of the south edge. In scan shift
 both run at 100 MHz. The latest clock arrival inside the block is 265.7 ps at
-SS in r40 (1.8, run r38: 266.5 ps; 1.7: 289.8 ps). The port budgets of the
+SS in 1.8 and after the change (runs r38 and r41; 1.7: 289.8 ps). The port budgets of the
 constraints count from the mean clock arrival, so the top must balance its
 own launching and capturing flops to it. With 1.8's balanced tree that
-arrival moved by 4.5 ps earlier at SS and 0.6 ps later at FF, and in r40 by
-3.7 ps earlier at SS and 0.5 ps earlier at FF, both against 1.7:
+arrival moved by 4.5 ps earlier at SS and 0.6 ps later at FF against 1.7,
+and the change kept it:
 
 .. list-table:: Mean core_clk arrival at the port registers
    :header-rows: 1
@@ -238,8 +237,7 @@ arrival moved by 4.5 ps earlier at SS and 0.6 ps later at FF, and in r40 by
      - 1.5 (r22)
      - 1.6 (r25)
      - 1.7 (r33)
-     - 1.8 (r38)
-     - r40
+     - 1.8 (r38) and r41
    * - SS
      - 281.1 ps
      - 250.8 ps
@@ -247,7 +245,6 @@ arrival moved by 4.5 ps earlier at SS and 0.6 ps later at FF, and in r40 by
      - 243.6 ps
      - 239.6 ps
      - 235.1 ps
-     - 235.9 ps
    * - TT
      - 211.2 ps
      - 190.6 ps
@@ -255,7 +252,6 @@ arrival moved by 4.5 ps earlier at SS and 0.6 ps later at FF, and in r40 by
      - 184.8 ps
      - 182.6 ps
      - 181.0 ps
-     - 180.8 ps
    * - FF
      - 172.3 ps
      - 158.4 ps
@@ -263,7 +259,6 @@ arrival moved by 4.5 ps earlier at SS and 0.6 ps later at FF, and in r40 by
      - 152.4 ps
      - 151.4 ps
      - 152.0 ps
-     - 150.9 ps
 
 1.1's arrival was 248.7 ps at SS (run r09). 1.3's TT and FF figures were read
 by the sign-off command's clocks check on 1.3's layout rebuilt from 77bc44b
@@ -273,9 +268,7 @@ In 1.8 the port registers lie within 9.9 ps of the mean at SS (the sign-off
 command's port skew), and the mean arrival over all core_clk registers of the
 routed clock report is 236.2 ps at SS and 152.1 ps at FF against 1.7's 240.6
 and 151.6 ps. The sign-off command's skew of the registers fell from 53.4 to
-27.2 ps. In r40 the port registers lie within 16.7 ps of the mean at SS, the
-mean over all core_clk registers is 236.3 ps at SS and 150.7 ps at FF, and
-the sign-off command's skew is 30.7 ps.
+27.2 ps. r41 gives the same figures, with 152.2 ps at FF.
 
 In 1.7 the 362 port registers lie within 24.7 ps of their mean at SS, 21.5
 ps at TT and 19.7 ps at FF (1.6: 26.1 ps at SS), inside the sign-off limit of
@@ -318,11 +311,11 @@ every 1,000 cycles and reads 5.43 GB/s on average (own check
 
 Scan has eight chains: ``scan_in[6:0]`` and ``scan_out[6:0]`` shift on
 core_clk, and ``scan_in[7]`` and ``scan_out[7]`` on cfg_clk, with ``scan_en``
-high. In r40 the chains hold 2,178 to 2,180 flops on core_clk and 625 on
+high. In r41 the chains hold 2,178 and 2,179 flops on core_clk and 625 on
 cfg_clk, 15,873 in all, with 1.3's three flag flops as ordinary scan flops of
 the RTL, and no spare flop is on a chain. The cfg_clk chain is two flops
-shorter than 1.7's and 1.8's 627, because the register port's view of the
-core reset is now a reset synchronizer, off the chains. Each
+shorter than 1.8's 627, because the change takes the old synchronizer of the
+register port's view of the core reset off it. Each
 scan flop has only an inverting output, so a chain inverts the pattern when
 its length plus its inverters is odd.
 

@@ -18,11 +18,13 @@ Known defect of 1.8 and every earlier release: a frame start sampled at the
 first cfg_clk edge after ``reset_core_n`` falls is accepted, and the frame
 runs after the reset (or, with a start already waiting, DROP_COUNT counts
 it). The interface specification requires it to be ignored. The register
-port was mended after 1.8 (commit 9cfb386), and the block was implemented
-again from the mended RTL in run r40 with SIGNOFF PASS. The mended block is
-not a release and is not signed off, since it misses the own targets that
-1.8 misses and also the clock's share of near-failing paths (40.2 ps
-against 40 ps).
+port was mended after 1.8 (commit 9cfb386), and the change is made as an
+ECO on 1.8's routed block (``eco/README.rst``): seven cells added, seven
+removed and 26 nets routed again, with 1.8's placement, tree, ports, pins
+and outline kept. Run r41 (commit 26d2d45) gave SIGNOFF PASS with 1.8's
+figures: setup +36.5 ps at SS, hold +4.5 ps at FF, clock power 6.27 mW, and
+the own checks' verdicts of r38. The mended block misses the same own
+targets as 1.8, so it is not a release and is not signed off.
 
 The cause came first (run r35). On 1.7's routed block the pairwise setup
 skew of the registers is 72.9 ps, the late spread 59 ps over the registers,
